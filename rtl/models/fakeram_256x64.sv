@@ -1,0 +1,29 @@
+// Simulation model of the kit's fakeram_256x64 macro with plain writes and held read data.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+
+  // An unknown enable or address corrupts the array, as in the kit's model.
+  always_ff @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int i = 0; i < 256; i++) begin
+        mem[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,211 @@
+// Detector stream from the output ping-pong banks through the port registers.
+module out_stream (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  ob_ready,
+  input  logic [11:0] ob_count,
+  input  logic [1:0]  ob_eos,
+  output logic [1:0]  ob_free,
+  input  logic        ord_we,
+  input  logic        ord_bank,
+  input  logic [4:0]  ord_pos,
+  input  logic [7:0]  ord_value,
+  output logic        rd_ce,
+  output logic [7:0]  rd_addr,
+  input  logic [31:0] rdata_r,
+  input  logic [63:0] rdata_q,
+  output logic [1:0]  streaming,
+  output logic        det_valid,
+  input  logic        det_ready,
+  output logic [95:0] det_data,
+  output logic [7:0]  det_order,
+  output logic        det_last,
+  output logic        det_eos,
+  output logic        idle
+);
+
+  // Words in the read pipeline, the skid entries and the port register never exceed CAPACITY.
+  localparam int CAPACITY = 3;
+
+  // ORDER TABLE
+  logic [7:0] order_table [2][32];
+
+  always_ff @(posedge clk) begin
+    if (ord_we) begin
+      order_table[ord_bank][ord_pos] <= ord_value;
+    end
+  end
+
+  // BANK WALK
+  logic       active;
+  logic       bank;
+  logic       next_bank;
+  logic [4:0] tone;
+  logic [2:0] beat;
+  logic [4:0] last_tone;
+  logic       bank_eos;
+  logic       launch;
+  logic       start;
+  logic       walk_done;
+
+  logic [5:0] start_count;
+
+  assign start_count = next_bank ? ob_count[11:6] : ob_count[5:0];
+  assign start       = !active && !rd_ce && ob_ready[next_bank];
+  assign walk_done   = (tone == last_tone) && (beat == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active    <= 1'b0;
+      bank      <= 1'b0;
+      next_bank <= 1'b0;
+      tone      <= 5'd0;
+      beat      <= 3'd0;
+      last_tone <= 5'd0;
+      bank_eos  <= 1'b0;
+    end else if (start) begin
+      active    <= 1'b1;
+      bank      <= next_bank;
+      tone      <= 5'd0;
+      beat      <= 3'd0;
+      last_tone <= 5'(start_count - 6'd1);
+      bank_eos  <= ob_eos[next_bank];
+    end else if (launch) begin
+      beat <= beat + 3'd1;
+      if (beat == 3'd7) begin
+        tone <= tone + 5'd1;
+      end
+      if (walk_done) begin
+        active    <= 1'b0;
+        next_bank <= ~bank;
+      end
+    end
+  end
+
+  // CREDIT
+  // The departing beat is counted, so a steady stream needs no fourth buffer.
+  logic       arrive_valid;
+  logic [1:0] skid_count;
+  logic       depart;
+  logic [2:0] held;
+
+  assign depart = det_valid && det_ready;
+  assign held   = 3'(rd_ce) + 3'(arrive_valid) + 3'(skid_count) + 3'(det_valid);
+  assign launch = active && ((held - 3'(depart)) < 3'(CAPACITY));
+
+  // READ LAUNCH
+  typedef struct packed {
+    logic [7:0] order;
+    logic       last;
+    logic       eos;
+  } tag_t;
+
+  tag_t read_tag;
+  tag_t arrive_tag;
+  logic read_bank_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_ce          <= 1'b0;
+      rd_addr        <= 8'd0;
+      read_tag       <= '0;
+      read_bank_last <= 1'b0;
+      arrive_valid   <= 1'b0;
+      arrive_tag     <= '0;
+    end else begin
+      rd_ce          <= launch;
+      read_bank_last <= launch && walk_done;
+      if (launch) begin
+        rd_addr        <= {tone, beat};
+        read_tag.order <= order_table[bank][tone];
+        read_tag.last  <= beat == 3'd7;
+        read_tag.eos   <= bank_eos && (tone == last_tone);
+      end
+      arrive_valid <= rd_ce;
+      arrive_tag   <= read_tag;
+    end
+  end
+
+  // BANK RELEASE
+  // A bank is released once its last read is in the macro, the data then lives in the skid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ob_free <= 2'b00;
+    end else begin
+      ob_free[0] <= read_bank_last && !bank;
+      ob_free[1] <= read_bank_last && bank;
+    end
+  end
+
+  assign streaming[0] = (active || rd_ce) && !bank;
+  assign streaming[1] = (active || rd_ce) && bank;
+
+  // SKID AND PORT REGISTERS
+  typedef struct packed {
+    logic [95:0] data;
+    tag_t        tag;
+  } beat_t;
+
+  beat_t arrive_beat;
+  beat_t skid [2];
+  logic  port_free;
+  logic  from_skid;
+  logic  from_arrival;
+  logic  push;
+
+  assign arrive_beat.data = {rdata_r, rdata_q};
+  assign arrive_beat.tag  = arrive_tag;
+
+  assign port_free    = !det_valid || det_ready;
+  assign from_skid    = port_free && (skid_count != 2'd0);
+  assign from_arrival = port_free && (skid_count == 2'd0) && arrive_valid;
+  assign push         = arrive_valid && !from_arrival;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid[0]    <= '0;
+      skid[1]    <= '0;
+    end else begin
+      skid_count <= skid_count + 2'(push) - 2'(from_skid);
+      if (from_skid) begin
+        skid[0] <= (push && (skid_count == 2'd1)) ? arrive_beat : skid[1];
+        if (push && (skid_count == 2'd2)) begin
+          skid[1] <= arrive_beat;
+        end
+      end else if (push) begin
+        if (skid_count == 2'd0) begin
+          skid[0] <= arrive_beat;
+        end else begin
+          skid[1] <= arrive_beat;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_valid <= 1'b0;
+      det_data  <= 96'd0;
+      det_order <= 8'd0;
+      det_last  <= 1'b0;
+      det_eos   <= 1'b0;
+    end else if (port_free) begin
+      det_valid <= from_skid || from_arrival;
+      if (from_skid) begin
+        det_data  <= skid[0].data;
+        det_order <= skid[0].tag.order;
+        det_last  <= skid[0].tag.last;
+        det_eos   <= skid[0].tag.eos;
+      end else if (from_arrival) begin
+        det_data  <= arrive_beat.data;
+        det_order <= arrive_beat.tag.order;
+        det_last  <= arrive_beat.tag.last;
+        det_eos   <= arrive_beat.tag.eos;
+      end
+    end
+  end
+
+  assign idle = !active && !rd_ce && !arrive_valid && (skid_count == 2'd0) && !det_valid && !(|ob_ready);
+
+endmodule
