@@ -3,15 +3,17 @@ module refl_booth #(
   parameter int A_WIDTH   = 25,
   parameter int B_WIDTH   = 25,
   parameter int WIDTH     = 50,   // rows are exact modulo 2^WIDTH
-  parameter int OUT_ROWS  = 2     // reduction stops at this many rows
+  parameter int OUT_ROWS  = 2,    // reduction stops at this many rows
+  parameter int OFFSET    = 0     // 1: the offset input is added to the product
 ) (
   input  logic signed [A_WIDTH-1:0]           a,
   input  logic signed [B_WIDTH-1:0]           b,
-  output logic        [OUT_ROWS-1:0][WIDTH-1:0] rows   // sum of rows = a * b
+  input  logic        [WIDTH-1:0]             offset,
+  output logic        [OUT_ROWS-1:0][WIDTH-1:0] rows   // sum of rows = a * b [+ offset]
 );
 
   localparam int DIGITS = (B_WIDTH + 1) / 2;
-  localparam int ROWS   = DIGITS + 2;   // Booth rows, negation bits, constant
+  localparam int ROWS   = DIGITS + 2 + OFFSET;   // Booth rows, negation bits, constant, offset
 
   // Rows left after each level of 3:2 reduction.
   function automatic int rows_after(input int level);
@@ -83,6 +85,9 @@ module refl_booth #(
     end
     partial[DIGITS]     = negations;
     partial[DIGITS + 1] = CONSTANT;
+    if (OFFSET != 0) begin
+      partial[ROWS - 1] = offset;
+    end
 
     // CARRY-SAVE REDUCTION
     count = ROWS;

@@ -30,8 +30,8 @@ module reflector (
 );
 
   // The loop is a fixed pipeline: offset t below is cycle S+t of the loop that started at S.
-  // Every stage serves one loop a cycle and loops start at least six cycles apart, so a
-  // register written at offset t may be read up to offset t+6.
+  // Loops start at least eleven cycles apart, so a unit may serve one loop at any offsets
+  // within eleven cycles, and a register loaded at offset t holds until offset t+11.
 
   // TABLES
   function automatic logic [255:0][11:0] root_table();
@@ -82,10 +82,11 @@ module reflector (
     end
   endfunction
 
-  // |alpha|^2 is at least 2^39 whenever the norm is not zero, so only the top bits are searched.
+  // |alpha|^2 is at least s^2 > 2^39 whenever the norm is not zero, so only the top bits are
+  // searched.
   function automatic logic [3:0] leading_zeros48(input logic [47:0] value);
-    leading_zeros48 = 4'd15;
-    for (int bit_index = 33; bit_index < 48; bit_index++) begin
+    leading_zeros48 = 4'd8;
+    for (int bit_index = 39; bit_index < 48; bit_index++) begin
       if (value[bit_index]) begin
         leading_zeros48 = 4'(47 - bit_index);
       end
@@ -137,24 +138,20 @@ module reflector (
 
   always_ff @(posedge clk) begin
     if (rst_n && start) begin
-      assert (live[5:1] == '0)
-        else $error("reflector loops started less than six cycles apart");
+      assert (live[10:1] == '0)
+        else $error("reflector loops started less than eleven cycles apart");
     end
   end
 
-  // Slot, step and pivot travel with the loop.
-  logic [1:0] slot_tag  [1:23];
-  logic [1:0] step_tag  [1:9];
-  logic [1:0] pivot_tag [1:9];
-  logic       zero_tag  [2:23];
+  // Slot, step and pivot travel with the loop in two hand-overs: offsets 1..11, then 12..22.
+  logic [1:0] loop_slot;     // offsets 1..11
+  logic [1:0] loop_step;
+  logic [1:0] loop_pivot;
+  logic       loop_zero;     // offsets 2..12
+  logic [1:0] late_slot;     // offsets 12..22
 
   // SLOT STATE
-  // The four norms of a slot are compared when they are written, in halves of 21 bits, which
-  // leaves the start cycle only the last step of each compare and the choice.
   logic [3:0][3:0][41:0] norm_q;
-  logic [3:0][5:0]       upper_less_q;    // for the pairs below
-  logic [3:0][5:0]       upper_equal_q;
-  logic [3:0][5:0]       lower_not_above_q;
   logic [3:0][3:0]       pivoted;
   logic [3:0][3:0][1:0]  pivot_q;
   logic [3:0][3:0]       neg_q;
@@ -163,32 +160,11 @@ module reflector (
   localparam int PAIR_LOW  [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
 
-  logic [3:0][41:0] new_norm;
-  logic [5:0]       new_upper_less;
-  logic [5:0]       new_upper_equal;
-  logic [5:0]       new_lower_not_above;
-
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      new_norm[column] = norm_we[column] ? norm_value[column] : norm_q[norm_slot][column];
-    end
-    for (int pair = 0; pair < 6; pair++) begin
-      new_upper_less[pair]      = new_norm[PAIR_LOW[pair]][41:21] < new_norm[PAIR_HIGH[pair]][41:21];
-      new_upper_equal[pair]     = new_norm[PAIR_LOW[pair]][41:21] == new_norm[PAIR_HIGH[pair]][41:21];
-      new_lower_not_above[pair] = new_norm[PAIR_LOW[pair]][20:0] <= new_norm[PAIR_HIGH[pair]][20:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
       if (norm_we[column]) begin
         norm_q[norm_slot][column] <= norm_value[column];
       end
-    end
-    if (norm_we != '0) begin
-      upper_less_q[norm_slot]      <= new_upper_less;
-      upper_equal_q[norm_slot]     <= new_upper_equal;
-      lower_not_above_q[norm_slot] <= new_lower_not_above;
     end
   end
 
@@ -211,7 +187,9 @@ module reflector (
       candidate[column]          = !pivoted[start_slot][column];
     end
 
-    not_above = upper_less_q[start_slot] | upper_equal_q[start_slot] & lower_not_above_q[start_slot];
+    for (int pair = 0; pair < 6; pair++) begin
+      not_above[pair] = candidate_norm[PAIR_LOW[pair]] <= candidate_norm[PAIR_HIGH[pair]];
+    end
 
     winner = candidate;
     for (int pair = 0; pair < 6; pair++) begin
@@ -319,53 +297,47 @@ module reflector (
     table_index = normalized[41:34];
   end
 
-  logic [19:0] norm_mantissa;   // offsets 2..5
-  logic [11:0] root_seed;       // offsets 2..3
-  logic [4:0]  exponent_tag [2:8];
-  logic [4:0]  entry_shift;     // offsets 4..8
+  logic [19:0] norm_mantissa;    // offsets 2..5
+  logic [11:0] root_seed;        // offsets 2..3
+  logic [4:0]  loop_exponent;    // offsets 2..12
+  logic [4:0]  entry_shift;      // offsets 4..8
   logic [4:0]  entry_round;
 
   always_ff @(posedge clk) begin
     if (live[1]) begin
       norm_mantissa <= normalized[41:22];
       root_seed     <= ROOT_TABLE[table_index];
-    end
-    exponent_tag[2] <= exponent;
-    for (int t = 3; t <= 8; t++) begin
-      exponent_tag[t] <= exponent_tag[t-1];
+      loop_exponent <= exponent;
     end
     if (live[3]) begin
-      entry_shift <= 5'd21 - exponent_tag[3];
-      entry_round <= 5'd20 - exponent_tag[3];
+      entry_shift <= 5'd21 - loop_exponent;
+      entry_round <= 5'd20 - loop_exponent;
     end
   end
 
   // TAGS
   always_ff @(posedge clk) begin
-    slot_tag[1]  <= start_slot;
-    step_tag[1]  <= start_step;
-    pivot_tag[1] <= choice;
-    zero_tag[2]  <= exponent == 5'd21;
-    for (int t = 2; t <= 23; t++) begin
-      slot_tag[t] <= slot_tag[t-1];
+    if (start) begin
+      loop_slot  <= start_slot;
+      loop_step  <= start_step;
+      loop_pivot <= choice;
     end
-    for (int t = 2; t <= 9; t++) begin
-      step_tag[t]  <= step_tag[t-1];
-      pivot_tag[t] <= pivot_tag[t-1];
+    if (live[1]) begin
+      loop_zero <= exponent == 5'd21;
     end
-    for (int t = 3; t <= 23; t++) begin
-      zero_tag[t] <= zero_tag[t-1];
+    if (live[11]) begin
+      late_slot <= loop_slot;
     end
   end
 
   // OFFSETS 4-8: SCALED PIVOT ENTRIES
   // Entry m arrives at offset 3+m and is scaled at offset 4+m; the entries then wait in a
-  // delay line for the final scaling at offsets 18+m.
+  // delay line for the final scaling at offsets 17+m.
   logic [63:0]              read_data;
   logic signed [23:0]       scaled_re;
   logic signed [23:0]       scaled_im;
-  logic signed [12:0][23:0] entry_re;
-  logic signed [13:0][23:0] entry_im;
+  logic signed [11:0][23:0] entry_re;
+  logic signed [11:0][23:0] entry_im;
 
   assign scaled_re = scale_entry(read_data[63:32], entry_shift, entry_round);
   assign scaled_im = scale_entry(read_data[31:0], entry_shift, entry_round);
@@ -374,122 +346,168 @@ module reflector (
     read_data   <= prd_data;
     entry_re[0] <= scaled_re;
     entry_im[0] <= scaled_im;
-    for (int t = 1; t < 13; t++) begin
+    for (int t = 1; t < 12; t++) begin
       entry_re[t] <= entry_re[t-1];
-    end
-    for (int t = 1; t < 14; t++) begin
       entry_im[t] <= entry_im[t-1];
     end
   end
 
-  // ROOT MULTIPLIER (offsets 2-8)
-  // One multiplier serves the inverse root and |x_k|^2:
-  //   2: xs * r0^2 -> u    4: r0 * u -> r1    5: Re(x_k)^2    6: xs * r1 -> s    7: Im(x_k)^2
-  // u = 3 * 2^20 - rnd(xs * r0^2, 22) is taken as (3 * 2^42 + 2^21 - 1 - xs * r0^2) >> 22.
-  logic signed [24:0] root_a;
-  logic signed [24:0] root_b;
-  logic signed [24:0] root_a_next;
-  logic signed [24:0] root_b_next;
-  logic signed [49:0] root_sum;
+  // FRONT MULTIPLIER (offsets 2-12)
+  // One unit of two products serves the inverse root, |alpha|^2 and tau:
+  //   2: xs * r0^2 -> u    4: r0 * u -> r1    5: |x_k|^2    6: xs * r1 -> s
+  //   8: s^2 + 2 |Re x_k| s + |x_k|^2 -> |alpha|^2    9: conj(alpha) * r1 -> conj(tau)
+  //   11, 12: conj(tau) * conj(alpha)
+  // u = 3 * 2^20 - rnd(xs * r0^2, 22) is taken as (3 * 2^42 + 2^21 - 1 - xs * r0^2) >> 22, and
+  // conj(tau) = -rnd(P, 25) for a negative x_k as (2^24 - 1 - P) >> 25.
+  logic signed [25:0] front_a0;
+  logic signed [24:0] front_b0;
+  logic signed [49:0] front_offset;
+  logic signed [25:0] front_a1;
+  logic signed [23:0] front_b1;
+  logic signed [25:0] front_a0_next;
+  logic signed [24:0] front_b0_next;
+  logic signed [25:0] front_a1_next;
+  logic signed [23:0] front_b1_next;
+  logic signed [49:0] front_sum;
+  logic signed [49:0] front_sum1;
+  logic [47:0]        product_q;     // front_sum a cycle later
+  logic [19:0]        inverse_root;  // offsets 6..16
+  logic               first_positive;    // offsets 6..16
+  logic [23:0]        first_magnitude;
+  logic signed [25:0] alpha_conj_re;     // offsets 9..19
+  logic signed [24:0] alpha_conj_im;
+  logic signed [25:0] alpha_conj_re_next;
+  logic signed [24:0] alpha_conj_im_next;
+  logic signed [20:0] tau_conj_re;       // offset 11
+  logic signed [20:0] tau_conj_im;
+
+  // product_q holds |x_k|^2 at offset 7, s at 8, |alpha|^2 at 10 and Re(conj(tau)) at 11.
+  assign tau_conj_re = product_q[45:25];
 
   always_comb begin
-    root_a_next = '0;
-    root_b_next = '0;
+    front_a0_next = '0;
+    front_b0_next = '0;
+    front_a1_next = '0;
+    front_b1_next = '0;
     if (live[1]) begin
-      root_a_next = root_a_next | {5'd0, normalized[41:22]};
-      root_b_next = root_b_next | {1'b0, ROOT_SQUARE_TABLE[table_index]};
+      front_a0_next = front_a0_next | {6'd0, normalized[41:22]};
+      front_b0_next = front_b0_next | {1'b0, ROOT_SQUARE_TABLE[table_index]};
     end
     if (live[3]) begin
-      root_a_next = root_a_next | {13'd0, root_seed};
-      root_b_next = root_b_next | {3'd0, root_sum[43:22]};
+      front_a0_next = front_a0_next | {14'd0, root_seed};
+      front_b0_next = front_b0_next | {3'd0, front_sum[43:22]};
     end
     if (live[4]) begin
-      root_a_next = root_a_next | {scaled_re[23], scaled_re};
-      root_b_next = root_b_next | {scaled_re[23], scaled_re};
+      front_a0_next = front_a0_next | 26'(scaled_re);
+      front_b0_next = front_b0_next | 25'(scaled_re);
+      front_a1_next = front_a1_next | 26'(scaled_im);
+      front_b1_next = front_b1_next | scaled_im;
     end
     if (live[5]) begin
-      root_a_next = root_a_next | {5'd0, norm_mantissa};
-      root_b_next = root_b_next | {5'd0, root_sum[32:13]};
+      front_a0_next = front_a0_next | {6'd0, norm_mantissa};
+      front_b0_next = front_b0_next | {5'd0, front_sum[32:13]};
     end
-    if (live[6]) begin
-      root_a_next = root_a_next | {entry_im[1][23], entry_im[1]};
-      root_b_next = root_b_next | {entry_im[1][23], entry_im[1]};
+    if (live[7]) begin
+      front_a0_next = front_a0_next | {5'd0, front_sum[38:18]};
+      front_b0_next = front_b0_next | {4'd0, front_sum[38:18]};
+      front_a1_next = front_a1_next | {1'b0, first_magnitude, 1'b0};
+      front_b1_next = front_b1_next | {3'd0, front_sum[38:18]};
+    end
+    if (live[8]) begin
+      front_a0_next = front_a0_next | alpha_conj_re_next;
+      front_b0_next = front_b0_next | {5'd0, inverse_root};
+      front_a1_next = front_a1_next | 26'(alpha_conj_im_next);
+      front_b1_next = front_b1_next | {4'd0, inverse_root};
+    end
+    if (live[10]) begin
+      front_a0_next = front_a0_next | alpha_conj_re;
+      front_b0_next = front_b0_next | 25'($signed(front_sum[45:25]));
+      front_a1_next = front_a1_next | 26'(alpha_conj_im);
+      front_b1_next = front_b1_next | 24'($signed(front_sum1[45:25]));
+    end
+    if (live[11]) begin
+      front_a0_next = front_a0_next | 26'(alpha_conj_im);
+      front_b0_next = front_b0_next | 25'(tau_conj_re);
+      front_a1_next = front_a1_next | alpha_conj_re;
+      front_b1_next = front_b1_next | 24'(tau_conj_im);
     end
   end
 
+  // The offset goes with the operands and takes the sign of the first product with it.
   always_ff @(posedge clk) begin
-    root_a <= root_a_next;
-    root_b <= root_b_next;
-  end
-
-  // Second stage controls, set one cycle ahead.
-  logic               root_negate;
-  logic signed [49:0] root_addend;
-  logic [47:0]        first_square;   // offset 7
-
-  always_ff @(posedge clk) begin
-    first_square <= root_sum[47:0];
-    root_negate <= live[2];
-    root_addend <= '0;
-    if (live[2]) begin
-      root_addend <= (50'sd3 <<< 42) + 50'sd2097151;
-    end else if (live[4]) begin
-      root_addend <= 50'sd4096;
-    end else if (live[6]) begin
-      root_addend <= 50'sd131072;
+    front_a0     <= front_a0_next;
+    front_b0     <= front_b0_next;
+    front_a1     <= front_a1_next;
+    front_b1     <= front_b1_next;
+    front_offset <= '0;
+    if (live[1]) begin
+      front_offset <= -((50'sd3 <<< 42) + 50'sd2097151);
+    end else if (live[3]) begin
+      front_offset <= 50'sd4096;
+    end else if (live[5]) begin
+      front_offset <= 50'sd131072;
     end else if (live[7]) begin
-      root_addend <= {2'd0, first_square};
+      front_offset <= {2'd0, product_q};
+    end else if (live[8]) begin
+      front_offset <= first_positive ? 50'sd16777216 : -50'sd16777215;
+    end else if (live[10] || live[11]) begin
+      front_offset <= 50'sd16384;
     end
+  end
+
+  // Second stage controls, set one cycle ahead. The imaginary part of conj(tau) is the only
+  // use of the second sum.
+  logic front_negate0;
+  logic front_negate1;
+  logic front_join;
+
+  always_ff @(posedge clk) begin
+    front_negate0 <= live[2] || live[9] && !first_positive;
+    front_negate1 <= live[9] && !first_positive || live[11];
+    front_join    <= !live[9];
   end
 
   refl_mac #(
-    .A_WIDTH  (25),
+    .A_WIDTH  (26),
     .B_WIDTH  (25),
+    .A1_WIDTH (26),
+    .B1_WIDTH (24),
     .SUM_WIDTH(50)
-  ) u_root_unit (
+  ) u_front_unit (
     .clk    (clk),
-    .a0     (root_a),
-    .b0     (root_b),
-    .a1     ('0),
-    .b1     ('0),
-    .negate0(root_negate),
-    .negate1(1'b0),
-    .join1  (1'b0),
-    .addend (root_addend),
-    .sum    (root_sum),
-    .sum1   ()
+    .a0     (front_a0),
+    .b0     (front_b0),
+    .offset0(front_offset),
+    .a1     (front_a1),
+    .b1     (front_b1),
+    .negate0(front_negate0),
+    .negate1(front_negate1),
+    .join1  (front_join),
+    .addend1(50'sd16777216 - 50'(front_negate1)),
+    .sum    (front_sum),
+    .sum1   (front_sum1)
   );
 
-  logic [19:0] inverse_root;   // offsets 6..8
-  logic [20:0] root_value;     // offset 8
-
   always_ff @(posedge clk) begin
+    product_q   <= front_sum[47:0];
+    tau_conj_im <= front_sum1[45:25];
     if (live[5]) begin
-      inverse_root <= root_sum[32:13];
-    end
-    root_value <= root_sum[38:18];
-  end
-
-  logic        first_positive;    // offsets 6..11
-  logic [23:0] first_magnitude;   // offsets 6..8
-
-  always_ff @(posedge clk) begin
-    if (live[5]) begin
+      inverse_root    <= front_sum[32:13];
       first_positive  <= !entry_re[0][23];
       first_magnitude <= entry_re[0][23] ? 24'(-entry_re[0]) : 24'(entry_re[0]);
     end
   end
 
   // OFFSET 8: BETA AND ALPHA = X_K - BETA
+  logic [20:0]        root_value;
   logic [33:0]        beta_wide;
   logic [31:0]        beta_magnitude;
   logic [24:0]        alpha_magnitude;
-  logic signed [25:0] alpha_conj_re_next;
-  logic signed [24:0] alpha_conj_im_next;
 
   always_comb begin
-    beta_wide = ({root_value, 13'd0} >> exponent_tag[8]) + 34'd1;
-    beta_wide = beta_wide >> 1;
+    root_value = product_q[38:18];
+    beta_wide  = ({root_value, 13'd0} >> loop_exponent) + 34'd1;
+    beta_wide  = beta_wide >> 1;
     if (beta_wide > 34'h7FFFFFFF) begin
       beta_magnitude = 32'h7FFFFFFF;
     end else begin
@@ -500,9 +518,7 @@ module reflector (
     alpha_conj_im_next = -$signed({entry_im[3][23], entry_im[3]});
   end
 
-  logic [31:0]        beta_9;
-  logic signed [25:0] alpha_conj_re;   // offsets 9..12
-  logic signed [24:0] alpha_conj_im;
+  logic [31:0] beta_9;
 
   always_ff @(posedge clk) begin
     beta_9 <= beta_magnitude;
@@ -522,150 +538,40 @@ module reflector (
     end else begin
       rkk_valid <= live[9];
       if (live[9]) begin
-        rkk_slot <= slot_tag[9];
-        rkk_col  <= {1'b0, pivot_tag[9]};
-        rkk_row  <= {1'b0, step_tag[9]};
+        rkk_slot <= loop_slot;
+        rkk_col  <= {1'b0, loop_pivot};
+        rkk_row  <= {1'b0, loop_step};
       end
     end
   end
 
+  // rkk_data is only taken with rkk_valid, so it is written every cycle.
   always_ff @(posedge clk) begin
-    if (live[9]) begin
-      if (zero_tag[9]) begin
-        rkk_data <= '0;
-      end else if (first_positive) begin
-        rkk_data <= {32'(-beta_9), 32'd0};
-      end else begin
-        rkk_data <= {beta_9, 32'd0};
-      end
-      neg_q[slot_tag[9]][step_tag[9]] <= !zero_tag[9] && first_positive && beta_9 != '0;
-    end
-  end
-
-  // ALPHA MULTIPLIER (offsets 8-13)
-  // Two multipliers serve |alpha|^2 and tau:
-  //   8: s^2 + 2 |Re x_k| s + |x_k|^2 -> |alpha|^2     9: conj(alpha) * r1 -> conj(tau)
-  //   11, 12: conj(tau) * conj(alpha)
-  // conj(tau) = -rnd(P, 25) for a negative x_k is taken as (2^24 - 1 - P) >> 25.
-  logic signed [25:0] alpha_a0;
-  logic signed [21:0] alpha_b0;
-  logic signed [25:0] alpha_a1;
-  logic signed [21:0] alpha_b1;
-  logic signed [25:0] alpha_a0_next;
-  logic signed [21:0] alpha_b0_next;
-  logic signed [25:0] alpha_a1_next;
-  logic signed [21:0] alpha_b1_next;
-  logic signed [49:0] alpha_addend;
-  logic signed [49:0] alpha_sum;
-  logic signed [49:0] alpha_sum1;
-  logic signed [20:0] tau_conj_re;   // offsets 11..12
-  logic signed [20:0] tau_conj_im;
-
-  always_comb begin
-    alpha_a0_next = '0;
-    alpha_b0_next = '0;
-    alpha_a1_next = '0;
-    alpha_b1_next = '0;
-    if (live[7]) begin
-      alpha_a0_next = alpha_a0_next | {5'd0, root_sum[38:18]};
-      alpha_b0_next = alpha_b0_next | {1'b0, root_sum[38:18]};
-      alpha_a1_next = alpha_a1_next | {1'b0, first_magnitude, 1'b0};
-      alpha_b1_next = alpha_b1_next | {1'b0, root_sum[38:18]};
-    end
-    if (live[8]) begin
-      alpha_a0_next = alpha_a0_next | alpha_conj_re_next;
-      alpha_b0_next = alpha_b0_next | {2'd0, inverse_root};
-      alpha_a1_next = alpha_a1_next | {alpha_conj_im_next[24], alpha_conj_im_next};
-      alpha_b1_next = alpha_b1_next | {2'd0, inverse_root};
-    end
-    if (live[10]) begin
-      alpha_a0_next = alpha_a0_next | alpha_conj_re;
-      alpha_b0_next = alpha_b0_next | {alpha_sum[45], alpha_sum[45:25]};
-      alpha_a1_next = alpha_a1_next | {alpha_conj_im[24], alpha_conj_im};
-      alpha_b1_next = alpha_b1_next | {alpha_sum1[45], alpha_sum1[45:25]};
-    end
-    if (live[11]) begin
-      alpha_a0_next = alpha_a0_next | {alpha_conj_im[24], alpha_conj_im};
-      alpha_b0_next = alpha_b0_next | {tau_conj_re[20], tau_conj_re};
-      alpha_a1_next = alpha_a1_next | alpha_conj_re;
-      alpha_b1_next = alpha_b1_next | {tau_conj_im[20], tau_conj_im};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    alpha_a0 <= alpha_a0_next;
-    alpha_b0 <= alpha_b0_next;
-    alpha_a1 <= alpha_a1_next;
-    alpha_b1 <= alpha_b1_next;
-  end
-
-  // Second stage controls, set one cycle ahead; |x_k|^2 comes straight from the root multiplier.
-  logic alpha_negate0;
-  logic alpha_negate1;
-  logic alpha_join;
-
-  always_ff @(posedge clk) begin
-    alpha_negate0 <= live[9] && !first_positive;
-    alpha_negate1 <= live[9] && !first_positive || live[11];
-    alpha_join    <= !live[9];
-    if (live[8]) begin
-      alpha_addend <= root_sum;
-    end else if (live[9]) begin
-      alpha_addend <= first_positive ? 50'sd16777216 : 50'sd16777215;
+    if (loop_zero) begin
+      rkk_data <= '0;
+    end else if (first_positive) begin
+      rkk_data <= {32'(-beta_9), 32'd0};
     end else begin
-      alpha_addend <= 50'sd16384;
+      rkk_data <= {beta_9, 32'd0};
     end
-  end
-
-  refl_mac #(
-    .A_WIDTH  (26),
-    .B_WIDTH  (22),
-    .SUM_WIDTH(50),
-    .TERMS    (2)
-  ) u_alpha_unit (
-    .clk    (clk),
-    .a0     (alpha_a0),
-    .b0     (alpha_b0),
-    .a1     (alpha_a1),
-    .b1     (alpha_b1),
-    .negate0(alpha_negate0),
-    .negate1(alpha_negate1),
-    .join1  (alpha_join),
-    .addend (alpha_addend),
-    .sum    (alpha_sum),
-    .sum1   (alpha_sum1)
-  );
-
-  logic [47:0]        alpha_power;      // offset 10
-  logic signed [28:0] tau_alpha_re;     // offsets 13..16
-  logic signed [28:0] tau_alpha_im;     // offsets 14..16
-
-  always_ff @(posedge clk) begin
-    alpha_power <= alpha_sum[47:0];
-    tau_conj_re <= alpha_sum[45:25];
-    tau_conj_im <= alpha_sum1[45:25];
-    if (live[12]) begin
-      tau_alpha_re <= alpha_sum[43:15];
-    end
-    if (live[13]) begin
-      tau_alpha_im <= alpha_sum[43:15];
+    if (live[9]) begin
+      neg_q[loop_slot][loop_step] <= !loop_zero && first_positive && beta_9 != '0;
     end
   end
 
   // OFFSET 10: NORMALIZED |ALPHA|^2
+  // The mantissa and its reciprocal seed go to the v unit in the same cycle.
   logic [3:0]  alpha_zeros;
   logic [47:0] alpha_normalized;
 
   always_comb begin
-    alpha_zeros      = leading_zeros48(alpha_power);
-    alpha_normalized = alpha_power << alpha_zeros;
+    alpha_zeros      = leading_zeros48(product_q);
+    alpha_normalized = product_q << alpha_zeros;
   end
 
-  logic [19:0] alpha_mantissa;     // offset 11
-  logic [3:0]  reciprocal_shift;   // offsets 11..16, 47 - msb
+  logic [3:0]  reciprocal_shift;   // offsets 11..21, 47 - msb
 
   always_ff @(posedge clk) begin
-    alpha_mantissa <= alpha_normalized[47:28];
     if (live[10]) begin
       reciprocal_shift <= alpha_zeros;
     end
@@ -681,174 +587,199 @@ module reflector (
 
   always_ff @(posedge clk) begin
     if (live[11]) begin
-      if (zero_tag[11]) begin
-        w_first_re_q[slot_tag[11]] <= '0;
-        w_first_im_q[slot_tag[11]] <= '0;
+      if (loop_zero) begin
+        w_first_re_q[loop_slot] <= '0;
+        w_first_im_q[loop_slot] <= '0;
       end else begin
-        w_first_re_q[slot_tag[11]] <= saturate18(24'(tau_conj_re));
-        w_first_im_q[slot_tag[11]] <= saturate18(24'(tau_conj_im));
+        w_first_re_q[loop_slot] <= saturate18(24'(tau_conj_re));
+        w_first_im_q[loop_slot] <= saturate18(24'(tau_conj_im));
       end
     end
   end
 
-  // RECIPROCAL MULTIPLIER (offsets 12-15)
-  //   12: am * q0 -> u2     14: q0 * u2 -> q1
-  // u2 = 2^21 - rnd(am * q0, 11) is taken as (2^32 + 2^10 - 1 - am * q0) >> 11.
-  logic signed [21:0] reciprocal_a;
-  logic signed [12:0] reciprocal_b;
-  logic signed [21:0] reciprocal_a_next;
-  logic signed [12:0] reciprocal_b_next;
-  logic [11:0]        reciprocal_seed;   // offsets 12..13
-  logic signed [34:0] reciprocal_sum;
+  // SCALE MULTIPLIERS (offsets 11-21)
+  // Two complex units of three products each, one for v and one for w, share their first
+  // operands. The v unit also takes the reciprocal. Products that a step does not use get
+  // zero operands:
+  //   11: am * q0 -> u2 (v unit)     13: q0 * u2 -> q1 (v unit)
+  //   15: g = rnd(conj(alpha) * q1, msb - 20) and h = rnd(conj(tau) conj(alpha) * q1, msb - 20)
+  //   18..21: v and w of entries 1..4 as x * g and x * h
+  // u2 = 2^21 - rnd(am * q0, 11) is taken as (2^32 + 2^10 - 1 + (-am) * q0) >> 11. msb is the top
+  // set bit of |alpha|^2; g and h are rounded at bit 27 - (47 - msb) and taken from a window of
+  // the sums that is shifted into place at offset 17. The sums of v and w are registered
+  // before they are saturated and written.
+  logic signed [23:0]  scale_a1;            // -am, u2, q1 or Re(x)
+  logic signed [23:0]  scale_a2;            // Im(x)
+  logic signed [24:0]  scale_a3;            // q1 or Re(x) + Im(x)
+  logic signed [25:0]  v_b1;                // q0, Re(conj(alpha)), Re(g)
+  logic signed [23:0]  v_b2;                // Im(g)
+  logic signed [24:0]  v_b3;                // Im(conj(alpha)), Re(g) + Im(g)
+  logic signed [28:0]  w_b1;                // Re(conj(tau) conj(alpha)), Re(h)
+  logic signed [23:0]  w_b2;                // Im(h)
+  logic signed [28:0]  w_b3;                // Im(conj(tau) conj(alpha)), Re(h) + Im(h)
+  logic                entry_load;
+  logic signed [50:0]  v_re_sum;
+  logic signed [50:0]  v_im_sum;
+  logic signed [50:0]  w_re_sum;
+  logic signed [50:0]  w_im_sum;
+  logic [19:0]         alpha_mantissa;
+  logic [31:0]         g_re_window;         // offset 17
+  logic [31:0]         g_im_window;
+  logic [31:0]         h_re_window;
+  logic [31:0]         h_im_window;
+  logic [8:0]          window_select;       // one-hot 47 - msb, none for a zero norm
+  logic signed [23:0]  g_re;
+  logic signed [23:0]  g_im;
+  logic signed [23:0]  h_re;
+  logic signed [23:0]  h_im;
 
-  always_comb begin
-    reciprocal_a_next = '0;
-    reciprocal_b_next = '0;
-    if (live[11]) begin
-      reciprocal_a_next = reciprocal_a_next | {2'd0, alpha_mantissa};
-      reciprocal_b_next = reciprocal_b_next | {1'b0, RECIPROCAL_TABLE[alpha_mantissa[19:12]]};
+  function automatic logic signed [23:0] scalar_in_place(input logic [31:0] window,
+                                                         input logic [8:0] select);
+    scalar_in_place = '0;
+    for (int shift = 0; shift < 9; shift++) begin
+      scalar_in_place = scalar_in_place | (window[31-shift -: 24] & {24{select[shift]}});
+    end
+  endfunction
+
+  assign g_re = scalar_in_place(g_re_window, window_select);
+  assign g_im = scalar_in_place(g_im_window, window_select);
+  assign h_re = scalar_in_place(h_re_window, window_select);
+  assign h_im = scalar_in_place(h_im_window, window_select);
+
+  assign alpha_mantissa = alpha_normalized[47:28];
+
+  // Entry m is taken from the delay line at offset 16+m.
+  always_ff @(posedge clk) begin
+    if (live[10]) begin
+      scale_a1 <= -$signed({4'd0, alpha_mantissa});
+    end else if (live[12]) begin
+      scale_a1 <= {3'd0, v_re_sum[31:11]};
+    end else if (live[14]) begin
+      scale_a1 <= {4'd0, v_re_sum[31:12]};
+    end else begin
+      scale_a1 <= entry_re[11];
+    end
+    scale_a2 <= entry_load ? entry_im[11] : '0;
+    if (live[14]) begin
+      scale_a3 <= {5'd0, v_re_sum[31:12]};
+    end else if (entry_load) begin
+      scale_a3 <= 25'($signed(entry_re[11])) + 25'($signed(entry_im[11]));
+    end else begin
+      scale_a3 <= '0;
+    end
+    // A zero norm selects no window, so that v and w of entries 1..4 come out zero.
+    if (live[12]) begin
+      window_select <= loop_zero ? '0 : 9'(1) << reciprocal_shift;
+    end
+    g_re_window <= v_re_sum[50:19];
+    g_im_window <= v_im_sum[50:19];
+    h_re_window <= w_re_sum[50:19];
+    h_im_window <= w_im_sum[50:19];
+    if (live[10]) begin
+      v_b1 <= {14'd0, RECIPROCAL_TABLE[alpha_mantissa[19:12]]};
+      v_b2 <= '0;
+    end
+    // conj(tau) conj(alpha) goes from the front unit straight to the w unit.
+    if (live[12]) begin
+      w_b1 <= front_sum[43:15];
     end
     if (live[13]) begin
-      reciprocal_a_next = reciprocal_a_next | {1'b0, reciprocal_sum[31:11]};
-      reciprocal_b_next = reciprocal_b_next | {1'b0, reciprocal_seed};
+      w_b3 <= front_sum[43:15];
+    end
+    if (live[14]) begin
+      v_b1 <= alpha_conj_re;
+      v_b3 <= alpha_conj_im;
+      w_b2 <= '0;
+    end
+    if (live[17]) begin
+      v_b1 <= 26'(g_re);
+      v_b2 <= g_im;
+      v_b3 <= 25'(g_re) + 25'(g_im);
+      w_b1 <= 29'(h_re);
+      w_b2 <= h_im;
+      w_b3 <= 29'(h_re) + 29'(h_im);
     end
   end
 
-  logic               reciprocal_negate;
-  logic signed [34:0] reciprocal_addend;
+  // Addends, negated and set with the operands; second stage controls, set one cycle ahead.
+  // v is rounded at bit 24, w at bit 25.
+  logic [1:0]         scale_complex;   // v, w
+  logic signed [50:0] v_offset;
+  logic signed [50:0] w_offset;
+  logic signed [50:0] scalar_offset;   // g and h round at bit 27 - (47 - msb)
+
+  assign scalar_offset = -(51'sd67108864 >>> reciprocal_shift);
 
   always_ff @(posedge clk) begin
-    reciprocal_negate <= live[12];
-    reciprocal_addend <= live[12] ? (35'sd1 <<< 32) + 35'sd1023 : 35'sd2048;
-    reciprocal_a      <= reciprocal_a_next;
-    reciprocal_b      <= reciprocal_b_next;
-    if (live[11]) begin
-      reciprocal_seed <= RECIPROCAL_TABLE[alpha_mantissa[19:12]];
+    // Two copies of one flag for fan-out; one is also set in a cycle its unit does not use.
+    entry_load       <= live[16] || live[17] || live[18] || live[19];
+    scale_complex[0] <= live[12] || live[18] || live[19] || live[20] || live[21];
+    scale_complex[1] <= live[18] || live[19] || live[20] || live[21];
+    if (live[10]) begin
+      v_offset <= -((51'sd1 <<< 32) + 51'sd1023);
+    end else if (live[12]) begin
+      v_offset <= -51'sd2048;
+    end else if (live[14]) begin
+      v_offset <= scalar_offset;
+    end else begin
+      v_offset <= -51'sd8388608;
     end
+    w_offset <= live[14] ? scalar_offset : -51'sd16777216;
   end
 
-  refl_mac #(
-    .A_WIDTH  (22),
-    .B_WIDTH  (13),
-    .SUM_WIDTH(35)
-  ) u_reciprocal_unit (
+  refl_scale #(
+    .A_WIDTH  (24),
+    .B_WIDTH  (26),
+    .B2_WIDTH (24),
+    .A3_WIDTH (25),
+    .B3_WIDTH (25),
+    .SUM_WIDTH(51)
+  ) u_v_unit (
     .clk    (clk),
-    .a0     (reciprocal_a),
-    .b0     (reciprocal_b),
-    .a1     ('0),
-    .b1     ('0),
-    .negate0(reciprocal_negate),
-    .negate1(1'b0),
-    .join1  (1'b0),
-    .addend (reciprocal_addend),
-    .sum    (reciprocal_sum),
-    .sum1   ()
+    .a1     (scale_a1),
+    .b1     (v_b1),
+    .a2     (scale_a2),
+    .b2     (v_b2),
+    .a3     (scale_a3),
+    .b3     (v_b3),
+    .complex(scale_complex[0]),
+    .offset (v_offset),
+    .sum_re (v_re_sum),
+    .sum_im (v_im_sum)
   );
 
-  logic [19:0] reciprocal;   // offset 16
-
-  always_ff @(posedge clk) begin
-    reciprocal <= reciprocal_sum[31:12];
-  end
-
-  logic signed [25:0] alpha_conj_re_b;   // offsets 13..16
-  logic signed [24:0] alpha_conj_im_b;
-
-  always_ff @(posedge clk) begin
-    if (live[12]) begin
-      alpha_conj_re_b <= alpha_conj_re;
-      alpha_conj_im_b <= alpha_conj_im;
-    end
-  end
-
-  // SCALE MULTIPLIERS (offsets 17-23)
-  // Four units of two products each serve the scalars and then v and w:
-  //   17: g = rnd(conj(alpha) * q1, msb - 20) and h = rnd(conj(tau) conj(alpha) * q1, msb - 20)
-  //   19..22: v and w of entries 1..4 as x * g and x * h
-  // msb is the top set bit of |alpha|^2. q1 is shifted left by 47 - msb beforehand, so that g
-  // and h are taken at a fixed bit.
-  // Unit order: v real, v imaginary, w real, w imaginary.
-  logic [27:0]              scaled_reciprocal;
-  logic signed [3:0][28:0]  scale_a;        // first product, A
-  logic signed [3:0][28:0]  scale_b;        // first product, B: q1 then g or h
-  logic signed [3:0][23:0]  scale_b1;       // second product, B: g or h
-  logic signed [3:0][51:0]  scale_sum;
-  logic signed [3:0][28:0]  scalar_source;  // A of the first product at offset 17
-  logic signed [3:0][23:0]  scalar;         // g and h
-  logic                     scalar_round;   // second stage of the scalars
-
-  assign scaled_reciprocal = 28'(reciprocal) << reciprocal_shift;
-
-  always_comb begin
-    scalar_source[0] = 29'(alpha_conj_re_b);
-    scalar_source[1] = 29'(alpha_conj_im_b);
-    scalar_source[2] = tau_alpha_re;
-    scalar_source[3] = tau_alpha_im;
-    for (int unit = 0; unit < 4; unit++) begin
-      scalar[unit] = scale_sum[unit][50:27];
-    end
-  end
-
-  // Entry m is taken from the delay line at offset 17+m. The second product is zero for the
-  // scalars.
-  always_ff @(posedge clk) begin
-    scalar_round <= live[17];
-    for (int unit = 0; unit < 4; unit++) begin
-      scale_a[unit] <= live[16] ? scalar_source[unit] : 29'($signed(entry_re[12]));
-    end
-    if (live[16]) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        scale_b[unit]  <= {1'b0, scaled_reciprocal};
-        scale_b1[unit] <= '0;
-      end
-    end
-    if (live[18]) begin
-      scale_b[0]  <= 29'($signed(scalar[0]));
-      scale_b1[0] <= scalar[1];
-      scale_b[1]  <= 29'($signed(scalar[1]));
-      scale_b1[1] <= scalar[0];
-      scale_b[2]  <= 29'($signed(scalar[2]));
-      scale_b1[2] <= scalar[3];
-      scale_b[3]  <= 29'($signed(scalar[3]));
-      scale_b1[3] <= scalar[2];
-    end
-  end
-
-  for (genvar unit = 0; unit < 4; unit++) begin : scale_unit
-    // v is rounded at bit 24 and w at bit 25; g and h at bit 27.
-    localparam logic signed [51:0] ROUND = unit < 2 ? 52'sd8388608 : 52'sd16777216;
-
-    refl_mac #(
-      .A_WIDTH  (29),
-      .B_WIDTH  (29),
-      .SUM_WIDTH(52),
-      .TERMS    (2),
-      .A1_WIDTH (24),
-      .B1_WIDTH (24)
-    ) u_scale (
-      .clk    (clk),
-      .a0     (scale_a[unit]),
-      .b0     (scale_b[unit]),
-      .a1     (entry_im[13]),
-      .b1     (scale_b1[unit]),
-      .negate0(1'b0),
-      .negate1(unit % 2 == 0),
-      .join1  (1'b1),
-      .addend (scalar_round ? 52'sd67108864 : ROUND),
-      .sum    (scale_sum[unit]),
-      .sum1   ()
-    );
-  end
+  refl_scale #(
+    .A_WIDTH  (24),
+    .B_WIDTH  (29),
+    .B2_WIDTH (24),
+    .A3_WIDTH (25),
+    .B3_WIDTH (29),
+    .SUM_WIDTH(51)
+  ) u_w_unit (
+    .clk    (clk),
+    .a1     (scale_a1),
+    .b1     (w_b1),
+    .a2     (scale_a2),
+    .b2     (w_b2),
+    .a3     (scale_a3),
+    .b3     (w_b3),
+    .complex(scale_complex[1]),
+    .offset (w_offset),
+    .sum_re (w_re_sum),
+    .sum_im (w_im_sum)
+  );
 
   // The entry written at offset 20+i is entry 1+i.
   logic [1:0] write_slot;   // offsets 20..23
-  logic       write_zero;
   logic [2:0] write_entry;
+  logic [23:0] v_re_result;   // offsets 20..23
+  logic [23:0] v_im_result;
+  logic [23:0] w_re_result;
+  logic [23:0] w_im_result;
 
   always_ff @(posedge clk) begin
     if (live[19]) begin
-      write_slot <= slot_tag[19];
-      write_zero <= zero_tag[19];
+      write_slot <= late_slot;
     end
   end
 
@@ -862,18 +793,15 @@ module reflector (
   end
 
   always_ff @(posedge clk) begin
+    v_re_result <= v_re_sum[47:24];
+    v_im_result <= v_im_sum[47:24];
+    w_re_result <= w_re_sum[48:25];
+    w_im_result <= w_im_sum[48:25];
     if (live[20] || live[21] || live[22] || live[23]) begin
-      if (write_zero) begin
-        v_re_q[write_slot][write_entry] <= '0;
-        v_im_q[write_slot][write_entry] <= '0;
-        w_re_q[write_slot][write_entry] <= '0;
-        w_im_q[write_slot][write_entry] <= '0;
-      end else begin
-        v_re_q[write_slot][write_entry] <= saturate18(scale_sum[0][47:24]);
-        v_im_q[write_slot][write_entry] <= saturate18(scale_sum[1][47:24]);
-        w_re_q[write_slot][write_entry] <= saturate18(scale_sum[2][48:25]);
-        w_im_q[write_slot][write_entry] <= saturate18(scale_sum[3][48:25]);
-      end
+      v_re_q[write_slot][write_entry] <= saturate18(v_re_result);
+      v_im_q[write_slot][write_entry] <= saturate18(v_im_result);
+      w_re_q[write_slot][write_entry] <= saturate18(w_re_result);
+      w_im_q[write_slot][write_entry] <= saturate18(w_im_result);
     end
   end
 
@@ -895,7 +823,7 @@ module reflector (
     end else begin
       vw_valid <= live[23];
       if (live[23]) begin
-        vw_slot <= slot_tag[23];
+        vw_slot <= write_slot;
       end
     end
   end

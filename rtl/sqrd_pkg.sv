@@ -11,7 +11,7 @@ package sqrd_pkg;
   localparam int REFL_PRD_COUNT = 5;
   localparam int REFL_RKK_AT    = 10;
   localparam int REFL_VW_AT     = 24;
-  localparam int REFL_SPACING   = 6;
+  localparam int REFL_SPACING   = 11;
 
   // The last pivot word (m = 4, row 4+p_k) is still sigma << 13, because no step before k
   // touches that row of column p_k. The core answers that read itself and leaves the banks

@@ -8,6 +8,7 @@ rtl/sqrd_core.sv
 rtl/reflector.sv
 rtl/refl_booth.sv
 rtl/refl_mac.sv
+rtl/refl_scale.sv
 rtl/out_stream.sv
 rtl/mbist_sw.sv
 rtl/sram_rf64x64.sv

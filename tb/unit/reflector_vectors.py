@@ -7,7 +7,7 @@ import os
 import random
 
 REPOSITORY = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-MIN_SPACING = 6          # starts of two loops
+MIN_SPACING = 11         # starts of two loops
 SLOT_SPACING = 25        # starts of two loops of one slot (v and w handed over at S+24)
 MASK42 = (1 << 42) - 1
 
@@ -128,7 +128,7 @@ def to_hex(value, bits):
     return format(value & ((1 << bits) - 1), "x")
 
 
-def generate(reference, loops, seed, corrupt, spacing):
+def generate(reference, loops, seed, corrupt, spacing, fixed):
     rng = random.Random(seed)
     lines = []
     slot_step = [0, 0, 0, 0]
@@ -191,7 +191,7 @@ def generate(reference, loops, seed, corrupt, spacing):
         slot_pivots[slot].append(pivot)
         slot_step[slot] = (step + 1) % 4
         slot_last[slot] = start
-        start += spacing + rng.choice([0, 0, 0, 0, 1, 2, 3, 7])
+        start += spacing if fixed else spacing + rng.choice([0, 0, 0, 0, 1, 2, 3, 7])
     return lines
 
 
@@ -206,10 +206,13 @@ def main():
                         help="flip one expected bit, to see the bench fail")
     parser.add_argument("--spacing", type=int, default=MIN_SPACING,
                         help="least cycles between two starts")
+    parser.add_argument("--fixed", action="store_true",
+                        help="start every loop exactly --spacing cycles after the last")
     args = parser.parse_args()
 
     reference = Reference(load_model(args.model))
-    lines = generate(reference, args.loops, args.seed, args.corrupt, args.spacing)
+    lines = generate(reference, args.loops, args.seed, args.corrupt, args.spacing,
+                     args.fixed)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
