@@ -6,6 +6,7 @@ module iso_clamps #(
   input  logic                  iso_q,
   input  logic                  iso_q_det,
   input  logic                  rst_n,
+  input  logic                  rst_det_n,
   input  logic                  test_mode,
   input  logic [CTRL_WIDTH-1:0] ctrl_in,
   output logic [CTRL_WIDTH-1:0] ctrl_out,
@@ -19,7 +20,7 @@ module iso_clamps #(
   logic det_iso_n;
 
   assign ctrl_iso_n = !((iso_q || !rst_n) && !test_mode);
-  assign det_iso_n  = !((iso_q_det || !rst_n) && !test_mode);
+  assign det_iso_n  = !((iso_q_det || !rst_det_n) && !test_mode);
 
   // CONTROL AND STATUS GROUP
   for (genvar i = 0; i < CTRL_WIDTH; i++) begin : g_ctrl

@@ -24,9 +24,6 @@ module out_stream (
   output logic        idle
 );
 
-  // Words in the read pipeline, the skid entries and the port register never exceed CAPACITY.
-  localparam int CAPACITY = 3;
-
   // ORDER TABLE
   logic [7:0] order_table [2][32];
 
@@ -83,15 +80,16 @@ module out_stream (
   end
 
   // CREDIT
-  // The departing beat is counted, so a steady stream needs no fourth buffer.
+  // det_ready arrives late in the cycle, so the launch counts every held word, the one leaving
+  // included, and the skid has room for one more.
+  localparam int CAPACITY = 4;
+
   logic       arrive_valid;
   logic [1:0] skid_count;
-  logic       depart;
   logic [2:0] held;
 
-  assign depart = det_valid && det_ready;
   assign held   = 3'(rd_ce) + 3'(arrive_valid) + 3'(skid_count) + 3'(det_valid);
-  assign launch = active && ((held - 3'(depart)) < 3'(CAPACITY));
+  assign launch = active && (held < 3'(CAPACITY));
 
   // READ LAUNCH
   typedef struct packed {
@@ -141,45 +139,48 @@ module out_stream (
   assign streaming[1] = (active || rd_ce) && bank;
 
   // SKID AND PORT REGISTERS
+  // The skid is a ring, so det_ready only moves its pointers and enables the port registers.
   typedef struct packed {
     logic [95:0] data;
     tag_t        tag;
   } beat_t;
 
-  beat_t arrive_beat;
-  beat_t skid [2];
-  logic  port_free;
-  logic  from_skid;
-  logic  from_arrival;
-  logic  push;
+  beat_t      arrive_beat;
+  beat_t      skid [3];
+  beat_t      next_beat;
+  logic [1:0] skid_write;
+  logic [1:0] skid_read;
+  logic       port_free;
+  logic       skid_pop;
+  logic       push;
 
   assign arrive_beat.data = {rdata_r, rdata_q};
   assign arrive_beat.tag  = arrive_tag;
 
-  assign port_free    = !det_valid || det_ready;
-  assign from_skid    = port_free && (skid_count != 2'd0);
-  assign from_arrival = port_free && (skid_count == 2'd0) && arrive_valid;
-  assign push         = arrive_valid && !from_arrival;
+  assign port_free = !det_valid || det_ready;
+  assign skid_pop  = port_free && (skid_count != 2'd0);
+  assign push      = arrive_valid && ((skid_count != 2'd0) || !port_free);
+  assign next_beat = (skid_count != 2'd0) ? skid[skid_read] : arrive_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
-      skid[0]    <= '0;
-      skid[1]    <= '0;
+      skid_write <= 2'd0;
+      skid_read  <= 2'd0;
     end else begin
-      skid_count <= skid_count + 2'(push) - 2'(from_skid);
-      if (from_skid) begin
-        skid[0] <= (push && (skid_count == 2'd1)) ? arrive_beat : skid[1];
-        if (push && (skid_count == 2'd2)) begin
-          skid[1] <= arrive_beat;
-        end
-      end else if (push) begin
-        if (skid_count == 2'd0) begin
-          skid[0] <= arrive_beat;
-        end else begin
-          skid[1] <= arrive_beat;
-        end
+      skid_count <= skid_count + 2'(push) - 2'(skid_pop);
+      if (push) begin
+        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
       end
+      if (skid_pop) begin
+        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      skid[skid_write] <= arrive_beat;
     end
   end
 
@@ -191,18 +192,11 @@ module out_stream (
       det_last  <= 1'b0;
       det_eos   <= 1'b0;
     end else if (port_free) begin
-      det_valid <= from_skid || from_arrival;
-      if (from_skid) begin
-        det_data  <= skid[0].data;
-        det_order <= skid[0].tag.order;
-        det_last  <= skid[0].tag.last;
-        det_eos   <= skid[0].tag.eos;
-      end else if (from_arrival) begin
-        det_data  <= arrive_beat.data;
-        det_order <= arrive_beat.tag.order;
-        det_last  <= arrive_beat.tag.last;
-        det_eos   <= arrive_beat.tag.eos;
-      end
+      det_valid <= (skid_count != 2'd0) || arrive_valid;
+      det_data  <= next_beat.data;
+      det_order <= next_beat.tag.order;
+      det_last  <= next_beat.tag.last;
+      det_eos   <= next_beat.tag.eos;
     end
   end
 

@@ -82,6 +82,17 @@ module sqrd_aon #(
     .rst_n_out (rst_clk_n)
   );
 
+  // The detector clamps take their own copy, placed beside them at the east end of the strip,
+  // so the reset term of their enable does not cross the die inside the 311 ps port path.
+  logic rst_det_n;
+
+  rst_sync u_rst_det (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_det_n)
+  );
+
   rst_sync u_rst_hclk (
     .clk       (hclk),
     .rst_n     (rst_n),
@@ -115,6 +126,7 @@ module sqrd_aon #(
     .iso_q     (iso_q),
     .iso_q_det (iso_q_det),
     .rst_n     (rst_clk_n),
+    .rst_det_n (rst_det_n),
     .test_mode (test_mode),
     .ctrl_in   ({core_drain_ack, core_busy, core_ld_rd_en, core_ld_rd_bank, core_ld_rd_addr,
                  core_ld_take, core_perf_ack, core_perf_tones, core_perf_lane_busy,
