@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix or the
+reason for none, and the testbench run or check that covers it. Bench runs
+are named as in the testbench.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The update used tau where the reflector with real beta needs
+       conj(tau). With x_k = 1+i, sigma = 1 and y_k = 2, R(k,j) came out as
+       2(1+i)/sqrt(3) instead of 2(1-i)/sqrt(3), so nearly every tone had a
+       wrong R and Q1^H.
+     - high
+     - Update y = y - w (v^H y) with w = conj(tau) v, formed once a step.
+     - model check against double-precision QR, and every run, which
+       compares each entry with the model
+   * - R2
+     - One cycle between dot product and update: a three-stage complex MAC
+       idles about 4 cycles a job, 302 to 346 lane cycles a tone against 320.
+     - high
+     - Two column buffers a lane, H and E jobs interleaved, w precomputed.
+     - workload (matrix_cycles x lanes at most 320)
+   * - R3
+     - Every job read v from the pivot column's bank, up to 28 reads a step
+       on one port.
+     - high
+     - v and w of every slot held in reflector registers, and the bank map
+       (c + c/4 + t) mod 4.
+     - pivots, and the bank port assertion in every run
+   * - R4
+     - The loop left out abs2(x_k - beta) and needed a second reciprocal:
+       31 cycles against 28.
+     - high
+     - Inverse square root beside SRAM trip 1, tau from 1/norm(x), loop
+       tabulated at 28.
+     - loop assertion in every run
+   * - R5
+     - A tone delayed by a bank conflict could leave after a later one and be
+       paired with the wrong receive vector.
+     - high
+     - Static timetable: a started tone never stalls, and its output
+       position is its arrival index.
+     - pivots, workload
+   * - R6
+     - Wake-up waited for "loader idle" from the core while the clamps held
+       it, so the first boot never left isolation.
+     - high
+     - Isolation released a fixed count after the switched reset, then
+       ``core_run``. Nothing is read from the core while isolated.
+     - sleep, isolation simulation
+   * - R7
+     - ``hresetn`` alone reset the sequencer, isolated the datapath in
+       mid-tone and lost the input bank's position.
+     - high
+     - Sequencer reset by ``rst_n``. Bank ownership and the next tone kept
+       in the input writer.
+     - rst_ahb
+   * - R8
+     - In shift, the switched scan outputs passed clamps enabled by a scanned
+       flop, so half the unload bits read 0.
+     - medium
+     - Clamp enable is ``iso_q AND NOT test_mode``.
+     - scan shift simulation with a random isolation state
+   * - R9
+     - An AHB transfer in the first cycle after ``hresetn`` met a slave still
+       in a reset synchronizer and was lost with OKAY.
+     - medium
+     - ``hresetn`` used directly as a synchronous reset.
+     - rst_ahb
+   * - R10
+     - sigma = 0 with a zero column gave 0/0 in tau and corrupted the other
+       columns. A dependent H drove a norm negative.
+     - high
+     - A zero pivot gives v = e_k and w = 0, norms are never negative, and
+       ties take the lowest index.
+     - degenerate
+   * - R11
+     - A lane with 32-bit products is 10,000 to 12,000 cells, 61,000 to
+       75,000 in all against about 48,000.
+     - high
+     - Products of 20 x 18 bits on rounded operands, three real multipliers,
+       32-bit storage.
+     - first synthesis cell count, model accuracy check
+   * - R12
+     - The kit gives a register file 6.1 mW with both clocks running, not
+       2 mW, so the VDD_SW and VSS bumps would be overloaded.
+     - medium
+     - Register file clocks gated by their enables, no macro power added,
+       a power and bump table, and VSS beside VDD_AON on the south row.
+     - sign-off power and IR from the first routed layout
+   * - L1
+     - Full-scale R reaches about 92,700 input units and Q1^H 1.0.
+     - medium
+     - R shifted right by 2, every output saturates.
+     - fullscale
+   * - L2
+     - A symbol of 3,276 tones left 12 tones waiting in an output bank.
+     - medium
+     - The end of a symbol closes the output bank.
+     - symbols
+   * - L3
+     - Estimator and detector port registers 170 um apart on one clock, one
+       behind the switched gate.
+     - medium
+     - Tree balanced across the gate for port registers.
+     - sign-off clock skew check
+   * - L4
+     - About five hold buffers an SRAM input (3,500 cells) were not counted.
+     - low
+     - Counted in the size and the pocket area.
+     - first routed layout cell count
+   * - L5
+     - ``det_order`` came from a table 100 um away inside the 311 ps path.
+     - medium
+     - Every detector output leaves a port register.
+     - sign-off port timing
+   * - L6
+     - A 48.6 um pocket left 6.6 um of halo beside a 42 um SRAM.
+     - low
+     - Pocket about 54 um deep.
+     - floorplan check
+   * - L7
+     - Memory BIST could restart after ``rst_n`` over banks being filled, and
+       poll forever on a powered-off domain.
+     - medium
+     - The input test is granted only with both input banks empty. The
+       switched test starts only when idle and is refused at once while
+       isolated.
+     - bist
+   * - L8
+     - A toggle crossing with one side reset replays its last event.
+     - medium
+     - Four-phase handshakes, both ends on one reset.
+     - rst_core, rst_ahb, sign-off crossing check
+   * - L9
+     - Stop request and idle status crossed as separate levels and could
+       race.
+     - medium
+     - Four-phase drained handshake.
+     - sleep
+   * - L10
+     - ``func_swoff`` keeps the switched clock running, so the switched paths
+       are timed twice.
+     - low
+     - None: it is only pessimistic.
+     - sign-off timing
+   * - L11
+     - beta comes from the lanes' norm rather than the five words read.
+     - low
+     - None. The words read would cut the sigma-0 Q1^H error but cost loop
+       cycles, and the model's bound covers the error.
+     - model accuracy check
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Dynamic bank arbitration stalls tones on conflicts, needs order
+       recovery and leaves the loop length data-dependent.
+     - high
+     - Static modulo timetable: no conflict stalls, order kept by
+       construction, loop fixed.
+     - workload, pivots, and the bank port and loop assertions in every run
+   * - D1
+     - A sleep request inside an output bank strands its finished tones
+       until the next tone, which never comes.
+     - high
+     - The partial output bank closes when ``core_run`` falls.
+     - sleep
+   * - D2
+     - On correlated columns the downdated norm is swamped by rounding and
+       picks the wrong pivot.
+     - high
+     - Norms are sums of squares of the updated entries.
+     - model check correlated case, degenerate
+   * - D3
+     - After ``rst_n`` alone the input writer can start mid-tone and lose
+       tone alignment for good.
+     - high
+     - ``est_first`` port. Beats are discarded until it.
+     - rst_core
+   * - D4
+     - After a reset ``pwr_sleep_ack`` stays high while the datapath wakes up.
+     - medium
+     - The ack is lowered as the first step of wake-up.
+     - sleep
+   * - D5
+     - Input SRAM BIST overwrites estimates waiting in the input banks.
+     - high
+     - Granted only with both input banks empty, and ``est_ready`` low
+       during the test.
+     - bist
+   * - D6
+     - The next reflector overwrites v and w while E jobs of the step still
+       need them.
+     - high
+     - The timetable issues every update of step k before the loop of
+       step k+1 starts, and v and w are rewritten only from S+11 of that loop.
+     - RTL assertion in every run

@@ -1,0 +1,684 @@
+.. include:: figures.txt
+
+Vercelli-SQRD specification
+===========================
+
+Vercelli-SQRD computes, for every tone of a 4x4 MIMO link, the sorted MMSE QR
+decomposition that the detector needs: an upper-triangular R with a real,
+non-negative diagonal, the conjugate transpose of the top 4x4 block of Q
+(Q1^H), and the layer order. It is one flat block in ASAP7 clocked at
+1.125 GHz (889 ps). The datapath sits on the switched rail VDD_SW, and a small
+always-on part on VDD_AON keeps the estimator port, the input buffers, the
+register file and the power sequencer alive while VDD_SW is off.
+
+We follow the system model y = Hs + n of "Implementation of K-Best Sphere
+Decoder Based on Multistage Tree Structure" (section 2.1.1) and of "Exploration
+of Soft-Output MIMO Detector Implementations on Massive Parallel Processors"
+(section 2.1). The detector's side of the contract is section 2.2.2 of the
+latter: it searches on an upper-triangular R with the rotated receive vector
+Q^H y, which the detector forms itself from our Q1^H. The Givens array of the
+thesis (section 5.1.1) is not what we build, but we keep its idea of carrying
+an identity block through the same rotations to obtain Q.
+
+The ports, beat layouts and registers are specified in ``interface.rst``.
+
+
+Algorithm
+---------
+
+For each tone we build the 8x8 complex working matrix [H; sigma I, E]. Its
+four H columns hold H over sigma I (sigma on row 4+j of column j), and its four
+E columns hold the 4x4 identity over four zero rows. Four Householder steps
+k = 0..3 follow:
+
+- Select the remaining H column of least squared norm (ties take the lowest
+  column index). Its index is the pivot p_k, the layer of step k.
+- Build a reflector from rows k..7 of the pivot column x.
+- Apply it to every H column not yet pivoted and to the four E columns.
+
+After step 3 the top four rows hold R in the H columns (column j of R is H
+column p_j) and Q1^H in the E columns. The pivots p_0..p_3 are the layer
+order, so H P = Q1 R with P the permutation of the pivots.
+
+We use the complex reflector with a real beta:
+
+- beta = -sign(Re x_k) norm(x), with sign(0) = +1,
+- tau = (beta - x_k) / beta,
+- v = x / (x_k - beta), so v_k = 1.
+
+This reflector is not Hermitian, so every column y is updated with its
+conjugate transpose, y = y - w (v^H y) with w = conj(tau) v. The reflector
+unit forms v and w once a step. R(k,k) is beta. A final sign fix makes every
+diagonal entry of R non-negative: where beta < 0 the unloader negates row k of
+R and the same row of Q1^H.
+
+Degenerate inputs are defined and the reference model follows the same rules:
+
+- Squared norms are never negative. The norm of a column for step k+1 is the
+  sum of squares of its entries just updated in step k, plus its own sigma
+  entry. It is not a downdate of the previous norm. On correlated columns a
+  downdate subtracts two nearly equal numbers, and rounding swamps the
+  residual that decides the next pivot.
+- Norms saturate at 2^42 - 1.
+- A pivot of norm 0 (possible only with sigma = 0) gives v = 1 at row k and 0
+  elsewhere, w = 0, R(k,k) = 0 and no sign fix. No reciprocal is formed,
+  and the other columns are left as they are.
+- Equal norms select the lowest column index.
+
+Sparsity
+~~~~~~~~
+
+The lower four rows start as sigma I, so most of them stay zero. At step k the
+nonzero rows of any column lie in rows_k = [k, .., 3, 4+p_0, .., 4+p_k], five
+rows at every step, which we index by position m = 0..4. The reflector of
+step k has nonzero entries only there. A column job therefore reads positions
+m = 0..3 (row 4+p_k is still zero in every column other than the pivot),
+forms the dot product v^H y in 4 complex MACs, and writes all five positions
+in 5 complex MACs. Step-0 E jobs need no dot product, because v^H e_j is
+conj(v_j), and read nothing.
+
+
+Fixed-point formats
+-------------------
+
+The model and the RTL are bit-exact. Every operation is an exact integer
+product or sum followed by a rounding and a saturation, so the order of a sum
+does not matter.
+
+- Rounding by s bits is round half up: add 2^(s-1), then shift right
+  arithmetically. A negative s is a left shift.
+- Saturation to b bits clips to [-2^(b-1), 2^(b-1) - 1], the real and
+  imaginary parts apart.
+
+================  ========  =====================================================
+quantity          bits      format
+================  ========  =====================================================
+input entry h     16        signed, input units
+sigma             16        unsigned, input units
+H working word    32 + 32   h << 13 (13 fractional bits, input units)
+E working word    32 + 32   1.0 = 2^30
+operand r20(y)    20 + 20   y rounded by 12 bits, saturated to 20 (LSB 0.5 unit)
+v                 18 + 18   Q1.16, v at position 0 is exactly 2^16
+w                 18 + 18   Q2.15, w at position 0 is conj(tau)
+dot product       20 + 20   r20 scale
+accumulator       40 + 40   exact sum of four 18 x 20 products
+squared norm      42        r20 units squared, saturated at 2^42 - 1
+R output          16        R_SHIFT = 15, LSB 4 input units
+Q1^H output       16        Q_SHIFT = 15, Q0.15
+================  ========  =====================================================
+
+Lane job
+~~~~~~~~
+
+A job of step k takes the column's 32-bit words y_m at rows_k, with y_4 = 0 on
+entry:
+
+- dot = sat20(round16(sum over m = 0..3 of conj(v_m) r20(y_m))),
+- for a step-0 E job of column j, dot = conj(v_j) << 2 instead,
+- y_m = sat32(y_m - round3(w_m dot)) for m = 0..4.
+
+An H job also returns the column's new squared norm, the sum over m = 1..4 of
+abs2(r20(y_m)), where abs2(z) = (Re z)^2 + (Im z)^2. The norm that the next
+step compares adds (2 sigma)^2, the column's own sigma entry in r20 units. The
+initial norms formed by the loader are the sum over rows 0..3 of
+abs2(r20(h << 13)) plus (2 sigma)^2.
+
+Reflector
+~~~~~~~~~
+
+The reflector takes the five pivot words x_m and the pivot norm n (after
+saturation). A zero norm gives the degenerate result above. Otherwise:
+
+- Normalize: the smallest e with n 4^e >= 2^40 gives nn = n 4^e in
+  [2^40, 2^42), and the pivot words become xh_m = sat24(round_(12-e)(x_m)).
+- Inverse square root by table and one Newton step. The table has 192
+  entries, TAB_R[i] = floor(sqrt(floor(2^31 / (2i + 1)))) for i = 64..255,
+  indexed by nn >> 34. With r0 = TAB_R[nn >> 34] and xs = nn >> 22:
+  z = round22(xs r0^2), r1 = round13(r0 (3 * 2^20 - z)), and
+  s = round18(xs r1) is norm(x) on the xh scale.
+- beta = -s when Re xh_0 >= 0, else +s, and a = xh_0 - beta.
+- Reciprocal of abs2(a) by table and one Newton step. With L the index of
+  the leading one of abs2(a) and am = abs2(a) >> (L - 19), the table has 128
+  entries, TAB_Q[j] = (floor(2^21 / (2j + 1)) + 1) >> 1 for j = 128..255,
+  indexed by am >> 12. With q0 = TAB_Q[am >> 12]: p = round11(am q0) and
+  q1 = round12(q0 (2^21 - p)).
+- conj(tau) = ct = +-round25(conj(a) r1) (Q2.15, negated when beta > 0),
+  g = round_(L-20)(conj(a) q1) and h = round_(L-20)(round15(ct conj(a)) q1).
+- v_m = sat18(round24(xh_m g)) and w_m = sat18(round25(xh_m h)) for
+  m = 1..4, with v_0 = 2^16 and w_0 = sat18(ct).
+- R(k,k) = sat32(round_(e-12)(s)) on the working scale, negative when
+  Re xh_0 >= 0. A negative R(k,k) sets the sign-fix flag of row k.
+
+Both tables are built by constant functions in the RTL. The reflector forms
+tau from r1, so it needs no second reciprocal.
+
+Output scaling
+~~~~~~~~~~~~~~
+
+Every output is rounded by 15 bits and saturated to 16 bits, after the sign
+fix:
+
+- R leaves with a right shift of 2 from input units, so its LSB is 4 input
+  units. A full-scale H with sigma 65535 has column norms up to about 113,500
+  input units, or 28,378 LSB, so R never saturates. The diagonal is real and
+  non-negative.
+- Q1^H leaves as Q0.15, and an entry of exactly 1.0 saturates to 32767.
+
+Accuracy
+~~~~~~~~
+
+The model is checked against a double-precision QR of H_ext P in its own
+pivot order. With F the Frobenius norm of H_ext and e = 4 + F / 2^13, both in
+input units, and d_r the least double-precision R(k,k) for k <= r, it holds
+these bounds:
+
+=========  ================================================================
+output     bound
+=========  ================================================================
+R(i,j)     1 + (e/4) max(1, norm(R(i:3, j)) / d_i) output LSB
+Q1^H(r,c)  2^-16 + e / d_r
+order      each pivot's remaining norm is the least within e, widened by
+           1 + (largest column norm) / d_(k-1) after step 0
+sigma = 0  abs(Q1^H H P - R) <= 24 + F / 2^13 input units, and
+           abs(Q1^H Q1 - I)(r,c) <= 2^-12 + e / d_r + e / d_c
+=========  ================================================================
+
+Over 10,014 tones (10,000 random, 14 designed, ``check_accuracy.py`` in
+``model/``) all bounds held, at worst 0.39 of the R bound and 0.38 of the
+Q1^H bound. On well-conditioned channels (least
+R(k,k) at least F/16 and at least 1024 input units) R is within 1.76 LSB and
+Q1^H within 29 LSB of Q0.15. The Q1^H error grows as 1/R(k,k): random
+channels at sigma = 0 with an R(k,k) of a few input units reached 6,449 LSB,
+and a rank-deficient H at sigma = 0 whose rounded residual is not exactly
+zero builds a reflector from rounding noise, with a Q1^H row that is not
+unitary. Only an exact zero norm takes the degenerate path. Both inverses are
+within about 2^-15 relative, so each reflector is unitary to about 2^-14.3,
+about one Q1^H LSB a step.
+
+Units
+-----
+
+Every unit is one module in its own file. Clock gates, synchronizers, clamps
+and SRAMs sit behind wrappers (``cg_icg``, ``sync_2ff``, ``rst_sync``,
+``iso_clamp_lo``, ``sram_256x64``, ``sram_256x32``, ``sram_rf64x64``).
+
+================  ======  =====  ====================================================
+unit              domain  clock  function
+================  ======  =====  ====================================================
+``ahb_slave``     AON     hclk   AHB-Lite slave, registers, crossings to clk
+``power_seq``     AON     hclk   power handshake, isolation, switched reset, clock enable
+``in_writer``     AON     clk    estimator port, input ping-pong, sigma per bank
+``mbist_aon``     AON     clk    March C- test of the two input SRAMs
+``iso_clamps``    AON     none   one clamp on every net leaving VDD_SW
+``loader``        SW      clk    reads an input tone, writes 20 words, initial norms
+``scheduler``     SW      clk    static timetable, four tone slots, output positions
+``lane`` x 4      SW      clk    complex MAC, two column buffers, dot then update
+``bank_xbar``     SW      clk    crossbar between the working banks and their users
+``reflector``     SW      clk    pivot select, reflector generation, v and w per slot
+``unloader``      SW      clk    sign fix, output rounding, writes the output banks
+``out_stream``    SW      clk    order table, detector stream, port registers
+``mbist_sw``      SW      clk    March C- test of the eight switched SRAMs
+================  ======  =====  ====================================================
+
+Lane L always works on column L: H column L and E column L of every slot.
+A lane has two complex multipliers, one for dot products and one for updates,
+each built from three real products of 20 x 18 bits, and sums the dot
+product in 40-bit accumulators. Dot products and updates therefore run side
+by side, for different jobs. Each column waits between its dot read and its
+update in a buffer, one for each kind (H or E) and slot parity. Within a step
+the lane runs [H dot][E dot][H update][E update], so one job's dot product
+covers the pipeline of the other. A job for a column that is already
+pivoted, or is the current pivot, is skipped: no read, no write, and the
+lane idles in its reserved cycles.
+
+Static timetable
+----------------
+
+The scheduler runs a fixed, modulo-scheduled timetable. A new tone may start
+every II = |II| cycles (``TONE_CYCLES``), only on a grid of II cycles counted
+from the switched reset, so every two tones in flight are a multiple of II
+apart. Every tone follows the same timeline relative to its start cycle: load,
+loop 0, step-0 jobs, loop 1, and so on to the step-3 jobs, then unload. Tone n
+uses slot n mod 4. A started tone never stalls, so tones leave in the order in
+which they arrived.
+
+The timeline is built so that tones in flight, offset by multiples of II,
+never use one resource in the same cycle. For every residue modulo II, at most
+one position of the timeline uses each port type: bank read, bank write, the
+lanes' dot issue and update issue, and the reflector's loop start, and
+likewise the unloader and the output-bank ports. The bank of a data-dependent
+access (the pivot column, the R columns read by the unloader) then cannot
+collide with another access either. All four lanes work in lock-step on the
+same kind of column of one slot, so they address four different banks. An
+assertion in ``bank_xbar`` checks at most one read and one write requester per
+bank per cycle.
+
+A tone starts when ``in_writer`` presents a whole tone, ``core_run`` is high,
+no switched memory test is running, and the output ping-pong has a free
+position, which is reserved at the start. The position is the tone's arrival
+index within its output bank. ``in_writer`` presents tones only from a closed
+input bank, so the first tone of a bank waits until the bank holds 32 tones or
+its symbol has ended.
+
+An output bank closes when its 32nd position is reserved, when a tone that
+ends a symbol is reserved, or when ``core_run`` falls with the bank partly
+filled. A closed bank is offered to ``out_stream`` once all its tones are
+unloaded, and banks are streamed in the order in which they closed.
+
+The timetable gives every step its positions from the tone start. A dot
+read at t reads positions m = 0..3 at t..t+3, and an update issued at u
+writes positions m = 0..4 at u+4..u+8.
+
+=====  ============  ========  ========  ===========  ===========
+step   loop start S  H dot     E dot     H update     E update
+=====  ============  ========  ========  ===========  ===========
+0      12            36        64 [#]_   60           65
+1      72            96        100       113          121
+2      125           149       153       174          179
+3      186                     210                    223
+=====  ============  ========  ========  ===========  ===========
+
+.. [#] Step-0 E dot products are formed from v alone and read nothing.
+
+The loader reads the input tone's eight beats at positions 0..7, writes the
+working banks from position 2, takes the tone at 8 and hands the four initial
+norms to the reflector at 11. The unloader reads the R rows from 202 (at +0,
++3, +6 and +7) and the E rows from 233 (at +0, +2, +4 and +6), and writes each
+output word 4 cycles after its read. A tone's timeline ends at |TONE_LATENCY|.
+
+Reflector loop
+~~~~~~~~~~~~~~
+
+The loop of step k runs from the last H update of step k-1 to v and w of
+step k, which the first column job of step k takes. The specification allows
+it 28 cycles, and an assertion in the scheduler checks it at every step. S is
+the loop start, given for every step in the timetable above. The loop of
+step 0 starts from the loader's norms. The pivot column read is SRAM trip 1 and
+the write of R(k,k) is SRAM trip 2. Bank reads return two cycles after the
+request, and a write takes effect in its request cycle.
+
+============  ============================================================
+cycle         stage
+============  ============================================================
+S-4           last word of the last H update of step k-1 written
+S-3 .. S-1    r20 and squares of the updated entries, new squared norm at
+              the reflector at S-1
+S             least-norm select among the remaining H columns
+S+1 .. S+5    SRAM trip 1: pivot column reads, positions m = 0..3 from
+              the bank at S+1 .. S+4, words back at S+3 .. S+7 and
+              normalized at S+4 .. S+8
+S+1           normalized norm and root table
+S+2 .. S+5    Newton step of the inverse square root
+S+5 .. S+7    abs2(x_k) and the root s
+S+8 .. S+9    beta, a = x_k - beta and abs2(a), R(k,k) and its sign
+S+10          SRAM trip 2: R(k,k) written into the pivot column
+S+9 .. S+11   conj(tau), normalized abs2(a) and reciprocal table
+S+12 .. S+15  Newton step of the reciprocal, ct conj(a), w_0
+S+16 .. S+18  scalars g and h
+S+19 .. S+23  v and w of positions 1..4
+S+24          v and w of the slot in the reflector's registers, first
+              job of step k
+============  ============================================================
+
+The loop is thus exactly 28 cycles, from S-4 to S+24, in steps 1 to 3. The
+last pivot word, at row 4+p_k, is still sigma << 13, because no earlier step
+touches that row of column p_k. The core supplies it without a bank read, so
+the banks are free at S+5. The pivot is known from S+1 and the sign-fix flag
+from S+10. Two loop starts are at least 11 cycles apart whatever their slots,
+and the reflector carries the slot through its pipeline, so several loops may
+be in flight.
+
+The reflector holds v and w of each slot until that slot's next loop writes
+them, from S+11 on. The lanes read them from those registers at every
+operation, and the timetable issues every update of step k before the loop of
+step k+1 starts, so v and w of a slot are stable while a step uses them. E jobs do not feed the
+loop, so each step's E update runs while the H norms are formed.
+
+Lane work and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane reserves one H job at steps 0..2 and one E job at every step. A
+job is 4 dot cycles and 5 update cycles, and a step-0 E job has no dot
+cycles:
+
+=====  ==========  =============  =====================
+step   dot cycles  update cycles  useful jobs, 4 lanes
+=====  ==========  =============  =====================
+0      4           10             3 H + 4 E
+1      8           10             2 H + 4 E
+2      8           10             1 H + 4 E
+3      4           5              0 H + 4 E
+total  24          35             22 jobs, 182 cycles
+=====  ==========  =============  =====================
+
+A lane thus does 59 MAC cycles of work a tone, 24 on its dot multiplier and
+35 on its update multiplier. With the two multipliers apart, the update
+cycles bound II from below at 35, and the working banks' read ports at 48:
+per tone they carry the lanes' 24 read cycles, 16 pivot reads and 8 unloader
+read cycles. The write ports carry the lanes' 35 write cycles, the loader's
+20 words and 4 writes of R(k,k). Every position of one port type falls on a
+residue of its own modulo II.
+
+The specification requires one matrix per 320/LANES cycles, so II is at most
+80 at four lanes, and matrix_cycles x lanes = 4 |II| must stay at most 320.
+At II = |II| the block delivers 1125 / |II| million matrices a second against
+the 14 million required. The 182 useful MAC cycles of the four lanes fill
+182 / (4 x 59) = 77% of the reserved ones, and PERF_LANE_BUSY counts exactly
+182 a tone whatever the pivots.
+
+A slot is reused by tone n+4, 4 II cycles after tone n started, so a tone's
+timeline must not be longer than 4 II, and at most four tones are in
+flight.
+
+Memories and bank map
+---------------------
+
+==========================  ==================  ============  ======  ==================================
+instances                   macro               size (um)     domain  use
+==========================  ==================  ============  ======  ==================================
+``u_inbuf0``, ``u_inbuf1``  fakeram_256x64      16.72 x 42.0  AON     input ping-pong, 32 tones x 8 beats
+``u_work0`` .. ``u_work3``  fakeregfile_64x64   8.36 x 28.0   SW      working banks, 1 read, 1 write port
+``u_rbuf0``, ``u_rbuf1``    fakeram7_256x32     8.36 x 42.0   SW      output ping-pong for R
+``u_qbuf0``, ``u_qbuf1``    fakeram_256x64      16.72 x 42.0  SW      output ping-pong for Q1^H
+==========================  ==================  ============  ======  ==================================
+
+A working word is one complex entry, {re[63:32], im[31:0]}. Column c of slot t
+(c = 0..3 H, 4..7 E) lives in bank (c + c/4 + t) mod 4 at address
+{t[1:0], c/4, row[2:0]}. The columns of one slot spread over all four banks,
+H column j and E column j sit in different banks, and each bank holds exactly
+64 words. Input and output banks are addressed {tone[4:0], beat[2:0]}.
+
+Each register file wrapper gates its read and write clocks with their enables.
+The kit's Liberty gives 2.69 pJ a clock on each SRAM clock pin, which is 6.1 mW
+for a register file with both clocks always running, three times the
+specification's estimate. Gated, its power follows its use. The kit's register
+file model has the wrong ports, and its fakeram models OR a write into the old
+word, so simulation uses our own models of the three macros: read data one
+cycle after the read and held until the next, and a read and a write of one
+address in one cycle return the old word. Every macro has a typical view only,
+so its arcs carry a 10% derate and every figure that rests on them is an
+estimate.
+
+
+Clocks and resets
+-----------------
+
+==========  ======  ==========================================  ==============================
+clock       source  period                                      notes
+==========  ======  ==========================================  ==============================
+``clk``     port    0.889 ns (func, func_swoff), 10 ns (shift)  core clock, root in the pocket
+``hclk``    port    2.5 ns (func, func_swoff), 10 ns (shift)    AHB clock, asynchronous to clk
+``clk_sw``  ICG     as clk                                      clock of the switched domain
+==========  ======  ==========================================  ==============================
+
+``clk_sw`` comes from one clock gate in the pocket. Its enable comes from
+``power_seq`` through a two-stage synchronizer on clk, and its test enable is
+``scan_en``. Only reset synchronizers have asynchronous resets. Every other
+flop resets synchronously, because the ASAP7 scan flops have no reset pin.
+
+- ``rst_n`` is asserted asynchronously and released through ``rst_sync`` on
+  clk, and through a second ``rst_sync`` on hclk for ``power_seq``.
+- ``hresetn`` is released synchronously by the AHB system, so the AHB slave
+  uses it directly as a synchronous reset and takes a transfer in the first
+  cycle after it.
+- The switched reset is rst_n AND the sequencer's reset request, released on
+  clk.
+
+Crossings between hclk and clk are four-phase handshakes through
+``sync_2ff``, and both ends of each handshake are reset by the same reset, so
+a reset of one side alone replays no event. The AHB slave never waits on clk,
+so a transfer completes while clk is stopped or its domain is in reset.
+
+Each reset alone reaches these parts:
+
+- ``hresetn``: the AHB slave's bus logic and the registers CTRL,
+  SLEEP_TIMEOUT and DROP_COUNT. The datapath sees run enable return to 1 and
+  nothing else. BIST_STATUS, the PERF registers and the handshakes behind
+  them are reset by ``rst_n`` with their far ends, so ``hresetn`` never cuts
+  a handshake in half.
+- ``rst_n``: every flop on clk in AON (the input writer, ``mbist_aon``, the
+  ``iso_q`` registers and the synchronizers), the sequencer through its own
+  synchronizer on hclk, and the switched domain through the switched reset.
+  The input banks are emptied, and the input writer discards beats until one
+  with ``est_first``, which becomes beat 0 of tone 0. Without that port a
+  writer reset in the middle of a symbol would file every later beat under
+  the wrong row and column.
+- The switched reset alone, asserted by the sequencer in sleep: ``u_core``
+  only. Input banks and their next tone survive in the input writer.
+
+What each reset shows at the ports is specified in ``interface.rst``.
+
+Modes
+~~~~~
+
+- ``func``: both clocks at speed, ``scan_en`` and ``test_mode`` at 0.
+- ``func_swoff``: as func with isolation held at 1 by case analysis. The AON
+  paths and the clamped outputs are timed. The switched paths stay clocked,
+  which only repeats their func timing.
+- ``shift``: both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1.
+  ``test_mode`` holds every clamp enable at 0, so the switched scan outputs
+  pass in shift.
+
+
+Power intent
+------------
+
+The supplies are VDD_SW, VDD_AON and a shared VSS. The UPF has two domains:
+
+- PD_AON, the top, with ``u_aon``: the AHB slave, the sequencer, the input
+  writer with its SRAMs, ``mbist_aon``, the clock gate of ``clk_sw``, the
+  ``iso_q`` registers and the clamps.
+- PD_SW with ``u_core``: everything else, including eight SRAMs.
+
+The kit has no isolation cells, so every one of the 268 nets from ``u_core``
+to ``u_aon`` or to a port passes a clamp built from a kit AND2 gate
+(``iso_clamp_lo``), which holds it at 0. There are 107 in the detector group
+(``det_*``) and 161 in the control group: the drain and busy flags, the
+loader's read port, the counters and their handshake, the BIST results and
+the switched scan outputs. No net needs to be held at 1. The clamp enable is
+(``iso_q`` OR the synchronized reset of rst_n) AND NOT ``test_mode``, so the
+clamps close at once in a reset, without a clock edge. ``iso_q`` is a
+register on clk set from ``power_seq`` through a synchronizer, with an equal
+copy ``iso_q_det`` beside the detector clamps, and synthesis must keep the
+two apart. Input bank ownership and the next tone to load live in
+``in_writer``, so they survive power-off and a reset of the switched domain.
+Nothing from ``u_core`` is read while isolation is on.
+
+Sleep
+~~~~~
+
+Each level from the sequencer reaches clk through a two-flop synchronizer and
+is echoed back to hclk through another, and the sequencer takes its next step
+only when the echo arrives. The levels are release levels (0 means isolated,
+in reset, clock stopped), so a synchronizer held in reset gives the safe
+value. The SoC's power controller raises ``pwr_sleep_req``. Then:
+
+#. ``power_seq`` lowers ``core_run``, and no new tone starts. The core sees
+   ``drain_req`` only together with ``core_run`` low.
+#. A partly filled output bank is closed when ``core_run`` falls, so its
+   finished tones are sent rather than held for a next tone.
+#. ``power_seq`` raises ``drain_req``. The core raises ``drain_ack`` once no
+   tone is in flight and every output bank has been streamed. If the
+   acknowledge has not come SLEEP_TIMEOUT + 1 hclk cycles after
+   ``drain_req`` rose, the sequencer goes on without it.
+#. Isolation is raised and ``drain_req`` falls.
+#. The switched reset is asserted, then ``clk_sw`` is stopped.
+#. ``pwr_sleep_ack`` rises, and the controller may switch VDD_SW off.
+
+The input banks keep every tone not yet taken by the loader, and loading
+resumes there after wake-up. A tone that the loader was reading but had not
+taken is loaded again. The estimator keeps writing while an input bank is
+free. On a timeout the tones taken by the loader but not yet fully sent are
+lost: the input writer counts the tones taken minus the tones whose last beat
+left the detector port, and adds that number to DROP_COUNT when isolation
+closes. The detector stream may then end in the middle of a tone.
+
+A sleep entry, once started, completes even if ``pwr_sleep_req`` falls
+during it, and the wake-up follows at once.
+
+Wake-up
+~~~~~~~
+
+The controller restores VDD_SW and lowers ``pwr_sleep_req``. Then:
+
+#. ``pwr_sleep_ack`` is lowered, as the first step, so the ack is high only
+   while the datapath is isolated, in reset and without a clock.
+#. ``clk_sw`` starts with the switched reset asserted.
+#. The switched reset is released.
+#. Isolation is released four hclk cycles after the release of the reset is
+   echoed back.
+#. ``core_run`` rises, if CTRL run is 1, and tones start again.
+
+A sleep request that arrives during wake-up is served once wake-up ends, with
+the full sleep sequence.
+
+Test
+----
+
+Scan
+~~~~
+
+Ten chains, none of which mixes a power domain or a clock: chains 0..7 on the
+switched clk, chain 8 on clk in AON and chain 9 on hclk. The scan ports are in
+the RTL with the outputs tied low, and the flow stitches them. Chain lengths
+are |CHAIN_LENGTHS|. A shift simulation passes a pattern through every chain
+with a random isolation state.
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- test covers each of the ten macros, started and read through the
+registers BIST_CTRL and BIST_STATUS:
+
+- ``mbist_aon`` tests the two input SRAMs. After a start the input writer
+  lets the estimator finish the bank that it is filling, then holds
+  ``est_ready`` low. The test is granted once the loader has emptied both
+  banks, and ``est_ready`` stays low until it ends. During traffic it waits
+  for the grant, and while the datapath sleeps with tones in the banks it
+  waits for the wake-up.
+- ``mbist_sw`` tests the eight switched SRAMs. While isolation is on the
+  start is refused at once with its own status bit, and nothing is sent to
+  the core. Otherwise it starts only if the datapath is idle (no tone in
+  flight, output banks streamed) when the request arrives, and is refused
+  otherwise. A tone that starts in the cycle of the request counts as
+  traffic, so the test is refused then. No tone starts while the test runs.
+  A sleep during the test resets it, and it runs again after wake-up.
+
+The test runs the elements up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0), up(r0) with solid all-zero and all-one words, on all macros of a
+set at once. The switched set takes 2,563 clk cycles.
+
+Both run in simulation on the final netlist.
+
+Isolation check
+~~~~~~~~~~~~~~~
+
+A four-state simulation of the final netlist forces every net of ``u_core``
+to X while isolation is on, and checks that no port and no AON flop goes X.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1, east-west, at 54% utilization. Its area
+follows from the cell area of the first synthesis and the macros:
+
+- The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
+- The core area is (|CELL_AREA| + 4,447.5) / 0.54 for |CELLS| cells. Its
+  height is rounded to whole 0.27 um rows and its width to whole 0.054 um
+  sites.
+- The core is |CORE_W| x |CORE_H| um. A margin of 1.08 um on every side
+  gives a die of |DIE_W| x |DIE_H| um.
+
+The plan started from about 175 x 117 um for the core and about 190 x 127 um
+for the die, and the power and bump figures below use the latter.
+
+Regions and placement:
+
+- AON: a strip 5.4 um high along the whole south edge, deepened at the west
+  end into a pocket of 54 x 54 um. A fence of these two boxes holds every
+  cell of ``u_aon`` and no other. The pocket holds the two input SRAMs, whose
+  42 um height with 2 um halos over the strip fixes its depth, their hold
+  buffers, the input writer, the AHB slave, the sequencer and the clock root.
+  The input SRAMs face each other across the pocket, so the input writer sits
+  between their pins. The strip carries the clamps, with the detector clamps
+  at its east end.
+- Rows beside the pocket are split at its east edge with a gap of 0.54 um,
+  so no rail and no pair of abutting cells joins VDD_AON to VDD_SW. Rows of
+  the strip are always-on from end to end.
+- SW: everything above and east of it. Data flows west to east. The loader
+  sits over the pocket, and the four working banks stand back to back in a
+  2x2 cluster at the centre, pins facing the lanes, two lanes a side. The
+  reflector and scheduler sit north of the cluster. The output SRAMs stand in
+  two columns in the north-east, Q1^H at the east edge and R 10 um west of
+  it, bank 0 on top and pins facing west. ``out_stream`` sits in the
+  south-east corner over the detector clamps.
+- Pins: estimator, AHB, power handshake, clocks and test on the west edge
+  within the pocket's 54 um. Detector on the east edge within the lowest
+  20 um. Edge pins are on M4 and M6.
+
+The detector path has 889 - 578 = 311 ps from flop to pin, so its port
+registers, their clamps and the pins sit within a few microns of one another.
+Every detector output, ``det_order`` included, leaves a port register. The
+estimator's port registers sit near the clock root and the detector's about
+170 um east behind the switched clock gate. The clock tree is balanced across
+the gate so that the registers on port paths of one clock lie within 5% of the
+period or 30 ps of their mean.
+
+Signals route on M2 to M7. The grid has rails on M1 and M2 at the row pitch,
+straps on M5 and M6 at 5.4 um, landing straps on M7, and the mesh on M8 and
+M9 at 10.8 um, four times denser than the bumps. VDD_AON and VDD_SW rails run
+only over their own regions, VSS everywhere. The pocket's 54 um width is
+whole sites and five mesh pitches, so the ground straps of both grids line up
+at its east edge.
+
+
+Power and bumps
+---------------
+
+The rail estimates below are the plan's figures, not measurements. The SRAMs
+are taken at the specification's 3 mW a 256-word macro and 2 mW a 64x64, and
+the rest is logic. Sign-off takes SRAM power from the kit's Liberty with the
+workload's activity, which is at or above these figures, so no macro power is
+added on top.
+
+=======  ==========  ========================================  ==========
+rail     power (mW)  of which                                  1.25 x
+=======  ==========  ========================================  ==========
+VDD_SW   50          SRAMs 20 (four 256-word, four 64x64),     62.5
+                     logic 30
+VDD_AON  8           SRAMs 6 (two 256-word), logic 2           10
+VSS      58          return of both                            72.5
+=======  ==========  ========================================  ==========
+
+58 mW on a 175 x 117 um core is 2.8 W/mm^2, so static drop is a closure item
+from the first routed layout on. The specification allows 3% at 1.25 times the
+power of back-to-back full-rate decomposition. Static drop scales with
+current, so that is 2.4% at the workload's power, the figure sign-off holds.
+
+Bumps stand at a 40 um pitch. On a die of about 190 x 127 um the grid places
+four or five columns and three or four rows over the block, depending on its
+alignment with the chip's grid, and we plan with the twelve that every
+alignment gives.
+This is an estimate until the chip's bump map is fixed.
+
+======  ==========================  ================
+row     bumps, west to east         count
+======  ==========================  ================
+north   VDD_SW, VSS, VDD_SW, VSS    2 VDD_SW, 2 VSS
+middle  VSS, VDD_SW, VSS, VDD_SW    2 VDD_SW, 2 VSS
+south   VDD_AON, VSS, VDD_AON, VSS  2 VDD_AON, 2 VSS
+======  ==========================  ================
+
+=======  =====  =========  ===============  ==============
+rail     bumps  mW a bump  mW a bump 1.25x  mA a bump 1.25x
+=======  =====  =========  ===============  ==============
+VDD_SW   4      12.5       15.6             22.3
+VDD_AON  2      4.0        5.0              7.1
+VSS      6      9.7        12.1             17.3
+=======  =====  =========  ===============  ==============
+
+Currents are at the nominal 0.7 V, where 2.4% is a drop of 16.8 mV.
+
+VDD_AON straps run on M9 from the south bumps down to the strip and the
+pocket. The mesh widths follow from this table.
