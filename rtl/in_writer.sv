@@ -232,7 +232,14 @@ module in_writer (
   assign ld_tone   = read_tone;
   assign ld_sigma  = bank_sigma[read_bank];
   assign ld_eos    = bank_eos[read_bank] && (read_tone == bank_last_tone[read_bank]);
-  assign bank_full = {bank_state[1] == CLOSED, bank_state[0] == CLOSED};
+  // Registered, because the flags cross to hclk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full <= 2'b00;
+    end else begin
+      bank_full <= {bank_state[1] == CLOSED, bank_state[0] == CLOSED};
+    end
+  end
 
   // SRAM PORTS
   // The writer owns the filling bank and the loader the closed one, so the two never meet.
@@ -269,7 +276,8 @@ module in_writer (
 
   // TONES IN THE DATAPATH
   // Tones taken by the loader and not yet out at the detector port are lost when the
-  // datapath is isolated. Their number is kept for the drop counter.
+  // datapath is isolated. Their number is kept for the drop counter. tone_out comes one
+  // cycle after the detector took the tone, so the capture still subtracts it.
   logic [7:0] in_flight;
   logic       iso_seen;
 
@@ -281,7 +289,7 @@ module in_writer (
     end else begin
       iso_seen <= iso;
       if (iso && !iso_seen) begin
-        tones_lost <= in_flight;
+        tones_lost <= in_flight - 8'(tone_out);
       end
       if (iso) begin
         in_flight <= 8'd0;

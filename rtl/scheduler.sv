@@ -439,7 +439,14 @@ module scheduler
   // DRAIN AND STATUS
   assign idle = (slot_active == 4'd0) && (bank_state[0] == BANK_FREE) && (bank_state[1] == BANK_FREE)
                 && stream_idle && !load_start;
-  assign busy = !idle;
+  // Registered, because the flag crosses to hclk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= !idle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

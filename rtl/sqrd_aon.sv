@@ -245,7 +245,14 @@ module sqrd_aon #(
   logic iso_release_clk;
   logic drain_req_clk;
 
-  assign run_hclk = power_run && ctrl_run;
+  // The two run conditions are joined in a register, so the synchronizer sees one source.
+  always_ff @(posedge hclk) begin
+    if (!rst_hclk_n) begin
+      run_hclk <= 1'b0;
+    end else begin
+      run_hclk <= power_run && ctrl_run;
+    end
+  end
 
   sync_2ff u_sync_run (
     .clk   (clk),
@@ -413,7 +420,14 @@ module sqrd_aon #(
   logic [7:0]  bist_addr;
   logic [63:0] bist_wdata;
 
-  assign tone_out = det_valid && det_ready && det_last;
+  // Registered, so det_ready, which arrives late, ends at this flop.
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      tone_out <= 1'b0;
+    end else begin
+      tone_out <= det_valid && det_ready && det_last;
+    end
+  end
 
   in_writer u_writer (
     .clk        (clk),
