@@ -1,0 +1,200 @@
+source flow/settings/common.tcl
+source flow/settings/cts.tcl
+source flow/domains.tcl
+set stage_dir [file join $build_dir cts]
+file mkdir $stage_dir
+
+# DESIGN
+define_corners {*}$corners
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db [file join $build_dir place place.odb]
+read_sdc constraints/func.sdc
+source $rc_file
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_dont_use $dont_use_cells
+set_thread_count $thread_count
+set block [ord::get_db_block]
+
+# CLOCK NETWORK
+# Nets reached from a net through buffers and inverters, and through clock gates unless
+# the search stays within one gated branch; the net included.
+proc clock_nets_below {net {through_gates 1}} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master] || ($through_gates && [string match ICG* $master] && $pin eq "CLK")} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[clock_nets_below [$out getNet] $through_gates]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Flops only: clock gates and macros are no leaves.
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[is_register_clock $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ROOTS
+# The switched clock is the output of the always-on clock gate that drives the switched
+# registers; it is found by query so that a renamed gate is still found.
+set switched_gate ""
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_core/* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[string match u_core/* [[$iterm getInst] getName]] && [is_register_clock $iterm]} {
+            set switched_gate $inst
+            break
+        }
+    }
+}
+if {$switched_gate eq ""} {
+    error "cts: no always-on clock gate drives the switched registers"
+}
+set switched_net [[$switched_gate findITerm GCLK] getNet]
+puts "CTS switched clock [$switched_net getName] from [$switched_gate getName]"
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well before the
+# registers around them. Their clock pins are taken off the clock nets for the build and
+# put back on the register tree afterwards. The register file clocks stay behind their
+# own gates, which are register-like sinks of the tree.
+set macro_clocks {}
+foreach port {clk hclk} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && [drives_registers $net]} {
+                lappend macro_clocks $iterm $net
+            }
+        }
+    }
+}
+foreach {iterm net} $macro_clocks {
+    $iterm disconnect
+}
+puts "CTS [expr {[llength $macro_clocks] / 2}] macro clock pins taken off for the build"
+
+# BUILD
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_sink_cluster_size \
+    -sink_clustering_max_diameter $clock_sink_cluster_diameter
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters
+assign_new_cells
+
+# MACRO CLOCK PINS BACK
+# An SRAM clock pin loads as much as fifty flops, so each takes a buffer of its own beside
+# the leaf buffer, among those of its own gated branch, that stands nearest the pin. It
+# shares that buffer's input and so reaches the same depth of the tree. The search stops
+# at clock gates, or an always-on SRAM could end up on the switched clock.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_count 0
+foreach {iterm net} $macro_clocks {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 1e12
+    foreach leaf [clock_nets_below $net 0] {
+        if {![drives_registers $leaf]} {
+            continue
+        }
+        foreach load [$leaf getITerms] {
+            if {![$load isOutputSignal]} {
+                continue
+            }
+            set driver [$load getInst]
+            if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+                continue
+            }
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer below [$net getName] for [[$iterm getInst] getName]"
+    }
+    incr macro_count
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_count]
+    set buffer_net [odb::dbNet_create $block clknet_macro_$macro_count]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS %s/%s on its own buffer beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+assign_new_cells
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > [file join $stage_dir skew_before_repair.rpt]
+
+# REPAIR
+repair_design -max_utilization $max_utilization
+assign_new_cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+assign_new_cells
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+assign_new_cells
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > [file join $stage_dir skew.rpt]
+report_clock_skew -hold >> [file join $stage_dir skew.rpt]
+report_clock_latency > [file join $stage_dir latency.rpt]
+report_worst_slack -max > [file join $stage_dir timing.rpt]
+report_worst_slack -min >> [file join $stage_dir timing.rpt]
+report_tns >> [file join $stage_dir timing.rpt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> [file join $stage_dir timing.rpt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> [file join $stage_dir timing.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $stage_dir electrical.rpt]
+report_design_area > [file join $stage_dir area.rpt]
+
+# SAVE
+write_db [file join $stage_dir cts.odb]
+write_def [file join $stage_dir cts.def]
+write_verilog [file join $stage_dir $top.v]

@@ -1,0 +1,131 @@
+source flow/settings/common.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/domains.tcl
+set stage_dir [file join $build_dir eco]
+file mkdir $stage_dir
+
+# DESIGN
+define_corners {*}$corners
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db [file join $build_dir route route.odb]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $rc_file
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's own extraction when its folder is given (PARASITICS), else a fresh one.
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
+    foreach {corner kit_corner} {slow SS fast FF} {
+        set files [glob -nocomplain [file join $::env(PARASITICS) *${kit_corner}*.spef]]
+        if {[llength $files] != 1} {
+            error "eco: no single $kit_corner parasitics file in $::env(PARASITICS)"
+        }
+        read_spef -corner $corner [lindex $files 0]
+    }
+} else {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [file join $stage_dir before.spef]
+    foreach corner $corners {
+        read_spef -corner $corner [file join $stage_dir before.spef]
+    }
+}
+
+# WHAT FAILS
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set electrical [string trim $electrical]
+puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
+report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical eq ""} {
+    puts "ECO nothing fails: the routed database is kept as it is"
+    write_db [file join $stage_dir eco.odb]
+    write_def [file join $stage_dir eco.def]
+    exit
+}
+
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+assign_new_cells
+
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ROUTE
+filler_placement $fill_cells
+connect_supplies
+detailed_route -output_drc [file join $stage_dir drc.rpt] \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+check_placement -verbose
+
+# AFTER
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $stage_dir after.spef]
+foreach corner $corners {
+    read_spef -corner $corner [file join $stage_dir after.spef]
+}
+puts [format "ECO after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_checks -path_delay max -group_path_count 10 > [file join $stage_dir after.rpt]
+report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir after.rpt]
+
+# SAVE
+write_db [file join $stage_dir eco.odb]
+write_def [file join $stage_dir eco.def]

@@ -1,0 +1,35 @@
+# RAILS
+set rail_width 0.018
+set rail_pitch 0.54
+
+# STRAPS
+# M5 and M6 as in the kit's grid; M7 only lands the mesh.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 3.213
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 0.6
+
+# MESH
+# Bumps stand at 40 um; the mesh is nearly four times denser, so that the drop stays in the metal
+# under them.
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 10.8
+set mesh_offset 0.6
+
+# VIA CUTS
+# The kit's deck wants wider cut spacing on V6 and V8 than the grid generator gives.
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# MESH RESISTANCE
+# The kit leaves M8 and M9 without resistance; these are the extraction rules' values.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

@@ -1,0 +1,33 @@
+# LAYERS
+# Capacity held back from global routing on each layer, for the detailed router's vias and
+# pin access; the lower layers are the most crowded under the lanes and the working banks.
+set layer_adjustments {
+    M2 0.50
+    M3 0.40
+    M4 0.25
+    M5 0.20
+    M6 0.15
+    M7 0.15
+}
+
+# DETAILED ROUTING
+set route_threads 4
+set route_iterations 64
+set route_seed 1
+
+# EXTRACTION
+# One set of rules serves every corner of the kit.
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+
+# REPAIR
+set setup_margin 0
+set hold_margin 5
+
+# FILL
+# Each threshold flavour has its own implant, so its gaps take fillers of its own flavour.
+set fill_cells {}
+foreach flavour $flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,108 @@
+include = "signoff/vercelli_sqrd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/vercelli_sqrd.v"
+def = "build/flow/final/vercelli_sqrd.def"
+gds = "build/flow/final/vercelli_sqrd.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "func_swoff"
+sdc = ["constraints/func_swoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS BEYOND THE LIMITS
+# Test ports take a fifth of the period; clocks and the reset get the same driver as the
+# other inputs; in shift every port keeps at least the estimator's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_swoff", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "func_swoff", "shift"]
+input_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+# The kit's models OR their writes and the register file's has other ports, so each macro
+# takes the project's own model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the floorplan and placement scripts"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "func_swoff"]
+reason = "asserted at once, released through a synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out of the way while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.run_hclk", "u_aon.u_writer.bank_full", "u_aon.rst_sw_n", "u_aon.u_ahb.aon_bist_req", "u_aon.u_ahb.perf_req", "u_aon.u_ahb.sw_bist_req", "u_aon.u_mbist.bist_ack", "u_aon.u_power.clk_enable", "u_aon.u_power.drain_req", "u_aon.u_power.iso_release", "u_aon.u_power.sw_release", "u_aon.u_sync_clk_enable.q"]
+reason = "request and acknowledge levels of the four-phase handshakes between clk and hclk, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist_sw.bist_ack", "u_core.u_scheduler.perf_ack", "u_core.u_scheduler.drain_ack", "u_core.u_scheduler.busy"]
+gated_by = ["u_aon.iso_q", "u_aon.u_rst_clk.release_q"]
+reason = "acknowledges of the switched datapath, each through its isolation clamp into a two-stage synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_scheduler.perf_tones", "u_core.u_scheduler.perf_stall", "u_core.u_scheduler.perf_lane_busy", "u_core.u_scheduler.perf_cycles", "u_core.u_mbist_sw.bist_fail_map", "u_core.u_mbist_sw.bist_fail", "u_core.u_mbist_sw.bist_refused", "u_aon.u_mbist.bist_fail_map", "u_aon.u_mbist.bist_fail", "u_aon.u_writer.tones_lost"]
+reason = "held stable while their handshake's acknowledge is high; the register slave takes them only once that acknowledge has passed its synchronizer"
