@@ -193,10 +193,12 @@ module out_stream (
       det_eos   <= 1'b0;
     end else if (port_free) begin
       det_valid <= (skid_count != 2'd0) || arrive_valid;
-      det_data  <= next_beat.data;
-      det_order <= next_beat.tag.order;
-      det_last  <= next_beat.tag.last;
-      det_eos   <= next_beat.tag.eos;
+      if ((skid_count != 2'd0) || arrive_valid) begin
+        det_data  <= next_beat.data;
+        det_order <= next_beat.tag.order;
+        det_last  <= next_beat.tag.last;
+        det_eos   <= next_beat.tag.eos;
+      end
     end
   end
 
