@@ -5,7 +5,7 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]
 
 # MODE
-# Functional operation: scan and the test bypasses are off.
+# Functional operation: scan and the clamp override are off.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

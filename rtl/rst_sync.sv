@@ -2,12 +2,13 @@
 module rst_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
   logic stage;
   logic release_q;
+
+  assign rst_n_out = release_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -18,8 +19,5 @@ module rst_sync (
       release_q <= stage;
     end
   end
-
-  // Scan takes the port reset directly
-  assign rst_n_out = test_mode ? rst_n : release_q;
 
 endmodule

@@ -78,7 +78,6 @@ module sqrd_aon #(
   rst_sync u_rst_clk (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (rst_clk_n)
   );
 
@@ -89,14 +88,12 @@ module sqrd_aon #(
   rst_sync u_rst_det (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (rst_det_n)
   );
 
   rst_sync u_rst_hclk (
     .clk       (hclk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (rst_hclk_n)
   );
 

@@ -82,14 +82,7 @@ reason = "scan flops and chains are put in by the floorplan and placement script
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func", "func_swoff"]
-reason = "asserted at once, released through a synchronizer on each clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode takes the reset synchronizers out of the way while shifting"
+reason = "asserted at once, released through a two-stage synchronizer on each clock"
 
 [[crossing]]
 scheme = "synchroniser"
