@@ -151,6 +151,27 @@ foreach inst [$block getInsts] {
 }
 puts "FLOORPLAN $aon_count instances in PD_AON"
 
+# DETECTOR PORT REGISTERS
+# The detector path has 311 ps from flop to pin through the clamps at the east end of the
+# strip, so the port registers are held in a box in the south-east corner just above it.
+set detector_region [odb::dbRegion_create $block DETECTOR_PORTS]
+$detector_region setRegionType INCLUSIVE
+odb::dbBox_create $detector_region [microns [expr {$core_right - $detector_box_width}]] \
+    [microns [expr {$core_y + $aon_strip_height}]] [microns $core_right] \
+    [microns [expr {$core_y + $aon_strip_height + $detector_box_height}]]
+set detector_group [odb::dbGroup_create $detector_region DETECTOR_PORTS]
+set detector_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_core/u_out_stream/det_* [$inst getName]]} {
+        $detector_group addInst $inst
+        incr detector_count
+    }
+}
+if {$detector_count < 107} {
+    error "floorplan: only $detector_count detector port registers found"
+}
+puts "FLOORPLAN $detector_count detector port registers in the south-east box"
+
 # ROWS AND TAPS
 # Rows are cut around the macros by the halo, which keeps cells off their edges.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -15,6 +15,11 @@ set aon_strip_height 5.4
 # Gap between always-on and switched rows on one line
 set domain_gap 0.54
 
+# DETECTOR PORT BOX
+# 107 port registers of about 0.3 um2 each, at about a third of the box's area.
+set detector_box_width 16.0
+set detector_box_height 8.0
+
 # MACROS
 set macro_halo 2.0
 set output_sram_channel 10.0
