@@ -789,9 +789,7 @@ module vercelli_sqrd_tb;
     loop_cycles = int'(data[23:16]);
     $display("CONFIG %08h: lanes %0d, TONE_CYCLES %0d, loop cycles %0d", data, lanes, tone_cycles, loop_cycles);
     if (lanes != 4) note_error($sformatf("CONFIG lanes %0d, 4 specified", lanes));
-    if (tone_cycles < 59 || tone_cycles > 320 / (lanes > 0 ? lanes : 4)) begin
-      note_error($sformatf("CONFIG TONE_CYCLES %0d outside 59..%0d", tone_cycles, 320 / (lanes > 0 ? lanes : 4)));
-    end
+    if (tone_cycles < 48 || tone_cycles > 80) note_error($sformatf("CONFIG TONE_CYCLES %0d outside 48..80", tone_cycles));
     if (loop_cycles != 28) note_error($sformatf("CONFIG loop cycles %0d, 28 specified", loop_cycles));
   endtask
 
@@ -823,6 +821,11 @@ module vercelli_sqrd_tb;
     ahb_read(ADDR_PERF_CYCLES, perf_cycles);
     $display("%s: PERF tones %0d, lane busy %0d, stall %0d, cycles %0d",
              what, perf_tones, perf_lane_busy, perf_stall, perf_cycles);
+
+    // The registers hold the snapshot while the counters run on
+    wait_hclk(30);
+    expect_register(ADDR_PERF_CYCLES, 32'hFFFF_FFFF, perf_cycles, {what, ": PERF_CYCLES held"});
+    expect_register(ADDR_PERF_LANE_BUSY, 32'hFFFF_FFFF, perf_lane_busy, {what, ": PERF_LANE_BUSY held"});
   endtask
 
   // BIST
@@ -890,6 +893,9 @@ module vercelli_sqrd_tb;
     end
     matrix_cycles = $itor(done_cycle[last_end] - done_cycle[first_end]) / $itor(last_end - first_end);
     $display("workload: %0d tones in steady state between tones %0d and %0d", last_end - first_end, first_end, last_end);
+    if (matrix_cycles > 1.01 * $itor(tone_cycles) || matrix_cycles < 0.99 * $itor(tone_cycles)) begin
+      note_error($sformatf("%0.2f cycles a tone at the detector, TONE_CYCLES %0d", matrix_cycles, tone_cycles));
+    end
 
     write_cycle = cycle;
     perf_snapshot("workload");
