@@ -162,7 +162,7 @@ odb::dbBox_create $detector_region [microns [expr {$core_right - $detector_box_w
 set detector_group [odb::dbGroup_create $detector_region DETECTOR_PORTS]
 set detector_count 0
 foreach inst [$block getInsts] {
-    if {[string match u_core/u_out_stream/det_* [$inst getName]]} {
+    if {[string match u_core/u_out_stream/det_* [string map {\\ {}} [$inst getName]]]} {
         $detector_group addInst $inst
         incr detector_count
     }
