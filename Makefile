@@ -95,7 +95,7 @@ sim:
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
