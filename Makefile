@@ -16,7 +16,7 @@ CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 SETTINGS := flow/settings/common.tcl
 SDC := constraints/func.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place bench sim equiv early check ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place bumps bench sim equiv early check ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -73,6 +73,11 @@ early: $(BUILD)/place/place.odb
 
 check: $(BUILD)/place/place.odb
 	DEF=$(BUILD)/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# SUPPLY FEED POINTS
+# The bump map's feed points on the grid, for the drop analysis of sign-off.
+bumps: $(BUILD)/pdn/pdn.odb
+	python3 scripts/bump_sources.py $(BUILD)/pdn/pdn.def signoff/bumps.toml
 
 # BENCH
 # Verilator, as sign-off builds it, with the kit's cell models for the cells in the RTL.

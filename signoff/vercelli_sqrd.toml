@@ -1,4 +1,4 @@
-include = "signoff/vercelli_sqrd.limits.toml"
+include = ["signoff/vercelli_sqrd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
