@@ -63,11 +63,13 @@ pdngen
 # GROUND BRIDGES
 # The generator leaves the always-on grid's VSS apart from the core's. Where a VSS strap of
 # M8 or M9 stops at a region border and goes on beyond it in line, the gap is filled on the
-# same layer, unless a wire of another net lies in it.
+# same layer, unless a wire of another net lies in it. The ground rails of M1 and M2 get the
+# same across the 0.54 um gap at the pocket's east edge, where their ends otherwise break
+# the end-of-line keep-out rule of M2.
 set ground [$block findNet VSS]
 set ground_wire [lindex [$ground getSWires] 0]
 set bridges 0
-foreach {layer_name direction} {M8 horizontal M9 vertical} {
+foreach {layer_name direction max_gap} {M1 horizontal 1.0 M2 horizontal 1.0 M8 horizontal 12 M9 vertical 12} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set straps {}
     set others {}
@@ -94,7 +96,7 @@ foreach {layer_name direction} {M8 horizontal M9 vertical} {
             if {[lindex $first $across] != [lindex $second $across] || [lindex $first [expr {$across + 2}]] != [lindex $second [expr {$across + 2}]]} continue
             set gap_start [lindex $first [expr {$along + 2}]]
             set gap_end [lindex $second $along]
-            if {$gap_end <= $gap_start || $gap_end - $gap_start > 12 * [$block getDbUnitsPerMicron]} continue
+            if {$gap_end <= $gap_start || $gap_end - $gap_start > $max_gap * [$block getDbUnitsPerMicron]} continue
             set bridge $first
             lset bridge $along $gap_start
             lset bridge [expr {$along + 2}] $gap_end

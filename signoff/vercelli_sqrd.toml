@@ -99,3 +99,8 @@ reason = "acknowledges of the switched datapath, each through its isolation clam
 scheme = "qualified"
 from = ["u_core.u_scheduler.perf_tones", "u_core.u_scheduler.perf_stall", "u_core.u_scheduler.perf_lane_busy", "u_core.u_scheduler.perf_cycles", "u_core.u_mbist_sw.bist_fail_map", "u_core.u_mbist_sw.bist_fail", "u_core.u_mbist_sw.bist_refused", "u_aon.u_mbist.bist_fail_map", "u_aon.u_mbist.bist_fail", "u_aon.u_writer.tones_lost"]
 reason = "held stable while their handshake's acknowledge is high; the register slave takes them only once that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aon.iso_q", "u_aon.u_rst_clk.release_q"]
+reason = "the isolation enable and the clk reset gate the switched outputs at their clamps; they change only while every handshake through those clamps is idle (the sequencer isolates after the drain acknowledge and releases isolation before it raises core_run), so the clamped levels into the hclk synchronizers and the held data do not change because of them"
