@@ -146,7 +146,10 @@ module out_stream (
   } beat_t;
 
   beat_t      arrive_beat;
-  beat_t      skid [3];
+  beat_t      skid_0;
+  beat_t      skid_1;
+  beat_t      skid_2;
+  beat_t      skid_head;
   beat_t      next_beat;
   logic [1:0] skid_write;
   logic [1:0] skid_read;
@@ -160,7 +163,15 @@ module out_stream (
   assign port_free = !det_valid || det_ready;
   assign skid_pop  = port_free && (skid_count != 2'd0);
   assign push      = arrive_valid && ((skid_count != 2'd0) || !port_free);
-  assign next_beat = (skid_count != 2'd0) ? skid[skid_read] : arrive_beat;
+  assign next_beat = (skid_count != 2'd0) ? skid_head : arrive_beat;
+
+  always_comb begin
+    case (skid_read)
+      2'd0:    skid_head = skid_0;
+      2'd1:    skid_head = skid_1;
+      default: skid_head = skid_2;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,8 +190,14 @@ module out_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      skid[skid_write] <= arrive_beat;
+    if (push && (skid_write == 2'd0)) begin
+      skid_0 <= arrive_beat;
+    end
+    if (push && (skid_write == 2'd1)) begin
+      skid_1 <= arrive_beat;
+    end
+    if (push && (skid_write == 2'd2)) begin
+      skid_2 <= arrive_beat;
     end
   end
 
