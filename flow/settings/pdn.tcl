@@ -17,11 +17,13 @@ set m7_pitch 10.8
 set m7_offset 0.6
 
 # MESH
-# Bumps stand at 40 um; the mesh is nearly four times denser, so that the drop stays in the metal
-# under them.
-set mesh_width 1.6
+# Bumps stand at 40 um. M8 and M9 carry nothing else, and sign-off takes 0.4 ohm a square on
+# them, so each net gets a strap of 1.7 um every 5.4 um, 31% of the metal, with the 1 um that
+# wide metal needs between straps: the first routed layout dropped 2.9% on VDD_SW and 3.8% on
+# VSS with 1.6 um every 10.8 um, most of it across the top mesh.
+set mesh_width 1.7
 set mesh_spacing 1.0
-set mesh_pitch 10.8
+set mesh_pitch 5.4
 set mesh_offset 0.6
 
 # VIA CUTS
