@@ -104,3 +104,14 @@ reason = "held stable while their handshake's acknowledge is high; the register 
 scheme = "other"
 from = ["u_aon.iso_q", "u_aon.u_rst_clk.release_q"]
 reason = "the isolation enable and the clk reset gate the switched outputs at their clamps; they change only while every handshake through those clamps is idle (the sequencer isolates after the drain acknowledge and releases isolation before it raises core_run), so the clamped levels into the hclk synchronizers and the held data do not change because of them"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register slave has no wait states and answers every transfer OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is one 32-bit word at a word address, so the byte lanes, the size and the sequential bit of the transfer type are not needed, and no register field lies above bit 19"
