@@ -590,8 +590,9 @@ follows from the cell area of the first synthesis and the macros:
 - The core is |CORE_W| x |CORE_H| um. A margin of 1.08 um on every side
   gives a die of |DIE_W| x |DIE_H| um.
 
-The plan started from about 175 x 117 um for the core and about 190 x 127 um
-for the die, and the power and bump figures below use the latter.
+The plan started from about 175 x 117 um for the core. The synthesized design is
+about twice the planned 48,000 cells, so the outline grew with it. After scan flops, taps,
+the clock trees and repair buffers the placed cells take 60% of the core.
 
 Regions and placement:
 
@@ -636,49 +637,46 @@ at its east edge.
 Power and bumps
 ---------------
 
-The rail estimates below are the plan's figures, not measurements. The SRAMs
-are taken at the specification's 3 mW a 256-word macro and 2 mW a 64x64, and
-the rest is logic. Sign-off takes SRAM power from the kit's Liberty with the
-workload's activity, which is at or above these figures, so no macro power is
-added on top.
+The plan estimated 50 mW on VDD_SW and 8 mW on VDD_AON. The first whole sign-off run
+(runs/05) measured 83.3 mW at the typical corner on the workload, of which 7.1 mW is on
+VDD_AON (6.3 mW of it in the two input SRAMs) and 76.2 mW on VDD_SW (29 mW in the ten
+SRAMs, from the kit's Liberty). The logic is larger than planned (see the cell counts in
+runs/01), so the switched rail takes half again the plan's figure. Sign-off takes SRAM power
+from the kit's Liberty with the workload's activity, so no macro power is added on top.
 
-=======  ==========  ========================================  ==========
-rail     power (mW)  of which                                  1.25 x
-=======  ==========  ========================================  ==========
-VDD_SW   50          SRAMs 20 (four 256-word, four 64x64),     62.5
-                     logic 30
-VDD_AON  8           SRAMs 6 (two 256-word), logic 2           10
-VSS      58          return of both                            72.5
-=======  ==========  ========================================  ==========
+The specification allows 3% of static drop at 1.25 times the power of back-to-back
+full-rate decomposition. Static drop scales with current, so that is 2.4% at the workload's
+power, the figure that sign-off holds.
 
-58 mW on a 175 x 117 um core is 2.8 W/mm^2, so static drop is a closure item
-from the first routed layout on. The specification allows 3% at 1.25 times the
-power of back-to-back full-rate decomposition. Static drop scales with
-current, so that is 2.4% at the workload's power, the figure sign-off holds.
+Bumps stand at a 40 um pitch, centred on the die, as many as lie 10 um inside its edge: six
+columns and four rows on the |DIE_W| x |DIE_H| um die. The south row alternates VDD_AON and
+VSS, and the rows above alternate VDD_SW and VSS in a checkerboard. This is an estimate until
+the chip's bump map is fixed; ``scripts/bump_sources.py`` writes each bump's feed point on
+the nearest M9 strap of its net into the sign-off configuration.
 
-Bumps stand at a 40 um pitch. On a die of about 190 x 127 um the grid places
-four or five columns and three or four rows over the block, depending on its
-alignment with the chip's grid, and we plan with the twelve that every
-alignment gives.
-This is an estimate until the chip's bump map is fixed.
+======  ==========================================  ========================
+row     bumps, west to east                         count
+======  ==========================================  ========================
+4       VSS, VDD_SW, VSS, VDD_SW, VSS, VDD_SW       3 VDD_SW, 3 VSS
+3       VDD_SW, VSS, VDD_SW, VSS, VDD_SW, VSS       3 VDD_SW, 3 VSS
+2       VSS, VDD_SW, VSS, VDD_SW, VSS, VDD_SW       3 VDD_SW, 3 VSS
+south   VDD_AON, VSS, VDD_AON, VSS, VDD_AON, VSS    3 VDD_AON, 3 VSS
+======  ==========================================  ========================
 
-======  ==========================  ================
-row     bumps, west to east         count
-======  ==========================  ================
-north   VDD_SW, VSS, VDD_SW, VSS    2 VDD_SW, 2 VSS
-middle  VSS, VDD_SW, VSS, VDD_SW    2 VDD_SW, 2 VSS
-south   VDD_AON, VSS, VDD_AON, VSS  2 VDD_AON, 2 VSS
-======  ==========================  ================
+=======  =====  ==============  ================  ===================
+rail     bumps  mW (measured)   mW a bump 1.25x   mA a bump at 0.7 V
+=======  =====  ==============  ================  ===================
+VDD_SW   9      76.2            10.6              15.1
+VDD_AON  3      7.1             3.0               4.2
+VSS      12     83.3            8.7               12.4
+=======  =====  ==============  ================  ===================
 
-=======  =====  =========  ===============  ==============
-rail     bumps  mW a bump  mW a bump 1.25x  mA a bump 1.25x
-=======  =====  =========  ===============  ==============
-VDD_SW   4      12.5       15.6             22.3
-VDD_AON  2      4.0        5.0              7.1
-VSS      6      9.7        12.1             17.3
-=======  =====  =========  ===============  ==============
+Only one VDD_AON bump lies over the pocket; the other two feed the strip. The mesh on M8 and
+M9 is a strap of 1.7 um every 5.4 um for each net, 31% of each layer, because sign-off takes
+0.4 ohm a square on both and the first layout, with 1.6 um every 10.8 um, dropped up to
+3.8%.
 
-Currents are at the nominal 0.7 V, where 2.4% is a drop of 16.8 mV.
-
-VDD_AON straps run on M9 from the south bumps down to the strip and the
-pocket. The mesh widths follow from this table.
+The plan has VDD_AON straps on M9 from the south bumps over the switched region down to
+the strip. They are not drawn yet: M9 there carries the switched grid, and the feed point
+of those two bumps stands at the top of the strip's own strap below them, which leaves out
+the resistance of about 13 um of strap.

@@ -5,7 +5,7 @@ FINAL := $(BUILD)/final
 VIEW_CORNERS := slow typical fast
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views gds image checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views gds image picture checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -61,6 +61,12 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds_merge.py
 
 $(FINAL)/layout.png: $(FINAL)/$(TOP).def flow/image.tcl $(FINISH_SETTINGS)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FINAL)/image.log 2>&1 || (tail -20 $(FINAL)/image.log; exit 1)
+
+# The README's picture, small, from the final layout.
+doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=640 openroad -exit -no_init flow/image.tcl > $(FINAL)/picture.log 2>&1 || (tail -20 $(FINAL)/picture.log; exit 1)
+
+picture: doc/layout.png
 
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 gds: $(FINAL)/$(TOP).gds
