@@ -221,7 +221,8 @@ if {$misplaced > 10} {
 }
 
 # SCAN CHAINS
-# Scan inputs read from a net, through the buffers that repair may have put on it.
+# Scan inputs read from a net, through the buffers and inverters that synthesis or repair put
+# on it (a flop may reach the next one through the inverter that its function uses).
 proc scan_inputs_of {net} {
     set found {}
     set frontier [list $net]
@@ -233,7 +234,7 @@ proc scan_inputs_of {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SI"} {
                     lappend found $inst
-                } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                     lappend following [[$inst findITerm Y] getNet]
                 }
             }
@@ -292,7 +293,7 @@ for {set chain 0} {$chain < $scan_core_chains + 2} {incr chain} {
             }
             foreach iterm [$hop getITerms] {
                 set master [[[$iterm getInst] getMaster] getName]
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|AND2|OR2)} $master]} {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|AND2|OR2)} $master]} {
                     foreach out [[$iterm getInst] getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend following [$out getNet]
