@@ -676,7 +676,20 @@ M9 is a strap of 1.7 um every 5.4 um for each net, 31% of each layer, because si
 0.4 ohm a square on both and the first layout, with 1.6 um every 10.8 um, dropped up to
 3.8%.
 
+With that mesh the second whole sign-off run (runs/06) measured 82.3 mW and static drops
+of 1.93% on VDD_SW, 1.06% on VDD_AON and 1.89% on VSS.
+
 The plan has VDD_AON straps on M9 from the south bumps over the switched region down to
 the strip. They are not drawn yet: M9 there carries the switched grid, and the feed point
 of those two bumps stands at the top of the strip's own strap below them, which leaves out
 the resistance of about 13 um of strap.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a1716f1. The first whole sign-off run called for the last
+changes: registered flags ahead of every crossing between clk and hclk, the detector
+clamps' own reset synchronizer, reset synchronizers without a test bypass, and the
+detector skid as three named registers. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the review table records it.

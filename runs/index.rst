@@ -1,0 +1,74 @@
+Runs
+====
+
+One row a run that decided something; the record of each is beside this table. Slacks are
+at the slow corner for setup and the worst corner for hold, from the flow's own timing of
+the stage reached, or from the sign-off command where the stage is sign-off. Areas are the
+placed cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - area, utilization
+   * - 01 first synthesis
+     - 1560858
+     - synthesis
+     - -329 ps (estimate)
+     -
+     -
+     -
+     -
+     - 20,520 um2 with macros, 115,632 cells
+   * - 02 first placement
+     - 1560858
+     - placement
+     - -85.2 ps
+     - -14.3 ns
+     -
+     -
+     -
+     - 59%
+   * - 03 first route
+     - 1560858
+     - ECO and GDS
+     - -52.8 ps
+     - -39.5 ns (route)
+     - +2.6 ps
+     - 50 edges, cleared by reroute
+     - 2
+     - 60.3%
+   * - 04 reflector area
+     - 297e549
+     - synthesis of the unit
+     - +3 ps (estimate)
+     -
+     -
+     -
+     -
+     - 29,807 cells, was 37,103
+   * - 05 first sign-off
+     - 6269f5e
+     - sign-off
+     - +17.3 ps
+     - 0
+     - +7.2 ps
+     - 1 edge by 1 track
+     - 0 (sign-off)
+     - 60.0%
+   * - 06 second sign-off
+     - 69807f1
+     - sign-off
+     - +13.6 ps
+     - 0
+     - +7.6 ps
+     - 1 edge by 1 track
+     - 0 (sign-off)
+     - 59.9%
