@@ -114,7 +114,7 @@ $(GATE)/iso_nets.svh: $(GATE)/iso_inputs.sha256
 
 # Netlist simulations start from unknown and run without the cells' timing.
 GATE_SIM ?= $(error GATE_SIM, the call of the netlist simulator, is not set)
-gate_files = $(GATE)/cells.v $(MACRO_MODELS) $(NETLIST) tb/gate/$(1).sv
+gate_files = -I tb/gate $(GATE)/cells.v $(MACRO_MODELS) $(NETLIST) tb/gate/$(1).sv
 
 gate-scan: $(GATE)/cells.v
 	$(call GATE_SIM,scan_shift_tb,$(call gate_files,scan_shift_tb)) +scan_flops=$$(grep -c '^ *SDF' $(NETLIST))

@@ -6,41 +6,8 @@ module scan_shift_tb;
   localparam int SHIFTS = MAX_LENGTH + 400;
   localparam real HALF_PERIOD = 5.0;
 
-  // PORTS
-  logic         clk = 1'b0;
-  logic         hclk = 1'b0;
-  logic         rst_n;
-  logic         hresetn;
-  logic         est_valid;
-  logic         est_ready;
-  logic [63:0]  est_data;
-  logic         est_first;
-  logic         est_last;
-  logic [15:0]  est_sigma;
-  logic         hsel;
-  logic [11:0]  haddr;
-  logic [1:0]   htrans;
-  logic         hwrite;
-  logic [2:0]   hsize;
-  logic [31:0]  hwdata;
-  logic         hready;
-  logic         hreadyout;
-  logic [31:0]  hrdata;
-  logic         hresp;
-  logic         pwr_sleep_req;
-  logic         pwr_sleep_ack;
-  logic         scan_en;
-  logic         test_mode;
-  logic [9:0]   scan_in;
-  logic [9:0]   scan_out;
-  logic         det_valid;
-  logic         det_ready;
-  logic [95:0]  det_data;
-  logic [7:0]   det_order;
-  logic         det_last;
-  logic         det_eos;
-
-  vercelli_sqrd dut (.*);
+  // PORTS AND DESIGN
+  `include "dut_ports.svh"
 
   // SHIFT CLOCKS
   // Both clocks run at the shift period and in phase, as a tester drives them.
