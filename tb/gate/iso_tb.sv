@@ -15,32 +15,8 @@ module iso_tb;
     forever #1.25 hclk = ~hclk;
   end
 
-  // AHB
-  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
-    @(negedge hclk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    hwrite = 1'b1;
-    haddr = address;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = data;
-  endtask
-
-  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
-    @(negedge hclk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    hwrite = 1'b0;
-    haddr = address;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    @(posedge hclk);
-    data = hrdata;
-  endtask
+  // AHB TRANSFERS
+  `include "ahb_tasks.svh"
 
   // WATCH
   // Once isolation holds the switched domain, an output or always-on flop that has been
