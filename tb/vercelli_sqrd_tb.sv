@@ -156,6 +156,12 @@ module vercelli_sqrd_tb;
     cycle <= cycle + 1;
   end
 
+  int unsigned hcycle = 0;
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
   // ERRORS
   int errors = 0;
 
@@ -751,15 +757,67 @@ module vercelli_sqrd_tb;
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
 
     core_reset_release();
-    wait_ack(1'b0, 400, "wake-up after rst_n");
-    wait_power_on("power-up");
+    wake_timed("power-up");
   endtask
+
+  // Back-to-back STATUS reads, one an hclk cycle, until pwr_sleep_ack is at
+  // level and STATUS power on at on_level. Gives the hclk cycle in which
+  // each was first seen there.
+  task automatic watch_status(input logic level, input logic on_level, input int max_hclk,
+                              input string what, output int unsigned ack_seen,
+                              output int unsigned power_seen);
+    bit ack_done;
+    bit power_done;
+    int waited;
+    ack_done = 1'b0;
+    power_done = 1'b0;
+    waited = 0;
+    hclk_edge();
+    ahb_address(1'b0, ADDR_STATUS);
+    @(posedge sample_hclk);
+    if (pwr_sleep_ack === level) begin
+      ack_done = 1'b1;
+      ack_seen = hcycle;
+    end
+    while (!ack_done || !power_done) begin
+      @(posedge sample_hclk);
+      if (!ack_done && pwr_sleep_ack === level) begin
+        ack_done = 1'b1;
+        ack_seen = hcycle;
+      end
+      if (!power_done && hrdata[STATUS_POWER_ON] === on_level) begin
+        power_done = 1'b1;
+        power_seen = hcycle;
+      end
+      if (hrdata[STATUS_SLEEP_ACK] && hrdata[STATUS_POWER_ON]) begin
+        note_error($sformatf("%s: STATUS %08h, sleep ack with the datapath powered", what, hrdata));
+      end
+      waited++;
+      if (waited > max_hclk) abort_run($sformatf("%s: pwr_sleep_ack not %b or power on not %b after %0d hclk cycles",
+                                                 what, level, on_level, max_hclk));
+    end
+    hclk_edge();
+    ahb_idle();
+    @(posedge sample_hclk);
+  endtask
+
+  // Sleep entry: after isolation the switched reset and then the clock stop
+  // each wait for the echo of the step before, two hclk flops and the
+  // register that takes it
+  localparam int SLEEP_MIN_HCLK = 3 + 3;
 
   task automatic sleep_enter(input int max_hclk, input string what);
     logic [31:0] status;
+    int unsigned ack_rise;
+    int unsigned power_off;
     hclk_edge();
     pwr_sleep_req = 1'b1;
-    wait_ack(1'b1, max_hclk, what);
+    watch_status(1'b1, 1'b0, max_hclk, what, ack_rise, power_off);
+    $display("%s: ack %0d hclk cycles after isolation", what, ack_rise - power_off);
+    if (ack_rise < power_off + SLEEP_MIN_HCLK) begin
+      note_error($sformatf("%s: ack %0d hclk cycles after isolation, at least %0d expected",
+                           what, ack_rise - power_off, SLEEP_MIN_HCLK));
+    end
     if (monitor_beat != 0) begin
       note_error($sformatf("%s: sleep ack with the detector inside a tone (beat %0d)", what, monitor_beat));
     end
@@ -769,11 +827,28 @@ module vercelli_sqrd_tb;
     end
   endtask
 
+  // Wake-up: the ack falls first, then the clock start and the reset
+  // release, each taken after an echo through two hclk flops, then four hclk
+  // cycles before isolation is released
+  localparam int WAKE_MIN_HCLK = 1 + 3 + 2 + 4;
+
+  task automatic wake_timed(input string what);
+    int unsigned ack_fall;
+    int unsigned power_on;
+    int unsigned wake_hclk;
+    watch_status(1'b0, 1'b1, 2000, what, ack_fall, power_on);
+    wake_hclk = power_on - ack_fall;
+    $display("%s: power on seen %0d hclk cycles after the ack fell", what, wake_hclk);
+    if (wake_hclk < WAKE_MIN_HCLK) begin
+      note_error($sformatf("%s: power on %0d hclk cycles after the ack fell, at least %0d expected",
+                           what, wake_hclk, WAKE_MIN_HCLK));
+    end
+  endtask
+
   task automatic sleep_exit(input string what);
     hclk_edge();
     pwr_sleep_req = 1'b0;
-    wait_ack(1'b0, 400, what);
-    wait_power_on(what);
+    wake_timed(what);
   endtask
 
   // CONFIGURATION
@@ -919,6 +994,37 @@ module vercelli_sqrd_tb;
       perf_snapshot("workload again");
       if (perf_cycles <= first_cycles) note_error("PERF_CYCLES did not advance between snapshots");
       if (perf_tones != tones) note_error("PERF_TONES changed without traffic");
+    end
+
+    // The registers keep one snapshot through traffic until the next write
+    begin
+      logic [31:0] held_tones;
+      logic [31:0] held_lane_busy;
+      logic [31:0] held_cycles;
+      int          extra;
+
+      held_tones = perf_tones;
+      held_lane_busy = perf_lane_busy;
+      held_cycles = perf_cycles;
+      extra = symbol_tones[0];
+      send_symbols(0, 1, 0);
+      for (int i = 0; i < 2; i++) begin
+        wait_clk(300);
+        expect_register(ADDR_PERF_TONES, 32'hFFFF_FFFF, held_tones, "PERF_TONES held through traffic");
+        expect_register(ADDR_PERF_LANE_BUSY, 32'hFFFF_FFFF, held_lane_busy, "PERF_LANE_BUSY held through traffic");
+        expect_register(ADDR_PERF_CYCLES, 32'hFFFF_FFFF, held_cycles, "PERF_CYCLES held through traffic");
+      end
+      wait_drained(pending_cycles(), "workload tail");
+      expect_register(ADDR_PERF_TONES, 32'hFFFF_FFFF, held_tones, "PERF_TONES held after traffic");
+      perf_snapshot("workload tail");
+      if (perf_tones != tones + extra) begin
+        note_error($sformatf("PERF_TONES %0d after the tail, %0d tones started", perf_tones, tones + extra));
+      end
+      if (perf_lane_busy != LANE_CYCLES_PER_TONE * (tones + extra)) begin
+        note_error($sformatf("PERF_LANE_BUSY %0d after the tail, expected %0d", perf_lane_busy,
+                             LANE_CYCLES_PER_TONE * (tones + extra)));
+      end
+      if (perf_cycles <= held_cycles) note_error("PERF_CYCLES did not advance over the tail");
     end
 
     $display("lane busy %0d (%0.1f a tone), stall %0d", perf_lane_busy,
@@ -1256,6 +1362,10 @@ module vercelli_sqrd_tb;
     if (est_taken_asleep == 0) note_error("no estimator beat taken while asleep");
     if (tones_received != symbol_tones[0]) note_error("tones left the detector while asleep");
     sleep_exit("wake between symbols");
+
+    phase("A second sleep right after the wake-up, with tones in the input banks");
+    sleep_enter(20000, "sleep right after a wake-up");
+    sleep_exit("second wake in a row");
     wait_drained(pending_cycles(), "after the first wake");
 
     phase("Inside banks, twice, with random ready");
@@ -1490,6 +1600,16 @@ module vercelli_sqrd_tb;
     ahb_read(ADDR_BIST_STATUS, bist);
     if (bist[BIST_AON_BUSY] || !bist[BIST_AON_DONE]) begin
       note_error($sformatf("a start while the input test ran was not ignored: BIST_STATUS %08h", bist));
+    end
+
+    // A second start after a finished test runs it again from a clean result
+    phase("Asleep: the input test started again after it finished");
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    wait_hclk(BIST_SETTLE);
+    expect_register(ADDR_BIST_STATUS, 32'h0003_0007, 32'h0000_0001, "input BIST started again");
+    bist_wait_done(BIST_AON_BUSY, BIST_AON_DONE, 30000, "input BIST started again", bist);
+    if (bist[BIST_AON_FAIL] || bist[17:16] != 0) begin
+      note_error($sformatf("input BIST started again: BIST_STATUS %08h", bist));
     end
     sleep_exit("wake after BIST");
 
