@@ -107,3 +107,22 @@ Other checks
   macros through the register slave. Each was seen to fail once on a broken netlist or model.
 - The sign-off command runs the bench in Verilator, on the synthesized and final netlists
   (gatesim), and for coverage and mutants.
+
+Surviving mutants
+-----------------
+
+The mutant bars are met (with this bench the sign-off command catches 27 of 30 mutants over
+all modules and 16 of 20 in control logic, against 85% and 70%). These
+survivors have no test yet, each for the reason given:
+
+- ``perf_lane_busy`` bit 17 and the clear of DROP_COUNT bit 14: long counters that short runs
+  do not reach (721 tones and 16,384 dropped tones).
+- The PERF snapshot condition in the scheduler held true: the registers still show one
+  snapshot, taken a few cycles later, which the interface does not time.
+- The wake-up start of the power sequencer held: it saves about two hclk cycles of a
+  wake-up whose latency the interface gives only as an order.
+- The input BIST's fail map with its request condition held false: fault-free memories
+  never set the map, and the bench cannot force a fault without reaching into the design.
+- Two in the reflector's arithmetic (a negate-and-join term of the shared multiplier and a
+  bit of the leading-zero count of the squared alpha): no tone of the committed vectors
+  reaches them; a vector case from the model's generator is the test still missing.
