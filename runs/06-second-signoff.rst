@@ -50,3 +50,12 @@ hclk at the slow corner, insertion delay 334, 347 and 191 ps; 749 port registers
 30 ps of their clock's mean; scan shift through ten chains of 17,857 flops, no control
 output unknown after reset, no port or always-on flop unknown under isolation with the
 switched nets forced unknown, and memory BIST of all ten macros, all passing.
+
+After this run the bench gained checks against surviving mutants (commit a86ee1e: PERF
+snapshot stability, sleep and wake order at the ports, a second sleep cycle, a second input
+BIST). With that bench the sign-off command was run again on the same views for bench,
+coverage, gatesim and mutants, in runs of their own: all pass, coverage 99.4% of lines and
+98.7% of branches, mutants 27 of 30 and 16 of 20, and the isolation-release mutant of the
+power sequencer is now caught. The whole run was not repeated, so its power figure rests on
+the earlier workload run, which the bench change left as it was apart from a longer PERF
+tail.

@@ -38,7 +38,7 @@ another run is named.
 | size | about 48,000 cells | 111,567 cells in synthesis (open, see `runs/01-first-synthesis.rst`) |
 | DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules |
 | isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`) |
-| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.6% branches |
+| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.7% branches |
 
 ## Using the repository
 
