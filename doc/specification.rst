@@ -577,6 +577,83 @@ A four-state simulation of the final netlist forces every net of ``u_core``
 to X while isolation is on, and checks that no port and no AON flop goes X.
 
 
+Size as built
+-------------
+
+The plan estimated about 48,000 cells at four lanes. Synthesis of the flow run
+on commit 9fdcf8c (RTL frozen at a1716f1) gives |CELLS| standard cells, 17,863
+of them registers, in |CELL_AREA| um^2, besides the ten SRAMs. The second whole
+sign-off run (commit 69807f1, same RTL and synthesis settings) recorded the
+same count.
+
+The netlist is flat below ``u_aon`` and ``u_core``. Registers keep their
+hierarchical names and are counted by name. Combinational cells have lost
+theirs, so each is counted with the units whose registers, ports or macros its
+fan-out reaches, in equal shares where it reaches several. Logic that feeds
+only the working banks is counted with ``bank_xbar`` and logic that feeds only
+the output banks with ``unloader``, so those two also hold the memory test's
+port multiplexers, which the figure of ``mbist_sw`` leaves out. Shares are
+rounded.
+
+=========================  =======  =========  ===========  ======
+unit                       cells    registers  um^2         plan
+=========================  =======  =========  ===========  ======
+``lane``, four             62,274   9,772      8,652        22,000
+``reflector``              28,694   4,468      4,165        10,000
+``loader``                 4,923    547        644          2,500
+``scheduler``              4,336    914        612          2,500
+``out_stream``             3,850    993        553          1,500
+``bank_xbar``              2,442    330        353          2,000
+``unloader``               1,752    329        232          1,500
+``mbist_sw``               580      28         61           1,500
+register file clock gates  152      0          16
+other switched logic       23       7          3
+switched part              109,025  17,388     15,290       43,500
+``in_writer``              842      169        114          700
+``ahb_slave``              808      196        113          1,500
+``power_seq``              238      42         30           200
+``mbist_aon``              237      21         27           600
+``iso_clamps``             274      0          24           300
+synchronizers              130      42         18
+other always-on logic      13       5          2
+always-on part             2,542    475        328          3,300
+total                      |CELLS|  17,863     |CELL_AREA|  46,800
+=========================  =======  =========  ===========  ======
+
+Each lane is 15,501 to 15,690 cells with 2,443 registers, about 2.8 times the
+plan's 5,500. It carries two complex multipliers (one for dot products, one for
+updates), each of three 20 x 18 bit products, and four column buffers of four
+64-bit words, one for each kind of column and slot parity, which alone are
+1,024 registers. The 72-cycle static timetable needs both. With a single
+multiplier shared by dot products and updates and two buffers, no timetable
+was found at any II up to 80 cycles, the most that the throughput allows. The
+ASAP7 flip-flops have no enable, so every held register, buffers included,
+also costs a multiplexer.
+
+The reflector is 28,694 cells, about 2.9 times the plan's 10,000. It forms
+the exact numerics of the reflector section (normalization, inverse square
+root and reciprocal by table and Newton step, the scalings, each rounded and
+saturated as the model does) within the 28-cycle loop at 889 ps. That takes
+eight Booth multipliers (about 12,000 cells), shared over the 11-cycle spacing
+of loop starts, and a register at nearly every stage. It also keeps every
+slot's state between steps, the four column norms of 42 bits and the v and w
+words, which is about 1,860 of its 4,468 registers.
+
+The loader and scheduler are under twice their estimates. ``out_stream`` is
+2.6 times its own, because it holds the layer order of both output banks in
+512 registers and a skid of three beats (318) besides its port registers. The
+always-on part is below its estimate.
+
+The locked limits set ``cells`` = 96,000 and describe it as twice the planned
+48,000. The sign-off command reads that setting as the planned count, and its
+size check passes a synthesized netlist of up to 1.5 times it (limit
+``size_ratio``), 144,000 cells. |CELLS| cells lie 16% above the 96,000
+setting, so the check passes on that ratio, not on the setting itself. Against
+the plan's 48,000 the design is 2.3 times as large, and ``signoff/pending``
+keeps that open as ``plan_cells``. The design is neither reduced nor padded to
+meet the estimate, and area recovery is left until after the release.
+
+
 Floorplan
 ---------
 
