@@ -135,3 +135,10 @@ load_ff = 4.0
 figure = "lane_cycles_per_matrix"
 value = "bench_matrix_cycles * bench_lanes"
 max = 320
+
+# OUTLINE
+# 1.5:1 core at 54% utilization of the placed cells and macros (about 22,300 um2 at the
+# end of the flow), plus the core margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 42500
