@@ -3,149 +3,381 @@
 Integration notes
 =================
 
-Vercelli-SQRD is one hard block, ``vercelli_sqrd``, of |DIE_W| x |DIE_H| um,
-that sits between the channel estimator and the MIMO detector. It needs two
-clocks, two resets, two supplies besides VSS and a power switch on VDD_SW
-controlled by the SoC's power controller. The ports, registers and handshakes
-are in ``interface.rst``.
+Vercelli-SQRD is one hard block, ``vercelli_sqrd``, between the channel
+estimator and the MIMO detector. It takes two clocks, two resets, and two
+supplies besides VSS, and VDD_SW is switched by the SoC's power controller
+through a two-wire handshake. The ports, registers and handshakes are
+specified in the interface document, the behaviour in the specification.
+
+Figures that rest on the SRAMs' typical-only views or on the bump map are
+marked as estimates. Power, drop and bump currents are
+those of the second whole sign-off run (run 06, commit 69807f1). Pin positions
+are those of the flow run on commit 9fdcf8c. All of them change with the next
+layout.
 
 
-Placement and pins
+Outline and pins
+----------------
+
+The die is |DIE_W| x |DIE_H| um, a core of |CORE_W| x |CORE_H| um with a
+margin of 1.08 um on every side, origin at the south-west corner. The
+always-on pocket (54 x 54 um) sits at the south-west corner of the core, and
+the always-on strip (5.4 um) runs along the whole south edge. The block uses
+every metal layer up to M9, so chip wiring stays outside the outline. The LEF
+abstract in the hand-off folder holds the exact pin shapes.
+
+Signal pins are on M4 and M6, each a shape of 0.084 x 0.024 um (M4) or
+0.069 x 0.032 um (M6) at the die edge. West pins lie within the pocket's
+height and east pins within the lowest 20 um of the core.
+
+==============  =========================================  ====  =====  ======  ===============
+interface       ports                                      pins  edge   layers  from south, um
+==============  =========================================  ====  =====  ======  ===============
+estimator       ``est_*``                                  84    west   M4, M6  28.1 to 53.9
+AHB             ``h*`` except ``hclk``                     87    west   M4, M6  1.8 to 54.7
+power           ``pwr_sleep_req``                          1     west   M6      1.7
+\               ``pwr_sleep_ack``                          1     west   M4      1.8
+clocks          ``clk``                                    1     west   M6      36.0
+\               ``hclk``                                   1     west   M6      2.6
+reset           ``rst_n``                                  1     west   M4      1.7
+test            ``scan_*``, ``test_mode``                  22    west   M4, M6  1.2 to 55.1
+detector        ``det_*``                                  108   east   M4, M6  9.9 to 21.0
+==============  =========================================  ====  =====  ======  ===============
+
+The west edge holds 198 pins (115 on M4, 83 on M6) and the east edge 108 (64
+on M4, 44 on M6). The detector takes 578 ps of the cycle outside the block,
+so it should sit against the east edge.
+
+
+Supplies and bumps
 ------------------
 
-- Estimator, AHB, power handshake, clocks, resets and test pins are on the
-  west edge, within the height of the always-on pocket (about 54 um). The detector pins are on the east edge,
-  within the lowest 20 um.
-- The detector uses ``det_*`` and drives ``det_ready`` without registers,
-  so it should sit against the east edge. The block's outputs are valid at
-  the pins 311 ps after the clock edge, and ``det_ready`` may arrive up to
-  578 ps after it.
-- The estimator may use 360 ps of the cycle on each side of its port.
-- Signals route inside the block on M2 to M7. M8 and M9 carry the block's
-  power mesh, and the SoC reaches the block's supplies only through the bumps
-  over it.
+The supplies reach the block only on its M9 straps, which the LEF gives as
+pins. Each net has a strap of 1.7 um every 5.4 um. VDD_SW straps cover the
+switched region, VDD_AON straps the strip and the pocket, and VSS straps the
+whole block.
+
+We assume bumps at a 40 um pitch centred on the die, six columns by four
+rows, with VDD_AON and VSS on the south row. The columns stand at these x
+positions (um):
+
+=====  ========  =======  =======  =======  =======  =======  =======
+row    y, um     19.15    59.15    99.15    139.15   179.15   219.15
+=====  ========  =======  =======  =======  =======  =======  =======
+4      139.785   VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+3      99.785    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
+2      59.785    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+south  19.785    VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
+=====  ========  =======  =======  =======  =======  =======  =======
+
+Only the west VDD_AON bump lies over the pocket. In the layout of commit
+9fdcf8c the other two have no VDD_AON metal under them, and the block's drop
+analysis feeds them at the top of the strip's M9 strap below each, about 13 um
+south. Until the block draws a landing under them, the chip must join them to
+those straps.
+
+Mean current a bump, at 0.7 V (estimate):
+
+=======  =====  ===========  =========  =================
+rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
+=======  =====  ===========  =========  =================
+VDD_SW   9      107.5        11.9       14.9
+VDD_AON  3      10.1         3.4        4.2
+VSS      12     117.6        9.8        12.3
+=======  =====  ===========  =========  =================
+
+The split between the bumps of one rail is not measured. Most of the VDD_AON
+current flows in the pocket, under its one bump.
 
 
-Clocks
-------
+Power by rail and mode
+----------------------
 
-===========  ==========================  ===================================
-clock        period                      notes
-===========  ==========================  ===================================
-``clk``      889 ps                      estimator, detector and core
-``hclk``     2.5 ns                      AHB and power handshake, asynchronous
-scan shift   10 ns on both clock pins    ``scan_en`` and ``test_mode`` high
-===========  ==========================  ===================================
+Power is at the typical corner on the testbench's workload, back-to-back
+tones at full rate (estimate):
 
-- Both clock ports enter the west edge. ``clk`` is the same clock as the
-  estimator's and the detector's, and the SoC balances it to the block's pin
-  against theirs. Inside, the estimator's and detector's port registers are
-  balanced to within 5% of the period or 30 ps of their mean.
-- Timing holds with 27 ps setup and 8 ps hold uncertainty, setup at SS
-  (0.63 V, 100 C) and hold at SS and FF.
-- Both clocks must run through the sleep and wake-up sequences. The
-  sequencer and the register file work on ``hclk``, and isolation, the input
-  writer and the switched clock gate on ``clk``.
+=======================  ========  ==========  ==========  ==================================
+mode                     VDD_SW    VDD_AON     VSS         source
+=======================  ========  ==========  ==========  ==================================
+func, workload           75.2 mW   7.1 mW      82.3 mW     total run 06, VDD_AON run 05
+func, 1.25 x workload    94.0 mW   8.9 mW      102.9 mW    the specification's drop condition
+func_swoff, VDD_SW off   0         about 7 mW  about 7 mW  expected, not measured
+shift                                                      not measured
+=======================  ========  ==========  ==========  ==================================
+
+Run 06 did not split the total by rail, so VDD_SW is the total less the
+VDD_AON figure of run 05 (first whole sign-off run), of which 6.3 mW is in the
+two input SRAMs. Of the 82.3 mW, 29.0 mW is in the ten SRAMs. The block draws
+about 2.2 W/mm^2. In func_swoff the always-on part keeps both clocks and its
+input SRAMs, which are clocked every cycle, so we expect VDD_AON near its func
+figure.
+
+Static drop inside the block at the workload's power, run 06 (estimate):
+
+=======  =========  ======  ==============  ==========================
+rail     drop       mV      at 1.25x power  left for the chip of 3%
+=======  =========  ======  ==============  ==========================
+VDD_SW   1.93%      13.5    2.41%           0.59% (4.1 mV)
+VDD_AON  1.06%      7.4     1.33%           1.67% (11.7 mV)
+VSS      1.89%      13.3    2.37%           0.63% (4.4 mV)
+=======  =========  ======  ==============  ==========================
+
+The specification allows 3% on each rail at 1.25 times the workload's power.
+The drop of the chip's grid, bumps and power switch adds to the block's, so
+the last column is the chip's share.
+
+
+Power switching
+---------------
+
+The switch on VDD_SW belongs to the SoC, since the kit has no power switch or
+isolation cells. The block isolates itself with AND2 clamps on VDD_AON and
+reports through ``pwr_sleep_ack`` when VDD_SW may go off.
+
+#. The controller raises ``pwr_sleep_req``. The block stops starting tones,
+   drains the tones in flight and the output banks to the detector, isolates
+   the datapath, resets it, stops its clock and raises ``pwr_sleep_ack``.
+   The drain gives up after SLEEP_TIMEOUT + 1 hclk cycles (0x1000 after
+   reset, 10.2 us), and the tones it drops are counted in DROP_COUNT.
+#. Once ``pwr_sleep_ack`` is high the controller may switch VDD_SW off.
+#. To wake, the controller brings VDD_SW to its full level first and then
+   lowers ``pwr_sleep_req``. The block has no power-good input.
+#. The block lowers ``pwr_sleep_ack`` at the start of wake-up, starts the
+   clock under reset, releases the reset and then isolation, and starts
+   tones.
+
+``pwr_sleep_ack`` is also high during ``rst_n`` and after it while
+``pwr_sleep_req`` is high. With ``pwr_sleep_req`` low at the release of
+``rst_n``, wake-up begins at once, so VDD_SW must be up by then. A sleep
+entry always completes, even if the request falls during it.
+
+Every step waits for the echo of the one before through two synchronizers on
+each clock. In the always-on unit bench, with its clk period set to 889 ps and
+hclk at 2.5 ns, the steps fell at these hclk cycles after the request changed.
+Each may move by one cycle with the phase of the two clocks.
+
+===========================================  =======================
+sleep entry, drain acknowledged at once      hclk after request rose
+===========================================  =======================
+``core_run`` low, drain request to the core  3
+isolation on                                 6
+switched reset asserted                      10
+``clk_sw`` stopped                           13
+``pwr_sleep_ack`` high                       16, plus the drain
+===========================================  =======================
+
+===========================================  =======================
+wake-up                                      hclk after request fell
+===========================================  =======================
+``pwr_sleep_ack`` low                        1
+``clk_sw`` running, reset held               2
+switched reset released                      5
+isolation released                           12
+STATUS power on                              14
+``core_run`` high, tones start               16
+===========================================  =======================
+
+While isolated, every one of the 268 nets that leave the switched domain is
+held at 0 by its clamp. The clamps close at once when ``rst_n`` falls, and
+``test_mode`` high opens them whatever the isolation state.
+
+===========================  ==================================================
+output                       while VDD_SW is off
+===========================  ==================================================
+``det_*``                    0
+``scan_out[7:0]``            0
+``est_ready``                live, high while an input bank is free
+``hrdata``, ``hreadyout``    live, every register readable
+``pwr_sleep_ack``            1
+``scan_out[9:8]``            live (always-on chains)
+===========================  ==================================================
+
+Inside the block the clamped control nets (drain and busy flags, the loader's
+read port into the input SRAMs, the PERF counters and the switched BIST
+results) read 0 in the always-on part.
+
+
+Clocks and timing views
+-----------------------
+
+==========  ========  ================  ======  ===============================  ========================
+clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS
+==========  ========  ================  ======  ===============================  ========================
+``clk``     west, M6  889 ps            10 ns   estimator port, input writer,    347 ps, 9.0 ps
+                                                isolation, ``clk_sw`` gate
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   334 ps, 17.0 ps
+``hclk``    west, M6  2.5 ns            10 ns   AHB slave, power sequencer       191 ps, 7.0 ps
+==========  ========  ================  ======  ===============================  ========================
+
+``clk`` and ``hclk`` are asynchronous, and every crossing between them is
+inside the block. Timing holds with 27 ps of setup and 8 ps of hold
+uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
+(0.77 V, 0 C). Insertion delays and skew are from the project's clock check
+on the run 06 layout.
+
+Port budgets are the time the chip may use outside the block. They count from
+the clock's mean arrival at the block's port registers, not from the clock
+pin.
+
+=============  ======  ======================================  ==========  ==========
+interface      clock   ports                                   input       output
+=============  ======  ======================================  ==========  ==========
+estimator      clk     ``est_*``                               360 ps      360 ps
+detector       clk     ``det_*``                               578 ps      578 ps
+AHB            hclk    ``h*``                                  1.25 ns     1.25 ns
+power          hclk    ``pwr_sleep_req``, ``pwr_sleep_ack``    1.25 ns     1.25 ns
+test           clk     ``scan_in[8:0]``, ``scan_out[8:0]``,    20% of the  20% of the
+                       ``scan_en``, ``test_mode``              period      period
+test           hclk    ``scan_in[9]``, ``scan_out[9]``         20%         20%
+reset          async   ``rst_n``                               one clk
+                                                               period
+=============  ======  ======================================  ==========  ==========
+
+Every minimum delay is 0. Inputs are timed as driven by BUFx2_ASAP7_75t_R
+and outputs with 4 fF. The detector outputs are therefore valid 311 ps after
+the clock edge at the block's registers, and ``det_ready`` may arrive 578 ps
+after it. The Liberty views carry the insertion delay in their arcs, so the
+chip times through them from its own clock at the ``clk`` pin. The estimator
+and detector flops keep the stated budgets only if their clock arrives with
+the block's internal one, about 340 ps after the pin (run 06).
+
+``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
+its own constraints and a Liberty view at each corner:
+
+==========  ============================  ==============================================  ===========================================
+mode        use                           files                                           timed
+==========  ============================  ==============================================  ===========================================
+func        normal operation              ``vercelli_sqrd_func.sdc``,                     every port, ``scan_en`` and ``test_mode``
+                                          ``vercelli_sqrd_func_<corner>.lib``             at 0
+func_swoff  VDD_SW off                    ``vercelli_sqrd_func_swoff.sdc``,               the always-on ports' arcs only, isolation
+                                          ``vercelli_sqrd_func_swoff_<corner>.lib``       held on, ``det_*`` constant
+shift       scan shift, VDD_SW on         ``vercelli_sqrd_shift.sdc``,                    both clocks at 10 ns, ``scan_en`` and
+                                          ``vercelli_sqrd_shift_<corner>.lib``            ``test_mode`` at 1
+==========  ============================  ==============================================  ===========================================
+
+The corners are ``slow`` (SS, setup and hold), ``typical`` (TT) and ``fast``
+(FF, hold). The same folder holds the GDS, the LEF abstract, the final
+netlist, the SPEF and the UPF. The SDC of a mode holds the block's
+constraints as the chip applies them around the block, at its ports.
 
 
 Resets
 ------
 
-- ``rst_n`` is asynchronous in assertion and synchronized inside on both
-  clocks. It must be asserted while VDD_AON comes up.
-- ``hresetn`` must be released synchronously to ``hclk``, as the AHB system
-  does. The slave takes a transfer in the first cycle after it.
-- Either reset may be applied alone at any time. ``hresetn`` alone leaves the
-  datapath and both streams running. ``rst_n`` alone drops the data in flight
-  and isolates the datapath, and the estimator must then restart at a symbol
-  boundary, with ``est_first``.
+===========  ===================================  ==================  ==============================================
+reset        kind                                 synchronizer        reaches
+===========  ===================================  ==================  ==============================================
+``rst_n``    asserted at once, released through   ``u_rst_clk``, clk  always-on logic on clk, control clamps,
+             two flops on each clock                                  isolation registers
+\                                                 ``u_rst_det``, clk  detector clamps
+\                                                 ``u_rst_hclk``,     power sequencer, BIST and PERF handshakes
+                                                  hclk
+``hresetn``  synchronous, used as it comes        none                AHB bus logic, CTRL, SLEEP_TIMEOUT, DROP_COUNT
+switched     from the sequencer, registered on    none                ``u_core``, with ``rst_n`` and in sleep
+             clk
+===========  ===================================  ==================  ==============================================
 
-
-Power
------
-
-========  ==================================================================
-supply    contents
-========  ==================================================================
-VDD_AON   AHB slave, power sequencer, input writer and input SRAMs, input
-          SRAM test, the switched clock gate, isolation registers, clamps
-VDD_SW    the datapath and its eight SRAMs, switched off during sleep
-VSS       common ground
-========  ==================================================================
-
-The kit has no power switch or isolation cells. The switch on VDD_SW belongs
-to the SoC. Isolation is built inside the block from ordinary AND2 gates on
-VDD_AON, one on every net leaving the switched region, so no output of the
-block floats or goes unknown while VDD_SW is off. While isolated every
-``det_*`` output is 0.
-
-The controller's sequence:
-
-#. Raise ``pwr_sleep_req`` and wait for ``pwr_sleep_ack``. The block drains
-   first, and gives up waiting for the drain SLEEP_TIMEOUT + 1 hclk cycles
-   after it began (0x1000 after reset).
-#. Switch VDD_SW off.
-#. To wake, restore VDD_SW to its full level first: the block has no
-   power-good input. Then lower ``pwr_sleep_req``.
-#. ``pwr_sleep_ack`` falls at the start of wake-up, not at its end.
-   STATUS bit 0 reads 1 once isolation is released, and tones start right
-   after.
-
-Each step of the sequencer waits for its echo through two synchronizers. In
-the always-on unit simulation (clk at 1.0 ns) the ack rose 17 hclk cycles
-after the request with an immediate drain, and ``core_run`` rose 17 hclk
-cycles after the request fell. A sleep entry always completes, even if the
-request is withdrawn during it.
-
-The estimator may keep writing during sleep while an input bank is free.
-
-Bumps are at 40 um pitch. The south row over the block alternates VDD_AON and
-VSS, and the other rows alternate VDD_SW and VSS. The static drop inside the
-block stays within 2.4% of each rail at the workload's power, which is 3% at
-1.25 times that power. The drop of the SoC's own grid up to the bumps adds to
-it, and is the SoC's share of the rail budget.
+Only the reset synchronizers have asynchronous resets. Every other flop
+resets synchronously, so ``rst_n`` must stay low with both clocks running for
+at least 20 ns (eight hclk cycles), as in the testbench. It must also be low
+while VDD_AON comes up. ``hresetn`` must be released synchronously to ``hclk``, as
+an AHB system does, and a transfer may follow in the first cycle after it.
+Either reset may be applied alone at any time. What each shows at the ports is
+in the interface document. After ``rst_n`` the estimator must restart at a
+symbol boundary, with ``est_first``.
 
 
 Test
 ----
 
-- Ten scan chains, ``scan_in[9:0]`` to ``scan_out[9:0]``: chains 0..7 on the
-  switched ``clk``, chain 8 on ``clk`` in VDD_AON and chain 9 on ``hclk``.
-  No chain mixes a domain or a clock. Lengths are |CHAIN_LENGTHS|.
-- Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high.
-  ``test_mode`` forces isolation off, so VDD_SW must be on for scan.
-- Memory BIST (March C-) covers all ten SRAMs and is started and read
-  through BIST_CTRL and BIST_STATUS. The switched SRAMs can be tested only
-  while the datapath is idle and powered.
+Ten scan chains, none of which mixes a power domain or a clock:
 
+========  ===========================  =======================================
+chains    ports                        clock and domain
+========  ===========================  =======================================
+0 to 7    ``scan_in[7:0]``,            clk through the switched clock gate,
+          ``scan_out[7:0]``            VDD_SW
+8         ``scan_in[8]``,              clk, VDD_AON
+          ``scan_out[8]``
+9         ``scan_in[9]``,              hclk, VDD_AON
+          ``scan_out[9]``
+========  ===========================  =======================================
 
-Hand-off views
---------------
+Chain lengths are |CHAIN_LENGTHS|. Every scan flop passes its input on
+inverted, so a chain of odd length returns the complement of what went in.
 
-========================  ===================================================
-view                      contents
-========================  ===================================================
-GDS                       merged layout
-LEF                       abstract with pins and blockages
-Liberty                   timing models for func, func_swoff and shift at SS
-                          and FF
-netlist                   final Verilog netlist with scan chains stitched
-SPEF                      extracted parasitics
-SDC                       constraints by mode
-UPF                       power domains, supplies and isolation
-IR maps                   static drop of VDD_SW, VDD_AON and VSS
-========================  ===================================================
+- Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
+  high. ``scan_en`` selects every flop's scan input and opens the clock gates
+  of ``clk_sw`` and the register files. ``test_mode`` opens the isolation
+  clamps, so the switched chains reach their pins, and VDD_SW must be on for
+  scan.
+- ``scan_en`` and ``test_mode`` must be low in functional operation and
+  whenever VDD_SW is off.
+- Sign-off times shift only. A capture cycle at the shift clocks
+  (``scan_en`` low, ``test_mode`` high) differs from func only in the clamp
+  enables, at ten times the func period.
+
+Memory BIST (March C-) covers all ten SRAMs through two AHB registers.
+
+==========  ==========================================================
+step        action
+==========  ==========================================================
+start       write BIST_CTRL (0x020), bit 0 for the two input SRAMs, bit
+            1 for the eight switched SRAMs
+wait        poll BIST_STATUS (0x024) until bit 1 (input) or bit 4
+            (switched) is set
+result      fail bits 2 and 5, fail map bits [17:16] and [25:18]
+refused     bit 6, datapath not idle, or bit 7, datapath isolated
+==========  ==========================================================
+
+The switched set runs only while the datapath is powered and idle, and takes
+2,563 clk cycles (2.3 us). The input set waits until the estimator has
+finished its bank and the loader has emptied both, and holds ``est_ready`` low
+until it ends.
 
 
 Estimates
 ---------
 
-The following are estimates, not measurements:
+- Every SRAM has a typical-only Liberty view. Its arcs are used at the slow
+  and fast corners with a 10% derate, so every slack through an SRAM pin and
+  the SRAM arcs of the views are estimates.
+- SRAM power comes from the kit's Liberty (2.69 pJ a clock on each clock pin)
+  with the workload's activity. The specification's own estimates are 3 mW
+  for each 256-word macro and 2 mW for each 64x64 register file. The Liberty
+  figure equals the first at full rate and gives 6.1 mW for a register file
+  with both clocks always running, which the wrappers' clock gates reduce to
+  its use. Every power, current and drop figure above rests on this.
+- The bump map is ours until the chip's is fixed. The drop and the currents
+  a bump rest on it.
+- The VDD_SW and VDD_AON power of run 06 borrows the VDD_AON figure of run 05.
+  Currents a bump are rail currents spread evenly.
+- VDD_AON power in func_swoff is expected, not measured. Shift power is not
+  known.
+- The drop analysis feeds two VDD_AON bumps at the top of the strip's strap and
+  leaves out about 13 um of strap each.
 
-- SRAM timing and power. Every macro has a typical view only, so its arcs
-  carry a 10% derate, and its power comes from the kit's Liberty with the
-  workload's activity.
-- The power of each rail and the bump counts in ``specification.rst``. They
-  rest on the plan's figures and on a bump grid whose alignment with the
-  chip's is not yet known.
-- The IR maps, which rest on the SRAM power above and on the bump map.
+
+What the chip must check
+------------------------
+
+The block checks none of these:
+
+- The power controller's sequence: VDD_SW off only while ``pwr_sleep_ack``
+  is high, and at its full level before ``pwr_sleep_req`` falls or before
+  ``rst_n`` is released with the request low.
+- The level, ramp and in-rush of VDD_SW, and the power switch with its own
+  drop.
+- VDD_AON on whenever VDD_SW is on, at the same level. The switched domain's
+  inputs have no clamps, and the block has no level shifters.
+- ``test_mode`` and ``scan_en`` low whenever VDD_SW is off or ramping, and
+  both clocks running through ``rst_n`` and every sleep and wake-up.
+- The chip's own bump map against the one above, the two VDD_AON bumps east
+  of the pocket, and the drop from the bumps to the block within the share
+  left above.
+- Current density in the bumps and the M9 straps. Sign-off does not judge it,
+  and the kit gives no limits.
+- The clock arrival of the estimator's and detector's flops against the
+  block's internal arrival, and the release of ``hresetn`` on ``hclk``.
+- Antennas on the chip's wires into the pins, since the kit has no antenna
+  rules.
