@@ -657,19 +657,31 @@ meet the estimate, and area recovery is left until after the release.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1, east-west, at 54% utilization. Its area
-follows from the cell area of the first synthesis and the macros:
+The outline is a rectangle of 1.5:1, east-west, at 54% utilization of the
+placed design: standard cells with scan flops, taps, clock trees and buffers,
+plus the macros, over the core area. Fillers and decaps are not counted. The
+outline is sized from the synthesized netlist and what the flow adds to it:
 
 - The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
-- The core area is (|CELL_AREA| + 4,447.5) / 0.54 for |CELLS| cells. Its
-  height is rounded to whole 0.27 um rows and its width to whole 0.054 um
-  sites.
-- The core is |CORE_W| x |CORE_H| um. A margin of 1.08 um on every side
-  gives a die of |DIE_W| x |DIE_H| um.
+  Synthesis gives |CELLS| cells of |CELL_AREA| um^2, so 20,066 um^2 in all.
+- In the second whole sign-off run (runs/06), scan flops, taps and repair
+  buffers added 9.8% by the end of placement (22,040 um^2), and clock trees
+  and hold buffers another 1.0% (22,265 um^2). We size for 11.5%, which
+  leaves half a point for the longer wires of the larger outline: 22,374 um^2.
+- The core area is that over 0.54, 41,433 um^2. Its height is rounded up to
+  whole 0.27 um rows and its width to whole 0.054 um sites at 1.5:1: the core
+  is |CORE_W| x |CORE_H| um.
+- A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
+  |DIE_AREA| um^2, within the 42,500 um^2 of the specification's limits.
+
+The flow run of runs/07 placed the design at 52.9% of that core, and the final
+layout, with clock trees, hold buffers and routing, is at 53.5% (22,203 um^2).
+The floorplan check in CI fails a placed design above 54% or more than four
+points below it, and the final layout is held to the same band.
 
 The plan started from about 175 x 117 um for the core. The synthesized design is
-about twice the planned 48,000 cells, so the outline grew with it. After scan flops, taps,
-the clock trees and repair buffers the placed cells take 60% of the core.
+about twice the planned 48,000 cells (see Size as built), so the outline grew
+with it.
 
 Regions and placement:
 
@@ -703,9 +715,17 @@ estimator's port registers sit near the clock root and the detector's about
 the gate so that the registers on port paths of one clock lie within 5% of the
 period or 30 ps of their mean.
 
+The pocket's depth and width, the strip's height, the detector box (16 x 8 um
+in the core's south-east corner, over the strip) and the pin spans follow from
+the SRAMs, the mesh pitch and the detector path, so they keep their sizes in the
+larger outline. The strip's length (the core's |CORE_W| um), the positions of
+the working banks (about the core's centre) and of the output SRAMs (from the
+north-east corner), the bump map and its feed points follow the outline and are
+placed by query from it.
+
 Signals route on M2 to M7. The grid has rails on M1 and M2 at the row pitch,
 straps on M5 and M6 at 5.4 um, landing straps on M7, and the mesh on M8 and
-M9 at 10.8 um, four times denser than the bumps. VDD_AON and VDD_SW rails run
+M9, a 1.7 um strap of each net every 5.4 um. VDD_AON and VDD_SW rails run
 only over their own regions, VSS everywhere. The pocket's 54 um width is
 whole sites and five mesh pitches, so the ground straps of both grids line up
 at its east edge.

@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $core_utilization}]
+set core_area [expr {$cell_area * $placed_area_growth / $core_utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_height [expr {$row_height * ceil(sqrt($core_area / $core_aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -36,7 +36,8 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
-puts [format "FLOORPLAN cell area %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "FLOORPLAN cell area %.1f um2, placed area %.1f um2, core %.3f x %.3f um" \
+    $cell_area [expr {$cell_area * $placed_area_growth}] $core_width $core_height]
 
 set core_x $core_margin
 set core_y $core_margin

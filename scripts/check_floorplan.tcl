@@ -47,8 +47,10 @@ puts [format "CHECK core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" $core_
 if {abs($aspect - $core_aspect) > 0.01} {
     fail "aspect $aspect, not $core_aspect"
 }
-if {$utilization < $core_utilization - 0.01 || $utilization > $core_utilization + 0.08} {
-    fail "utilization [format %.3f $utilization] is not within 1 point below and 8 above $core_utilization"
+# The placed design may not exceed the target; more than four points under it is an outline
+# sized for another netlist.
+if {$utilization > $core_utilization || $utilization < $core_utilization - 0.04} {
+    fail "utilization [format %.3f $utilization] is not within 4 points below $core_utilization"
 }
 
 # THRESHOLD FLAVOURS

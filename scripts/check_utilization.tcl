@@ -2,10 +2,10 @@ source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 
 # LIMITS
-# Clock tree, hold buffers and repair add to the placed cells, so the layout may run up to
-# eight points over the target, and never more than one under it.
-set below 0.01
-set above 0.08
+# The outline allows for the clock trees and hold buffers, so the final layout stays at the
+# target too; more than four points under it is an outline sized for another netlist.
+set below 0.04
+set above 0.0
 
 # DESIGN
 read_lef $tech_lef

@@ -1,6 +1,10 @@
 # OUTLINE
-# Core area is the synthesized cell and macro area over the target utilization.
+# The 54% holds for the placed design. Scan flops, taps and repair buffers add 9.8% to the
+# synthesized cell and macro area by the end of placement, clock trees and hold buffers
+# another 1.0% (20,066 to 22,040 and 22,265 um2 in the second sign-off run); half a point
+# more allows for the longer wires of the larger outline.
 set core_utilization 0.54
+set placed_area_growth 1.115
 set core_aspect 1.5
 set core_margin 1.08
 
