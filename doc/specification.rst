@@ -626,7 +626,7 @@ updates), each of three 20 x 18 bit products, and four column buffers of four
 64-bit words, one for each kind of column and slot parity, which alone are
 1,024 registers. The 72-cycle static timetable needs both. With a single
 multiplier shared by dot products and updates and two buffers, no timetable
-was found at any II up to 80 cycles, the most that the throughput allows. The
+of 72 cycles was found (runs/01); longer II values were not searched. The
 ASAP7 flip-flops have no enable, so every held register, buffers included,
 also costs a multiplexer.
 
