@@ -2,10 +2,9 @@ CTS_SETTINGS := flow/settings/cts.tcl
 ROUTE_SETTINGS := flow/settings/route.tcl
 FINISH_SETTINGS := flow/settings/finish.tcl
 FINAL := $(BUILD)/final
-VIEW_CORNERS := slow typical fast
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views gds image picture checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds image picture checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -38,16 +37,14 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 
 eco: $(BUILD)/eco/eco.odb
 
-# HAND-OFF VIEWS
+# FINAL VIEWS
 $(FINAL)/inputs.sha256: $(BUILD)/eco/eco.odb flow/finish.tcl $(FINISH_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 
 $(FINAL)/$(TOP).def: $(FINAL)/inputs.sha256
 	BUILD=$(BUILD) $(PNR) flow/finish.tcl > $(FINAL)/finish.log 2>&1 || (tail -20 $(FINAL)/finish.log; exit 1)
 
-# One Liberty view a corner, each from a session of its own.
-$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def
-	BUILD=$(BUILD) VIEW_CORNER=$* $(PNR) flow/finish.tcl > $(FINAL)/view_$*.log 2>&1 || (tail -20 $(FINAL)/view_$*.log; exit 1)
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).def ;
 
 # GDS
 # Macros without a drawing in the kit stay empty cells in the stream.
@@ -68,10 +65,9 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
 
 picture: doc/layout.png
 
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 gds: $(FINAL)/$(TOP).gds
 image: $(FINAL)/layout.png
-finish: $(FINAL)/$(TOP).def views gds image
+finish: $(FINAL)/$(TOP).def gds image
 
 # OWN CHECKS
 # Layout checks read CHECK_DEF, with the parasitics of the SPEF of the same name where there
@@ -129,3 +125,98 @@ gate-mbist: $(GATE)/cells.v
 	$(call GATE_SIM,mbist_tb,$(call gate_files,mbist_tb))
 
 checks: check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+
+# HAND-OFF
+# Every view that chip integration takes, in one folder, from the final database and its
+# parasitics: a Liberty view of each mode at each corner held to the router's own timing, the
+# port constraints of each mode, both netlists, the abstract, the layout, the parasitics, the
+# power intent and a listing with the commit.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_SETTINGS := flow/settings/handoff.tcl
+VIEW_MODES := func func_swoff shift
+VIEW_CORNERS := slow typical fast
+
+# Targets that add their own files to the folder, such as the IR maps of each rail. Each is
+# built before the listing; name it where it is defined (HANDOFF_EXTRA += ir-maps).
+HANDOFF_EXTRA ?=
+
+# Each mode's constraints with the shared file inlined and the ports' driving cells left out,
+# for the views and their comparison.
+$(HANDOFF_WORK)/%.sdc: constraints/%.sdc constraints/common.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	sed -e '\|^source constraints/common.sdc|{r constraints/common.sdc' -e 'd}' $< | sed -e '/^set_driving_cell/d' > $@
+	@if grep -E 'set_driving_cell|^source constraints/' $@; then rm $@; echo "$@: driving cells or a sourced file left"; exit 1; fi
+
+$(HANDOFF_WORK)/mode-%.sha256: $(HANDOFF_WORK)/%.sdc $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef flow/handoff.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
+	$(stamp)
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/$(mode).sdc $(HANDOFF_WORK)/mode-$(mode).sha256)
+
+# One Liberty view a mode and corner, each from a session of its own, then its comparison.
+define handoff_view
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/mode-$(1).sha256
+	@mkdir -p $(HANDOFF)
+	BUILD=$(BUILD) HANDOFF_STEP=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; exit 1)
+
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF)/$(TOP)_$(1)_$(2).lib scripts/compare_views.tcl
+	BUILD=$(BUILD) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) VIEW=$(HANDOFF)/$(TOP)_$(1)_$(2).lib $(PNR) scripts/compare_views.tcl > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (tail -40 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
+	sed -n '/^VIEW /,/^COMPARE /p' $(HANDOFF_WORK)/compare_$(1)_$(2).log > $(HANDOFF_WORK)/compare_$(1)_$(2).txt
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+COMPARISONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/compare_$(mode)_$(corner).txt))
+
+$(HANDOFF)/view_comparison.txt: $(COMPARISONS)
+	cat $^ > $@
+
+# Port constraints of each mode, as the chip applies them around the block.
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/mode-%.sha256
+	@mkdir -p $(HANDOFF)
+	BUILD=$(BUILD) HANDOFF_STEP=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+
+# Netlist with each instance's supplies, and the abstract with the grid's M9 pins.
+$(HANDOFF_WORK)/physical.sha256: $(FINAL)/$(TOP).odb flow/handoff.tcl flow/domains.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
+	$(stamp)
+
+$(HANDOFF)/$(TOP)_supplies.v: $(HANDOFF_WORK)/physical.sha256
+	@mkdir -p $(HANDOFF)
+	BUILD=$(BUILD) HANDOFF_STEP=physical $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 || (tail -20 $(HANDOFF_WORK)/physical.log; exit 1)
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_supplies.v ;
+
+$(HANDOFF_WORK)/supplies.txt: $(HANDOFF)/$(TOP)_supplies.v scripts/check_supplies.tcl
+	tclsh scripts/check_supplies.tcl $< > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# Views that the final stage writes, and the power intent.
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).spef $(TOP).v)
+
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).upf: power/$(TOP).upf
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# LISTING
+# Rewritten on every call, so that it names the commit of the last build and whatever the
+# extra targets added.
+HANDOFF_FILES := $(VIEWS) $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+	$(HANDOFF)/$(TOP)_supplies.v $(HANDOFF)/$(TOP).lef $(HANDOFF_COPIES) $(HANDOFF)/$(TOP).upf \
+	$(HANDOFF)/view_comparison.txt
+
+.SECONDEXPANSION:
+$(HANDOFF)/contents.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/supplies.txt $$(HANDOFF_EXTRA) FORCE
+	@( echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -n "$$(git status --porcelain)" ]; then echo "note: built from a working tree with uncommitted changes:"; git status --porcelain | sed 's/^/    /'; fi; \
+	  echo; echo "bytes sha256 file"; \
+	  cd $(HANDOFF) && find . -type f ! -name contents.txt -printf '%P\n' | sort | while read file; do \
+		echo "$$(stat -c %s $$file) $$(sha256sum < $$file | cut -c1-64) $$file"; \
+	  done ) > $@
+	@cat $@
+
+views: $(VIEWS)
+handoff: $(HANDOFF)/contents.txt
