@@ -107,11 +107,12 @@ ci:
 	$(MAKE) check
 
 # SIGN-OFF
-# The whole flow to GDS, the project's own checks on the final views, then every check of
-# the sign-off command.
+# The whole flow to GDS, the project's own checks on the final views, every check of the
+# sign-off command, then the hand-off folder, whose IR maps come from that run.
 signoff: finish
 	$(MAKE) checks
 	signoff run signoff/$(TOP).toml
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)
