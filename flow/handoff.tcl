@@ -30,7 +30,7 @@ if {$step eq "view"} {
 
 # CONSTRAINTS OF ONE MODE AT THE PORTS
 # What the chip applies around the block: clocks, port budgets, case analysis on ports and
-# the exceptions that start at a port. The budgets stand against the clock edge at the block's
+# the exceptions that name a port. The budgets stand against the clock edge at the block's
 # registers, whose latency the views' clock-tree arcs give; derates, driving cells, loads and
 # whatever names an inner pin or cell stay inside the views.
 if {$step eq "sdc"} {
@@ -78,7 +78,7 @@ if {$step eq "physical"} {
     write_verilog -include_pwr_gnd [file join $handoff_dir ${top}_supplies.v]
     write_abstract_lef -bloat_occupied_layers [file join $handoff_dir $top.lef]
 
-    # Pins by edge and layer, for the listing
+    # PINS BY EDGE AND LAYER
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set sides [dict create]

@@ -17,8 +17,9 @@ set compared_ports {
 }
 
 # The view and the router time the same paths with the same parasitics, so they differ only by
-# the view's table interpolation and its rounding to 0.01 ps: 2 ps is 0.2% of the core period
-# and a quarter of the hold uncertainty, and 1% covers the longer clock-to-output arcs.
+# the view's table interpolation and the report's four digits (0.1 ps on arcs of 100 ps and
+# more): 2 ps is 0.2% of the core period and a quarter of the hold uncertainty, and 1% covers
+# the longer arcs of the slow corner.
 set compare_tolerance 2.0
 set compare_tolerance_fraction 0.01
 
