@@ -219,3 +219,15 @@ Later changes
      - The timetable issues every update of step k before the loop of
        step k+1 starts, and v and w are rewritten only from S+11 of that loop.
      - RTL assertion in every run
+   * - D7
+     - The isolation enable or the clk reset release changes while a
+       handshake through the control clamps is active, so the clamp itself
+       raises or cuts a drain or BIST acknowledge, busy or a PERF acknowledge
+       at its hclk synchronizer.
+     - medium
+     - The sequencer isolates after the drain acknowledge and releases
+       isolation before ``core_run``; the release of rst_n comes only under
+       isolation. Busy at a drain timeout and a PERF snapshot written while
+       isolated cross the clamp edge by design, with their data.
+     - bench assertion ``iso_reset_change_idle`` in every run (fails on
+       ``+crossing_fault``)
