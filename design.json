@@ -77,7 +77,9 @@
       "+test=rst_core",
       "+test=rst_ahb",
       "+test=sleep",
-      "+test=bist"
+      "+test=bist",
+      "+test=counters",
+      "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000"
     ]
   },
   "spec": "doc/specification.rst",

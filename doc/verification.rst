@@ -6,16 +6,24 @@ interface document. The model's vectors, the accuracy check and the netlist simu
 described at the end.
 
 
-The bench drives only the ports of ``vercelli_sqrd`` (instance ``dut``), reads the vectors of
+The bench drives only the ports of ``vercelli_sqrd`` (instance ``dut``), apart from the
+isolation checker bound into the always-on part (below), reads the vectors of
 tests/cases/ with $readmemh and compares every detector beat (R word, Q1^H word, det_order,
 det_last, det_eos) with the model's output, tone by tone, in arrival order. Each run is
 selected by ``+test=NAME``; ``+period_ns`` sets the clk period (hclk is 2.5 ns), ``+seed=N`` the
 bench's own random generators, ``+cases=DIR`` another vector folder and ``+watchdog_us`` the
-watchdog (2,000 us). A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and $error.
+watchdog (2,000 us). Two options inject faults: ``+sram_fault=NAMES`` makes the SRAM models
+of the listed macros (wrapper instance names joined by colons, such as ``u_inbuf1:u_work2``)
+read bit 5 of word 37 as 1, until ``+sram_fault_until_ns`` if given, and ``+crossing_fault``
+forces a wrong isolation sequence (below). A run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and $error.
 
 Every run starts from both resets, checks pwr_sleep_ack high and STATUS = 0x2 while rst_n is
-low, releases rst_n and waits for the wake-up (ack low, STATUS power on). These assertions are
-active in every run:
+low, releases rst_n and waits for the wake-up (ack low, STATUS power on). Every wake-up must
+show power on at least 13 hclk cycles after the ack fell: one cycle to start the clock, three
+for each of the clock and reset echoes (two synchronizer flops and the sequencer's register),
+the four cycles of isolation hold, and two synchronizer flops into STATUS. These assertions
+are active in every run:
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +50,13 @@ active in every run:
      - hreadyout high and hresp low at every hclk edge
    * - tone format
      - det_last on beat 7 only, det_order a permutation, no beat without an outstanding tone
+   * - ``iso_reset_change_idle``
+     - at each clk edge where ``u_aon.iso_q`` or the clk reset release
+       (``u_aon.u_rst_clk.release_q``) changes, other than by rst_n asserting: the release
+       rises only while ``iso_q`` is high and never falls without rst_n, and after an
+       ``iso_q`` change the switched side of every handshake level that passes the control
+       clamps into an hclk synchronizer is low (drain ack, busy, PERF ack, switched BIST ack),
+       with two exceptions below
 
 
 .. list-table::
@@ -82,9 +97,65 @@ active in every run:
      - BIST start during traffic and during sleep, input BIST over filled banks
 
 
+   * - counters
+     - case workload eight times back to back (768 tones), detector always ready; about 700
+       PERF snapshots through the steady state, and each pair taken a whole number n of
+       TONE_CYCLES apart in PERF_CYCLES must differ by exactly n in PERF_TONES and 182 n in
+       PERF_LANE_BUSY, since tones start on a grid counted from the switched reset; at the
+       end PERF_LANE_BUSY = 182 x 768 = 139,776 (bit 17 set), PERF_TONES 768, PERF_STALL 0
+     - R2, coherent PERF snapshot
+   * - bist_fault
+     - ``+sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000``: both tests in one
+       write must report exactly the faulty macros (BIST_STATUS 0x0092_0036, fail map AON
+       inbuf1, fail map SW work2 and rbuf1), then both again after the fault has gone must
+       report none (0x0000_0012), and a stream decodes
+     - memory BIST on every macro
+
+The bist_fault entry of design.json carries its fault plusargs, and the run fails without
+them, so it is started with the whole entry.
+
 Scan shift and isolation are simulated on the netlist instead (below). The 28-cycle loop is
 checked by an assertion in the scheduler's RTL, which fails any run in which a loop is
 longer; the bench itself only reads the loop length from CONFIG.
+
+Isolation and reset crossing
+----------------------------
+
+``iso_reset_change_idle`` is a checker (``iso_crossing_check`` in the bench file) bound into
+``sqrd_aon``, so it sees the clamp inputs from the core and the AON registers without a
+hierarchical name in the bench. It samples at the falling edge of clk and is active in every
+run, including the reset, sleep and BIST runs. The netlists have no ``sqrd_aon`` module, so
+on gatesim the bind has no target and the checker is absent. The requests into the core do
+not pass the clamps and are not judged: a switched BIST request stays up through a sleep
+(bist run), which the interface specifies.
+
+Two changes with a level high are specified behaviour and allowed by name, each only as a
+step of the sequencer:
+
+- busy high when isolation closes after a drain that timed out (the sequencer has lowered
+  its isolation release and STATUS drained is 0). The clamp takes busy to 0 at once, which
+  STATUS specifies while isolated. The sleep run's timeout reaches this.
+- the PERF acknowledge high when isolation opens, with the PERF request up: a snapshot
+  written while isolated is answered by the core as soon as its reset is released, and the
+  acknowledge and the counters pass the clamps together when isolation opens. The sleep run
+  reaches this.
+
+A drained sleep lowers the drain acknowledge at the same clk edge that raises ``iso_q``
+(both follow the sequencer's one hclk step through equal synchronizers), so the check takes
+the levels after the edge. The crossing's written reason, that nothing changes while a
+handshake is active, is therefore true only with these two exceptions.
+
+The check was seen to fail on a wrong sequence. ``+crossing_fault`` forces ``iso_q`` high for
+eight clk cycles once a tone is in flight, as a sequencer would that isolates before the
+drain acknowledge. With the bench built by ``make bench``::
+
+    build/flow/bench/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
+
+    crossing_fault: isolation forced at 386715 ps
+    [387000] %Error: vercelli_sqrd_tb.sv:1906: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0)
+    %Error: tb/vercelli_sqrd_tb.sv:1906: Verilog $stop
+
+The same option fails the sleep, bist and rst_core runs at the first tone in flight.
 
 Other checks
 ------------
@@ -111,18 +182,34 @@ Other checks
 Surviving mutants
 -----------------
 
-The mutant bars are met (with this bench the sign-off command catches 27 of 30 mutants over
-all modules and 16 of 20 in control logic, against 85% and 70%). These
-survivors have no test yet, each for the reason given:
+With the bench before the counters and bist_fault runs, the sign-off command caught 27 of 30
+mutants over all modules and 16 of 20 in control logic, with seven survivors. Four now have a
+test, and each was seen to fail on its mutant:
 
-- ``perf_lane_busy`` bit 17 and the clear of DROP_COUNT bit 14: long counters that short runs
-  do not reach (721 tones and 16,384 dropped tones).
-- The PERF snapshot condition in the scheduler held true: the registers still show one
-  snapshot, taken a few cycles later, which the interface does not time.
-- The wake-up start of the power sequencer held: it saves about two hclk cycles of a
-  wake-up whose latency the interface gives only as an order.
-- The input BIST's fail map with its request condition held false: fault-free memories
-  never set the map, and the bench cannot force a fault without reaching into the design.
-- Two in the reflector's arithmetic (a negate-and-join term of the shared multiplier and a
-  bit of the leading-zero count of the squared alpha): no tone of the committed vectors
-  reaches them; a vector case from the model's generator is the test still missing.
+- ``perf_lane_busy`` bit 17 held at 0 in the scheduler: the counters run takes PERF_LANE_BUSY
+  to 139,776.
+- The PERF snapshot condition in the scheduler held true, so PERF_LANE_BUSY follows the
+  counter until the register slave takes it two or three hclk cycles later: the counters
+  run's snapshot pairs differ by other than 182 lane cycles a period.
+- The wake-up start of the power sequencer held, which runs the switched clock while asleep
+  and saves the clock echo at wake-up: power on comes 11 or 12 hclk cycles after the ack fell
+  against the 13 that every run now requires.
+- The input BIST's fail map kept from the last test (its clear at a start held off): the
+  bist_fault run's second test still reports inbuf1.
+
+Three survivors have no test, each for the reason given:
+
+- The clear of DROP_COUNT bit 14 (the inverted write bit 14): it shows only once 16,384 tones
+  have been dropped by sleep timeouts, a few hundred timeouts with full output banks, far
+  beyond the bench's time budget.
+- Bit 3 of the leading-zero count of the squared alpha in the reflector, for a leading one
+  in bit 44 or above: the magnitude of x_k is at most s, which stays below 2^21, so the
+  squared alpha stays below 2^44. Every leading position that can occur (bits 39 to 43) is
+  reached by the committed vectors, and a search of 20,000 channels in the model, with all
+  of each column's energy in x_k among them, never went past bit 43.
+- The negate-and-join term of the reflector's front multiplier (``refl_mac``), which moves an
+  internal sum by two units in its last bit: it shows only where a carry from the discarded
+  low 13 to 25 bits changes a rounded result and that change then survives the rounding of
+  the 16-bit outputs. 4,000 random and diagonal channels run against the mutant showed no
+  difference, and a directed tone needs the multiplier's internal sums, which the model does
+  not compute. No vector case was added for these two.

@@ -828,9 +828,10 @@ module vercelli_sqrd_tb;
   endtask
 
   // Wake-up: the ack falls first, then the clock start and the reset
-  // release, each taken after an echo through two hclk flops, then four hclk
-  // cycles before isolation is released
-  localparam int WAKE_MIN_HCLK = 1 + 3 + 2 + 4;
+  // release, each taken after an echo through two hclk flops and the
+  // register that takes it, four hclk cycles before isolation is released,
+  // and the isolation echo through two hclk flops into STATUS
+  localparam int WAKE_MIN_HCLK = 1 + 3 + 3 + 4 + 2;
 
   task automatic wake_timed(input string what);
     int unsigned ack_fall;
@@ -1494,6 +1495,86 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), "after the last reset");
   endtask
 
+  // RUN: COUNTERS
+  // The workload eight times over, which takes PERF_LANE_BUSY past bit 17. Tones start on a
+  // grid of TONE_CYCLES counted from the switched reset, as PERF_CYCLES is, so in steady state
+  // two snapshots a whole number of grid periods apart differ by exactly that many tones and
+  // 182 lane cycles a tone, wherever in the period they were taken.
+  localparam int COUNTER_PASSES = 8;
+  localparam int COUNTER_PAIRS  = 100;
+
+  task automatic run_counters();
+    logic [31:0] first_cycles [256];
+    logic [31:0] first_tones [256];
+    logic [31:0] first_lane_busy [256];
+    bit          seen [256];
+    logic [31:0] previous;
+    logic [31:0] cycles;
+    logic [31:0] tones;
+    logic [31:0] lane_busy;
+    int          residue;
+    int          periods;
+    int          snapshots;
+    int          pairs;
+    int          reads;
+    int          total;
+
+    load_case("workload");
+    power_up();
+    read_config();
+    seen = '{default: 1'b0};
+    total = COUNTER_PASSES * tone_count;
+    send_case(0, COUNTER_PASSES);
+
+    phase("Snapshots through the steady state");
+    snapshots = 0;
+    pairs = 0;
+    ahb_read(ADDR_PERF_CYCLES, previous);
+    while (drive_passes > 1) begin
+      ahb_write(ADDR_PERF_CTRL, 32'h1);
+      reads = 0;
+      ahb_read(ADDR_PERF_CYCLES, cycles);
+      while (cycles == previous) begin
+        reads++;
+        if (reads > 100) abort_run("counters: PERF snapshot never arrived");
+        ahb_read(ADDR_PERF_CYCLES, cycles);
+      end
+      previous = cycles;
+      ahb_read(ADDR_PERF_TONES, tones);
+      ahb_read(ADDR_PERF_LANE_BUSY, lane_busy);
+      snapshots++;
+      if (tones >= 8) begin
+        residue = int'(cycles % tone_cycles);
+        if (!seen[residue]) begin
+          seen[residue] = 1'b1;
+          first_cycles[residue] = cycles;
+          first_tones[residue] = tones;
+          first_lane_busy[residue] = lane_busy;
+        end else begin
+          periods = int'((cycles - first_cycles[residue]) / tone_cycles);
+          pairs++;
+          if (tones - first_tones[residue] != periods
+              || lane_busy - first_lane_busy[residue] != LANE_CYCLES_PER_TONE * periods) begin
+            note_error($sformatf("snapshots %0d periods apart: PERF_TONES %0d to %0d, PERF_LANE_BUSY %0d to %0d",
+                                 periods, first_tones[residue], tones, first_lane_busy[residue], lane_busy));
+          end
+        end
+      end
+      wait_hclk(8 + int'(det_random() % 8));
+    end
+    $display("counters: %0d snapshots, %0d pairs a whole number of grid periods apart", snapshots, pairs);
+    if (pairs < COUNTER_PAIRS) note_error($sformatf("counters: %0d snapshot pairs, at least %0d expected", pairs, COUNTER_PAIRS));
+    wait_drained(pending_cycles(), "counters");
+
+    perf_snapshot("counters");
+    if (perf_tones != total) note_error($sformatf("PERF_TONES %0d, %0d tones started", perf_tones, total));
+    if (perf_lane_busy != LANE_CYCLES_PER_TONE * total) begin
+      note_error($sformatf("PERF_LANE_BUSY %0d, expected %0d lane cycles for %0d tones",
+                           perf_lane_busy, LANE_CYCLES_PER_TONE * total, total));
+    end
+    if (perf_stall != 0) note_error($sformatf("PERF_STALL %0d with the detector always ready", perf_stall));
+  endtask
+
   // RUN: MEMORY BIST
   task automatic bist_wait_done(input int busy_bit, input int done_bit, input int max_reads,
                                 input string what, output logic [31:0] bist);
@@ -1665,6 +1746,75 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), "after the last BIST");
   endtask
 
+  // RUN: MEMORY BIST WITH FAULTY MACROS
+  // +sram_fault names the faulty macros, which the SRAM models read with a stuck bit, and
+  // +sram_fault_until_ns the end of the fault. Each test must report exactly those macros,
+  // and a test started after the fault has gone must report none.
+  localparam string AON_MACROS [2] = '{"u_inbuf0", "u_inbuf1"};
+  localparam string SW_MACROS [8]  = '{"u_work0", "u_work1", "u_work2", "u_work3",
+                                       "u_rbuf0", "u_rbuf1", "u_qbuf0", "u_qbuf1"};
+
+  function automatic bit name_listed(input string names, input string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ":") begin
+        if (names.substr(start, i - 1) == name) return 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic bist_both(input logic [1:0] aon_map, input logic [7:0] sw_map, input string what);
+    logic [31:0] bist;
+    logic [31:0] expected;
+    int          reads;
+    ahb_write(ADDR_BIST_CTRL, 32'h3);
+    wait_hclk(BIST_SETTLE);
+    reads = 0;
+    ahb_read(ADDR_BIST_STATUS, bist);
+    while (bist[BIST_AON_BUSY] || bist[BIST_SW_BUSY] || !bist[BIST_AON_DONE] || !bist[BIST_SW_DONE]) begin
+      reads++;
+      if (reads > 30000) abort_run($sformatf("%s: BIST did not finish, BIST_STATUS %08h", what, bist));
+      ahb_read(ADDR_BIST_STATUS, bist);
+    end
+    expected = 32'h0000_0012;
+    expected[BIST_AON_FAIL] = aon_map != 0;
+    expected[BIST_SW_FAIL] = sw_map != 0;
+    expected[17:16] = aon_map;
+    expected[25:18] = sw_map;
+    $display("%s: BIST_STATUS %08h after %0d reads", what, bist, reads);
+    if (bist !== expected) note_error($sformatf("%s: BIST_STATUS %08h, expected %08h", what, bist, expected));
+  endtask
+
+  task automatic run_bist_fault();
+    string      names;
+    real        until_ns;
+    logic [1:0] aon_map;
+    logic [7:0] sw_map;
+
+    if (!$value$plusargs("sram_fault=%s", names)) abort_run("bist_fault: no +sram_fault");
+    until_ns = -1.0;
+    void'($value$plusargs("sram_fault_until_ns=%f", until_ns));
+    for (int i = 0; i < 2; i++) aon_map[i] = name_listed(names, AON_MACROS[i]);
+    for (int i = 0; i < 8; i++) sw_map[i] = name_listed(names, SW_MACROS[i]);
+    if (aon_map == 0 || sw_map == 0) abort_run({"bist_fault: +sram_fault=", names, " has no input or no switched macro"});
+
+    load_case("mixed");
+    power_up();
+    phase({"Both tests with faults in ", names});
+    bist_both(aon_map, sw_map, "BIST with faulty macros");
+    if (until_ns < 0.0) return;
+    if ($realtime >= until_ns) note_error("bist_fault: the fault ended before the test did");
+
+    phase("Both tests again once the fault has gone");
+    while ($realtime < until_ns) wait_clk(1);
+    bist_both(2'b00, 8'h00, "BIST after the fault");
+    send_symbols(0, symbol_count, 0);
+    wait_drained(pending_cycles(), "after the faulty BIST");
+  endtask
+
   // TEST SELECTION
   initial begin : main
     string test;
@@ -1683,6 +1833,8 @@ module vercelli_sqrd_tb;
       "rst_ahb":      run_rst_ahb();
       "sleep":        run_sleep();
       "bist":         run_bist();
+      "counters":     run_counters();
+      "bist_fault":   run_bist_fault();
       default:        abort_run({"unknown test ", test});
     endcase
 
