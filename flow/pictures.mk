@@ -1,5 +1,5 @@
 ifndef FINAL
-$(error flow/pictures.mk is included after flow/backend.mk, which sets FINAL)
+$(error flow/pictures.mk must be included after flow/backend.mk, which sets FINAL)
 endif
 
 .PHONY: image picture ir-maps ir-pictures
