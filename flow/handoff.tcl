@@ -59,6 +59,8 @@ if {$step eq "sdc"} {
     }
     set output [open [file join $handoff_dir ${top}_$mode.sdc] w]
     puts $output "# $top, mode $mode, at the block's ports; written by flow/handoff.tcl from constraints/$mode.sdc"
+    puts $output "# Port budgets count from the clock edge at the block's registers (their mean arrival);"
+    puts $output "# the clock-tree arcs of the views ${top}_${mode}_*.lib give that latency at each corner."
     puts $output [join $kept \n]
     close $output
     puts "HANDOFF $mode constraints: [llength $kept] commands kept"
