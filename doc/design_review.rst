@@ -229,5 +229,6 @@ Later changes
        isolation before ``core_run``; the release of rst_n comes only under
        isolation. Busy at a drain timeout and a PERF snapshot written while
        isolated cross the clamp edge by design, with their data.
-     - bench assertion ``iso_reset_change_idle`` in every run (fails on
-       ``+crossing_fault``)
+     - assertion ``iso_reset_change_idle`` (``tb/iso_crossing_check.sv``,
+       bound into the always-on part) in every bench run built with it;
+       fails on ``+crossing_fault``

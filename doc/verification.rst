@@ -6,8 +6,7 @@ interface document. The model's vectors, the accuracy check and the netlist simu
 described at the end.
 
 
-The bench drives only the ports of ``vercelli_sqrd`` (instance ``dut``), apart from the
-isolation checker bound into the always-on part (below), reads the vectors of
+The bench drives only the ports of ``vercelli_sqrd`` (instance ``dut``), reads the vectors of
 tests/cases/ with $readmemh and compares every detector beat (R word, Q1^H word, det_order,
 det_last, det_eos) with the model's output, tone by tone, in arrival order. Each run is
 selected by ``+test=NAME``; ``+period_ns`` sets the clk period (hclk is 2.5 ns), ``+seed=N`` the
@@ -15,8 +14,8 @@ bench's own random generators, ``+cases=DIR`` another vector folder and ``+watch
 watchdog (2,000 us). Two options inject faults: ``+sram_fault=NAMES`` makes the SRAM models
 of the listed macros (wrapper instance names joined by colons, such as ``u_inbuf1:u_work2``)
 read bit 5 of word 37 as 1, until ``+sram_fault_until_ns`` if given, and ``+crossing_fault``
-forces a wrong isolation sequence (below). A run ends with ``BENCH PASS``, or with
-``BENCH FAIL`` and $error.
+forces a wrong isolation sequence in a build with the isolation checker (below). A run ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` and $error.
 
 Every run starts from both resets, checks pwr_sleep_ack high and STATUS = 0x2 while rst_n is
 low, releases rst_n and waits for the wake-up (ack low, STATUS power on). Every wake-up must
@@ -50,13 +49,6 @@ are active in every run:
      - hreadyout high and hresp low at every hclk edge
    * - tone format
      - det_last on beat 7 only, det_order a permutation, no beat without an outstanding tone
-   * - ``iso_reset_change_idle``
-     - at each clk edge where ``u_aon.iso_q`` or the clk reset release
-       (``u_aon.u_rst_clk.release_q``) changes, other than by rst_n asserting: the release
-       rises only while ``iso_q`` is high and never falls without rst_n, and after an
-       ``iso_q`` change the switched side of every handshake level that passes the control
-       clamps into an hclk synchronizer is low (drain ack, busy, PERF ack, switched BIST ack),
-       with two exceptions below
 
 
 .. list-table::
@@ -121,13 +113,29 @@ longer; the bench itself only reads the loop length from CONFIG.
 Isolation and reset crossing
 ----------------------------
 
-``iso_reset_change_idle`` is a checker (``iso_crossing_check`` in the bench file) bound into
-``sqrd_aon``, so it sees the clamp inputs from the core and the AON registers without a
-hierarchical name in the bench. It samples at the falling edge of clk and is active in every
-run, including the reset, sleep and BIST runs. The netlists have no ``sqrd_aon`` module, so
-on gatesim the bind has no target and the checker is absent. The requests into the core do
-not pass the clamps and are not judged: a switched BIST request stays up through a sleep
-(bist run), which the interface specifies.
+``iso_reset_change_idle`` checks the isolation enable ``u_aon.iso_q`` and the clk reset
+release ``u_aon.u_rst_clk.release_q`` against the handshakes that pass the control clamps into
+hclk synchronizers. At each clk edge where either changes, other than by rst_n asserting
+(which resets both ends of every handshake at once):
+
+- the release rises only while ``iso_q`` is high, and never falls without rst_n;
+- after an ``iso_q`` change the switched side of the drain acknowledge, busy, the PERF
+  acknowledge and the switched BIST acknowledge is low, with the two exceptions below.
+
+The requests into the core do not pass the clamps and are not judged: a switched BIST request
+stays up through a sleep (bist run), as the interface specifies. The check samples at the
+falling edge of clk. It is the checker ``iso_crossing_check`` in ``tb/iso_crossing_check.sv``,
+bound into ``sqrd_aon``. The sign-off command's bench may not reach inside the design, so the
+file is not in design.json's bench files, and the sign-off runs do not include the check. It
+is built with the bench for every run of design.json instead, the same way as ``make bench``
+with one file more::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -DFUNCTIONAL -DUNIT_DELAY= --top-module vercelli_sqrd_tb -Mdir build/iso \
+        CELL_MODELS RTL BENCH_FILES tb/iso_crossing_check.sv
+
+Every run passes with it, in Verilator and in the four-state simulator. The netlists have no
+``sqrd_aon`` module, so a netlist build would leave the bind without a target.
 
 Two changes with a level high are specified behaviour and allowed by name, each only as a
 step of the sequencer:
@@ -147,9 +155,9 @@ handshake is active, is therefore true only with these two exceptions.
 
 The check was seen to fail on a wrong sequence. ``+crossing_fault`` forces ``iso_q`` high for
 eight clk cycles once a tone is in flight, as a sequencer would that isolates before the
-drain acknowledge. With the bench built by ``make bench``::
+drain acknowledge. With the build above::
 
-    build/flow/bench/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
+    build/iso/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
 
     crossing_fault: isolation forced at 386715 ps
     [387000] %Error: vercelli_sqrd_tb.sv:1906: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0)
