@@ -120,3 +120,4 @@ clean:
 FORCE:
 
 include flow/backend.mk
+include flow/pictures.mk

@@ -1,10 +1,9 @@
 CTS_SETTINGS := flow/settings/cts.tcl
 ROUTE_SETTINGS := flow/settings/route.tcl
-FINISH_SETTINGS := flow/settings/finish.tcl
 FINAL := $(BUILD)/final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views handoff gds image picture checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -38,7 +37,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 eco: $(BUILD)/eco/eco.odb
 
 # FINAL VIEWS
-$(FINAL)/inputs.sha256: $(BUILD)/eco/eco.odb flow/finish.tcl $(FINISH_SETTINGS) $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
+$(FINAL)/inputs.sha256: $(BUILD)/eco/eco.odb flow/finish.tcl $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 
 $(FINAL)/$(TOP).def: $(FINAL)/inputs.sha256
@@ -56,17 +55,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds_merge.py
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty="fakeram* fakeregfile*" \
 		-rd output=$@ > $(FINAL)/gds.log 2>&1 || (tail -20 $(FINAL)/gds.log; exit 1)
 
-$(FINAL)/layout.png: $(FINAL)/$(TOP).def flow/image.tcl $(FINISH_SETTINGS)
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(FINAL)/image.log 2>&1 || (tail -20 $(FINAL)/image.log; exit 1)
-
-# The README's picture, small, from the final layout.
-doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=640 openroad -exit -no_init flow/image.tcl > $(FINAL)/picture.log 2>&1 || (tail -20 $(FINAL)/picture.log; exit 1)
-
-picture: doc/layout.png
-
 gds: $(FINAL)/$(TOP).gds
-image: $(FINAL)/layout.png
 finish: $(FINAL)/$(TOP).def gds image
 
 # OWN CHECKS

@@ -1,7 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source flow/settings/finish.tcl
 set stage_dir [file join $build_dir final]
 file mkdir $stage_dir
 set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : [file join $build_dir eco eco.odb]}]

@@ -1,2 +1,0 @@
-# PICTURE
-set image_width 1600
