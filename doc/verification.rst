@@ -160,8 +160,11 @@ drain acknowledge. With the build above::
     build/iso/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
 
     crossing_fault: isolation forced at 386715 ps
-    [387000] %Error: vercelli_sqrd_tb.sv:1906: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0)
-    %Error: tb/vercelli_sqrd_tb.sv:1906: Verilog $stop
+    [387000] %Error: iso_crossing_check.sv:57: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0)
+    %Error: tb/iso_crossing_check.sv:57: Verilog $stop
+
+The four-state simulator reports the same failure (``make sim TEST="workload
++crossing_fault tb/iso_crossing_check.sv"``).
 
 The same option fails the sleep, bist and rst_core runs at the first tone in flight.
 
