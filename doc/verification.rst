@@ -168,6 +168,19 @@ The four-state simulator reports the same failure (``make sim TEST="workload
 
 The same option fails the sleep, bist and rst_core runs at the first tone in flight.
 
+Open: a PERF snapshot cut by a sleep timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker also fires on a legal sequence that no run of design.json contains: SLEEP_TIMEOUT
+0, a PERF_CTRL write, and ``pwr_sleep_req`` raised in the hclk cycle after its data phase,
+with a tone in flight. The core acknowledges the snapshot, isolation closes with the
+acknowledge high, and the register slave then takes the clamped counters: read while asleep,
+PERF_TONES and PERF_CYCLES were 0 where the snapshot before read 5 and 443. The interface
+says a snapshot copies the core's counters. This was seen in a trial bench in the four-state
+simulator. It is not a run of design.json, because it fails on the frozen RTL, and whether it
+goes in as a failing run is still open. With one to five hclk cycles between the write and
+the request the snapshot completed before isolation.
+
 Other checks
 ------------
 
@@ -193,9 +206,30 @@ Other checks
 Surviving mutants
 -----------------
 
-With the bench before the counters and bist_fault runs, the sign-off command caught 27 of 30
-mutants over all modules and 16 of 20 in control logic, with seven survivors. Four now have a
-test, and each was seen to fail on its mutant:
+The sign-off command's figures with the bench before and after the counters and bist_fault
+runs (``--only design,bench,coverage,mutants``; bench time is the sum of the runs in
+Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants over all modules
+     - 27 of 30
+     - 28 of 30
+   * - mutants in control logic
+     - 16 of 20
+     - 19 of 20
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.4% (1,589 of 1,599), 98.7% (629 of 637)
+   * - bench
+     - 10 runs, 2.0 s
+     - 12 runs, 3.3 s
+
+Four of the seven survivors now have a test, and each was seen to fail on its mutant:
 
 - ``perf_lane_busy`` bit 17 held at 0 in the scheduler: the counters run takes PERF_LANE_BUSY
   to 139,776.
