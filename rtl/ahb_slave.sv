@@ -19,6 +19,7 @@ module ahb_slave #(
   output logic        ctrl_run,
   output logic [19:0] sleep_timeout,
   input  logic        power_on,
+  input  logic        clamps_open,
   input  logic        sleep_ack,
   input  logic [1:0]  bank_full,
   input  logic        busy,
@@ -195,7 +196,9 @@ module ahb_slave #(
       snap_cycles    <= 32'd0;
     end else if (start_perf) begin
       perf_req <= 1'b1;
-    end else if (perf_req && perf_ack) begin
+    // Once the sequencer has decided to isolate, the counters may reach the clamps before
+    // their acknowledge has passed the synchronizer, so the request waits for the wake-up.
+    end else if (perf_req && perf_ack && clamps_open) begin
       perf_req       <= 1'b0;
       snap_tones     <= perf_tones;
       snap_lane_busy <= perf_lane_busy;

@@ -158,6 +158,7 @@ module sqrd_aon #(
   logic        sw_bist_ack_hclk;
   logic        perf_req_hclk;
   logic        perf_ack_hclk;
+  logic        iso_release;
 
   ahb_slave #(
     .LANES       (LANES),
@@ -179,6 +180,7 @@ module sqrd_aon #(
     .ctrl_run          (ctrl_run),
     .sleep_timeout     (sleep_timeout),
     .power_on          (power_on),
+    .clamps_open       (iso_release),
     .sleep_ack         (pwr_sleep_ack),
     .bank_full         (bank_full_hclk),
     .busy              (busy_hclk),
@@ -205,7 +207,6 @@ module sqrd_aon #(
   // POWER SEQUENCER
   logic       clk_enable;
   logic       sw_release;
-  logic       iso_release;
   logic       power_run;
   logic       drain_req_hclk;
   logic       clk_enabled;
