@@ -9,7 +9,7 @@ design = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")
 RTL := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
-TESTS := $(call design,[p.split("=")[1] for p in d["bench"]["plusargs"]])
+RUNS := $(call design,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
 
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
@@ -80,27 +80,35 @@ bumps: $(BUILD)/pdn/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/pdn/pdn.def signoff/bumps.toml
 
 # BENCH
-# Verilator, as sign-off builds it, with the kit's cell models for the cells in the RTL.
+# Verilator, as sign-off builds it, with the kit's cell models for the cells in the RTL. The
+# checker of the isolation crossings is bound inside the design, which sign-off's bench may
+# not do, so it is built here alone and is active in every run.
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=
+CHECKERS := tb/iso_crossing_check.sv
 
-$(BUILD)/bench/V$(BENCH_TOP): $(RTL) $(BENCH_FILES)
+$(BUILD)/bench/V$(BENCH_TOP): $(RTL) $(BENCH_FILES) $(CHECKERS)
 	@mkdir -p $(BUILD)/bench
-	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BUILD)/bench $(CELL_MODELS) $(RTL) $(BENCH_FILES) > $(BUILD)/bench/build.log 2>&1 || (tail -20 $(BUILD)/bench/build.log; exit 1)
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BUILD)/bench $(CELL_MODELS) $(RTL) $(BENCH_FILES) $(CHECKERS) > $(BUILD)/bench/build.log 2>&1 || (tail -20 $(BUILD)/bench/build.log; exit 1)
 
+# Each run takes its whole entry of design.json; a run is named after its test.
 bench: $(BUILD)/bench/V$(BENCH_TOP)
-	@for test in $(TESTS); do \
-		$(BUILD)/bench/V$(BENCH_TOP) +test=$$test +period_ns=0.889 > $(BUILD)/bench/$$test.log 2>&1; \
+	@for run in $(RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		test=$$(echo $$run | sed -e 's/^+test=//' -e 's/,.*//'); \
+		$(BUILD)/bench/V$(BENCH_TOP) $$args +period_ns=0.889 > $(BUILD)/bench/$$test.log 2>&1; \
 		echo "$$test: $$(grep -E '^(BENCH|FIGURE)' $(BUILD)/bench/$$test.log | tr '\n' ' ')"; \
 		grep -q '^BENCH PASS' $(BUILD)/bench/$$test.log || exit 1; \
+		! grep -q -E '%Error|Assertion failed' $(BUILD)/bench/$$test.log || exit 1; \
 	done
 
 # Four-state simulation of one run; TEST picks it.
 sim:
-	$(SIM) -DFUNCTIONAL $(CELL_MODELS) $(RTL) $(BENCH_FILES) +test=$(TEST) +period_ns=0.889
+	$(SIM) -DFUNCTIONAL $(CELL_MODELS) $(RTL) $(BENCH_FILES) $(CHECKERS) +test=$(TEST) +period_ns=0.889
 
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
