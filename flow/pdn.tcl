@@ -118,6 +118,161 @@ foreach {layer_name direction max_gap} {M1 horizontal 1.0 M2 horizontal 1.0 M8 h
 }
 puts "PDN $bridges ground bridges"
 
+# VDD_AON LANDINGS
+# Every VDD_AON bump of the south row lands on M9 under it. M9 may be at most 2 um wide, so
+# a landing is a ladder: the M9 straps of every net under the bump's pad turn VDD_AON there,
+# joined by a bar at each end. Where it lies over the switched region, the VDD_SW straps
+# under it stay VDD_AON down into the strip's grid. The switched grid's M9 and its M8 to M9
+# vias are cut back from all of it by the mesh spacing, and the grid's M9 pins are drawn
+# again from what is left.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bumps [exec python3 scripts/bump_sources.py map \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set m9 [[ord::get_db_tech] findLayer M9]
+set aon_net [$block findNet VDD_AON]
+set sw_net [$block findNet VDD_SW]
+set aon_wire [lindex [$aon_net getSWires] 0]
+set half_landing [expr {round($bump_landing * $dbu / 2)}]
+set spacing [expr {round($landing_spacing * $dbu)}]
+set bar [expr {round($mesh_width * $dbu)}]
+
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 < $bx2 && $ax2 > $bx1 && $ay1 < $by2 && $ay2 > $by1}]
+}
+
+proc m9_shapes {net} {
+    set found {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend found $box
+            }
+        }
+    }
+    return $found
+}
+
+# Removes the part of a box inside cut, keeping the pieces above and below it.
+proc cut_strap {box cut} {
+    lassign $cut cx1 cy1 cx2 cy2
+    set wire [$box getSWire]
+    set layer [$box getTechLayer]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbSBox_destroy $box
+    if {$cy1 > $y1} {
+        odb::dbSBox_create $wire $layer $x1 $y1 $x2 $cy1 STRIPE
+    }
+    if {$cy2 < $y2} {
+        odb::dbSBox_create $wire $layer $x1 $cy2 $x2 $y2 STRIPE
+    }
+}
+
+# Removes the M8 to M9 vias of a net within a box.
+proc cut_vias {net area} {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || ![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $area]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getTopLayer] getName] eq "M9"} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+
+set landings 0
+foreach {net bump_x bump_y} $bumps {
+    if {$net ne "VDD_AON"} continue
+    set x [expr {round($bump_x * $dbu) + [$die xMin]}]
+    set y [expr {round($bump_y * $dbu) + [$die yMin]}]
+    set pad [list [expr {$x - $half_landing}] [expr {$y - $half_landing}] \
+        [expr {$x + $half_landing}] [expr {$y + $half_landing}]]
+    lassign $pad lx1 ly1 lx2 ly2
+
+    # Straps under the pad; the landing spans them from edge to edge.
+    set straps {}
+    set lx1 ""
+    foreach other [list $sw_net $ground $aon_net] {
+        foreach box [m9_shapes $other] {
+            if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $pad]} {
+                lappend straps [list $other [$box xMin] [$box yMin] [$box xMax]]
+                if {$lx1 eq ""} {
+                    set lx1 [$box xMin]
+                    set lx2 [$box xMax]
+                }
+                set lx1 [expr {min($lx1, [$box xMin])}]
+                set lx2 [expr {max($lx2, [$box xMax])}]
+            }
+        }
+    }
+    if {$lx1 eq ""} {
+        error "pdn: no M9 strap under the VDD_AON bump at $bump_x $bump_y"
+    }
+    set keep_out [list [expr {$lx1 - $spacing}] [expr {$ly1 - $spacing}] [expr {$lx2 + $spacing}] [expr {$ly2 + $spacing}]]
+
+    # Cut the other nets' M9 and vias: ground around the landing, the switched supply from
+    # the strip up to the top of the landing.
+    set column [list [lindex $keep_out 0] 0 [lindex $keep_out 2] [lindex $keep_out 3]]
+    foreach box [m9_shapes $sw_net] {
+        if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $column]} {
+            cut_strap $box $column
+        }
+    }
+    cut_vias $sw_net $column
+    foreach box [m9_shapes $ground] {
+        if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keep_out]} {
+            cut_strap $box $keep_out
+        }
+    }
+    cut_vias $ground $keep_out
+
+    # Rungs, bars, and the always-on straps down to the strip's own.
+    foreach strap $straps {
+        lassign $strap other sx1 sy1 sx2
+        if {$other eq $aon_net} continue
+        set bottom $ly1
+        if {$other eq $sw_net} {
+            foreach box [m9_shapes $aon_net] {
+                if {[$box xMin] == $sx1 && [$box xMax] == $sx2 && [$box yMax] < $sy1} {
+                    set bottom [$box yMax]
+                }
+            }
+            if {$bottom == $ly1} {
+                error "pdn: no always-on strap below the landing at [expr {$sx1 / double($dbu)}] um"
+            }
+        }
+        odb::dbSBox_create $aon_wire $m9 $sx1 $bottom $sx2 $ly2 STRIPE
+    }
+    odb::dbSBox_create $aon_wire $m9 $lx1 $ly1 $lx2 [expr {$ly1 + $bar}] STRIPE
+    odb::dbSBox_create $aon_wire $m9 $lx1 [expr {$ly2 - $bar}] $lx2 $ly2 STRIPE
+    incr landings
+}
+puts "PDN $landings VDD_AON landings"
+
+# The grid's M9 pins, again from its M9 shapes.
+foreach net [list $aon_net $sw_net $ground] {
+    set bterm [lindex [$net getBTerms] 0]
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    foreach box [m9_shapes $net] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+    }
+}
+
 check_power_grid -net VDD_SW
 check_power_grid -net VDD_AON
 check_power_grid -net VSS

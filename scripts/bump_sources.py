@@ -1,50 +1,64 @@
 """Write the sign-off feed points of the supplies from the bump map and the power grid.
 
-Bumps stand at a 40 um pitch, centred on the die, as many as fit 10 um inside its edge. The south row alternates VDD_AON and VSS,
-the other rows alternate VDD_SW and VSS in a checkerboard. Each bump feeds the M9 strap of
-its net that lies nearest to it; a VDD_AON bump over the switched region feeds the top of
-the strip's strap below it.
+Bumps stand at a 40 um pitch, centred on the die, as many as fit 10 um inside its edge. The
+south row alternates VDD_AON and VSS, the other rows alternate VDD_SW and VSS in a
+checkerboard. Each bump feeds the M9 shape of its net that lies nearest to its centre; for a
+VDD_AON bump that is a strap of the landing that the power grid draws under it.
 
 Usage: python3 scripts/bump_sources.py GRID.def OUTPUT.toml
+       python3 scripts/bump_sources.py map DIE_WIDTH DIE_HEIGHT
 """
 import re
 import sys
 
 PITCH = 40.0
 EDGE = 10.0                         # least distance of a bump centre from the die edge
+LANDING = 12.0                      # side of the M9 landing under a VDD_AON bump
 
 
-def read_die_and_straps(path):
+def read_die_and_shapes(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
-    straps = {}
+    shapes = {}
     net = None
     for line in section.split("\n"):
         start = re.match(r"\s*- (\S+)", line)
         if start:
             net = start.group(1)
             continue
-        wire = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
-        if not wire or net is None:
+        if net is None or " M9 " not in f" {line} ":
             continue
-        x1, y1 = int(wire.group(1)), int(wire.group(2))
-        x2 = x1 if wire.group(3) == "*" else int(wire.group(3))
-        y2 = y1 if wire.group(4) == "*" else int(wire.group(4))
-        if x1 == x2:
-            straps.setdefault(net, []).append((x1 / units, min(y1, y2) / units, max(y1, y2) / units))
-    return die, straps
+        path = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)\s*;?\s*$", line)
+        rect = re.search(r"M9 \+ SHAPE STRIPE RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if path:
+            half = int(path.group(1)) / 2
+            x1, y1 = int(path.group(2)), int(path.group(3))
+            x2 = x1 if path.group(4) == "*" else int(path.group(4))
+            y2 = y1 if path.group(5) == "*" else int(path.group(5))
+            box = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+            if x1 == x2:
+                box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            elif y1 == y2:
+                box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+        elif rect:
+            x1, y1, x2, y2 = (int(value) for value in rect.groups())
+            box = (x1, y1, x2, y2)
+        elif re.search(r"M9 \d+ \+ SHAPE STRIPE \( \S+ \S+ \) via", line) or "via8" in line:
+            continue
+        else:
+            raise SystemExit(f"bump_sources: unread M9 line in {net}: {line.strip()}")
+        shapes.setdefault(net, []).append(tuple(value / units for value in box))
+    return die, shapes
 
 
-def bump_map(die):
-    width = die[2] - die[0]
-    height = die[3] - die[1]
+def bump_map(width, height):
     columns = int((width - 2 * EDGE) // PITCH) + 1
     rows = int((height - 2 * EDGE) // PITCH) + 1
-    x0 = die[0] + (width - (columns - 1) * PITCH) / 2
-    y0 = die[1] + (height - (rows - 1) * PITCH) / 2
+    x0 = (width - (columns - 1) * PITCH) / 2
+    y0 = (height - (rows - 1) * PITCH) / 2
     bumps = []
     for row in range(rows):
         for column in range(columns):
@@ -56,27 +70,38 @@ def bump_map(die):
     return bumps
 
 
-def feed_point(straps, x, y):
+def feed_point(shapes, x, y):
     best = None
-    for strap_x, low, high in straps:
-        strap_y = min(max(y, low), high)
-        distance = abs(strap_x - x) + abs(strap_y - y)
+    for x1, y1, x2, y2 in shapes:
+        # Centre line of a strap, or the bump's own position on a landing.
+        if x2 - x1 <= y2 - y1 and not (x1 <= x <= x2 and y1 <= y <= y2):
+            point = ((x1 + x2) / 2, min(max(y, y1), y2))
+        else:
+            point = (min(max(x, x1), x2), min(max(y, y1), y2))
+        distance = abs(point[0] - x) + abs(point[1] - y)
         if best is None or distance < best[0]:
-            best = (distance, strap_x, strap_y)
+            best = (distance, *point)
     if best is None:
-        raise SystemExit("bump_sources: no M9 strap for a bump")
+        raise SystemExit("bump_sources: no M9 shape for a bump")
     return best[1], best[2]
 
 
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "map":
+        for net, x, y in bump_map(float(sys.argv[2]), float(sys.argv[3])):
+            print(f"{net} {x:.3f} {y:.3f}")
+        return
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
-    die, straps = read_die_and_straps(sys.argv[1])
+    die, shapes = read_die_and_shapes(sys.argv[1])
     sources = {}
-    for net, x, y in bump_map(die):
-        if net not in straps:
-            raise SystemExit(f"bump_sources: {net} has no M9 strap")
-        sources.setdefault(net, []).append(feed_point(straps[net], x, y))
+    for net, x, y in bump_map(die[2] - die[0], die[3] - die[1]):
+        if net not in shapes:
+            raise SystemExit(f"bump_sources: {net} has no M9 shape")
+        point = feed_point(shapes[net], die[0] + x, die[1] + y)
+        if net == "VDD_AON" and abs(point[0] - die[0] - x) + abs(point[1] - die[1] - y) > LANDING / 2:
+            raise SystemExit(f"bump_sources: no VDD_AON landing under the bump at {x:.3f} {y:.3f}")
+        sources.setdefault(net, []).append(point)
     with open(sys.argv[2], "w") as output:
         output.write("# Generated by scripts/bump_sources.py from the power grid; do not edit.\n")
         output.write("[power.sources]\n")

@@ -35,3 +35,9 @@ set m8_m9_cut_pitch 0.114
 # The kit leaves M8 and M9 without resistance; these are the extraction rules' values.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# BUMP LANDINGS
+# A VDD_AON bump lands on a square of M9 about the size of its pad; the switched grid keeps
+# the mesh spacing from it.
+set bump_landing 12.0
+set landing_spacing 1.0
