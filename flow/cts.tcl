@@ -158,6 +158,43 @@ foreach {iterm net} $macro_clocks {
 assign_new_cells
 detailed_placement
 
+# EARLY CLOCK AT THE DETECTOR CLAMPS
+# The isolation enable and the reset release of the detector clamps launch into the
+# detector outputs, whose 311 ps count from the port registers' clock. They stand at the far
+# end of the strip, where the always-on branch of the tree is deepest, so each is clocked
+# from the net a few buffers nearer the root. Clock gates end the climb.
+foreach pattern $early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set levels 0
+        while {$levels < $early_clock_levels} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            incr levels
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "CTS [$inst getName] clocked $levels buffers nearer the root, from [$net getName]"
+        incr found
+    }
+    if {$found != 1} {
+        error "cts: $found registers match $pattern"
+    }
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -47,10 +47,27 @@ set hold_slack [worst_slack -min]
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
 set electrical [string trim $electrical]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# PORTS WITHOUT A BUFFER
+# Timing repair can rebuild a port buffer into the gate beside it, which leaves the port on
+# logic. Each such port gets a buffer of its own again.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match TIE* [$master getName]]} {
+            lappend bare_ports $bterm
+            break
+        }
+    }
+}
+puts "ECO [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
 report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
 report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical eq ""} {
+if {$setup_slack >= $setup_margin && $hold_slack >= 0 && $electrical eq "" && $bare_ports eq ""} {
     puts "ECO nothing fails: the routed database is kept as it is"
     write_db [file join $stage_dir eco.odb]
     write_def [file join $stage_dir eco.def]
@@ -66,7 +83,15 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_design
+foreach bterm $bare_ports {
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name port_buffer
+}
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells

@@ -41,6 +41,12 @@ assign_new_cells
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells
+
+# Buffers that timing repair adds can end near the slew limit, which sign-off's extraction
+# then passes by a few picoseconds; a last pass keeps a margin.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+assign_new_cells
 detailed_placement
 global_route -end_incremental
 

@@ -22,6 +22,11 @@ set port_register_window 30
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
 
+# Registers that launch into the detector outputs from the far end of the strip, and how
+# many buffers nearer the root they are clocked. Two buffers gave about 55 ps.
+set early_clock_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
+set early_clock_levels 2
+
 # SRAM CLOCK PINS
 # Each pin loads 25 fF, so its buffer is strong enough to keep the edge as sharp as a leaf's.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

@@ -20,8 +20,11 @@ set route_seed 1
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
 # REPAIR
-set setup_margin 0
+# The detector's ready input reaches over 300 skid registers in the 311 ps after its input
+# delay, and ended 1 to 3 ps short after routing with no margin.
+set setup_margin 5
 set hold_margin 5
+set slew_margin 10
 
 # FILL
 # Each threshold flavour has its own implant, so its gaps take fillers of its own flavour.
