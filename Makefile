@@ -117,9 +117,12 @@ ci:
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the final views, every check of the
 # sign-off command, then the hand-off folder, whose IR maps come from that run.
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures, or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	$(MAKE) checks
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 clean:
