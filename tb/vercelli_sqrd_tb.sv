@@ -1334,6 +1334,110 @@ module vercelli_sqrd_tb;
     ack_held_low = 1'b0;
   endtask
 
+  // PERF SNAPSHOT MET BY A SLEEP
+  // With SLEEP_TIMEOUT 0 a request right behind a PERF_CTRL write isolates while the snapshot
+  // handshake is in flight. A snapshot not taken by then waits for the wake-up: the registers
+  // must never take the clamped counters.
+  localparam int PERF_CUT_GAPS    = 6;
+  // The core answers a pending snapshot at its reset release, before the clamps open, with
+  // PERF_CYCLES counted from that release
+  localparam int PERF_WAKE_HCLK   = 4 + 3 + 3;
+
+  task automatic read_perf(output logic [3:0][31:0] values);
+    ahb_read(ADDR_PERF_TONES, values[0]);
+    ahb_read(ADDR_PERF_LANE_BUSY, values[1]);
+    ahb_read(ADDR_PERF_STALL, values[2]);
+    ahb_read(ADDR_PERF_CYCLES, values[3]);
+  endtask
+
+  function automatic string perf_text(input logic [3:0][31:0] values);
+    return $sformatf("tones %0d, lane busy %0d, stall %0d, cycles %0d",
+                     values[0], values[1], values[2], values[3]);
+  endfunction
+
+  task automatic perf_cut_by_sleep(input int gap);
+    string              what;
+    logic [3:0][31:0]   earlier;
+    logic [3:0][31:0]   asleep;
+    logic [3:0][31:0]   awake;
+    logic [31:0]        status;
+    logic [31:0]        drops_before;
+    logic [31:0]        drops;
+    int                 outstanding;
+    int                 reads;
+    bit                 pending;
+    int                 perf_wake_cycles;
+
+    perf_wake_cycles = $rtoi(PERF_WAKE_HCLK * 2.5 / period_ns);
+    what = $sformatf("sleep request %0d hclk cycles after the PERF_CTRL data phase", gap);
+    ahb_read(ADDR_DROP_COUNT, drops_before);
+    send_case(0, 2);
+    wait_received(tones_received + 1, stream_cycles(1), what);
+    perf_snapshot({what, ", snapshot before"});
+    earlier = {perf_cycles, perf_stall, perf_lane_busy, perf_tones};
+    ahb_write(ADDR_SLEEP_TIMEOUT, 32'h0);
+    read_status(status);
+    if (!status[STATUS_BUSY]) note_error($sformatf("%s: STATUS %08h, no tone in flight", what, status));
+
+    // The request is raised with the write's data phase, so the sequencer's input register
+    // takes it at the edge that ends the data phase, or gap hclk cycles later
+    cut_allowed = 1'b1;
+    ahb_write(ADDR_PERF_CTRL, 32'h1);
+    repeat (gap) hclk_edge();
+    pwr_sleep_req = 1'b1;
+    wait_ack(1'b1, 40, what);
+    read_perf(asleep);
+    pending = (asleep == earlier);
+    $display("%s: PERF %s while asleep, snapshot %0s", what, perf_text(asleep), pending ? "pending" : "taken");
+    if (gap == 0 && !pending) begin
+      note_error($sformatf("%s: PERF %s while asleep, the snapshot before read %s",
+                           what, perf_text(asleep), perf_text(earlier)));
+    end
+    if (!pending && !(asleep[3] > earlier[3] && asleep[0] >= earlier[0] &&
+                      asleep[1] >= earlier[1] && asleep[2] >= earlier[2])) begin
+      note_error($sformatf("%s: PERF %s while asleep is no later snapshot than %s",
+                           what, perf_text(asleep), perf_text(earlier)));
+    end
+
+    // Tones cut by the timeout
+    outstanding = expect_tones.size();
+    ahb_read(ADDR_DROP_COUNT, drops);
+    drops = drops - drops_before;
+    if (drops == 0 || int'(drops) > outstanding) begin
+      note_error($sformatf("%s: %0d tones discarded with %0d outstanding", what, drops, outstanding));
+    end
+    for (int i = 0; i < int'(drops) && expect_tones.size() > 0; i++) begin
+      void'(expect_tones.pop_front());
+    end
+    monitor_beat = 0;
+    ahb_write(ADDR_SLEEP_TIMEOUT, SLEEP_TIMEOUT_DEFAULT);
+    wait_clk(4);
+    cut_allowed = 1'b0;
+    sleep_exit(what);
+
+    // A pending snapshot is answered by the core fresh from its reset, before the clamps open
+    read_perf(awake);
+    reads = 0;
+    while (pending && awake[3] == earlier[3] && reads < 100) begin
+      ahb_read(ADDR_PERF_CYCLES, awake[3]);
+      reads++;
+    end
+    if (pending) begin
+      read_perf(awake);
+      $display("%s: PERF %s after wake-up", what, perf_text(awake));
+      if (awake[2:0] != '0 || awake[3] > perf_wake_cycles) begin
+        note_error($sformatf("%s: PERF %s after wake-up, the snapshot of a core fresh from reset expected",
+                             what, perf_text(awake)));
+      end
+    end else if (awake != asleep) begin
+      note_error($sformatf("%s: PERF %s after wake-up, %s expected", what, perf_text(awake), perf_text(asleep)));
+    end
+
+    // The handshake is free again
+    perf_snapshot({what, ", snapshot after wake-up"});
+    wait_drained(pending_cycles(), what);
+  endtask
+
   // RUN: SLEEP AND WAKE
   task automatic run_sleep();
     logic [31:0] status;
@@ -1493,6 +1597,11 @@ module vercelli_sqrd_tb;
     expect_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT cleared");
     send_symbols(0, 1, 0);
     wait_drained(pending_cycles(), "after the last reset");
+
+    phase("PERF_CTRL write met by a sleep with a zero timeout");
+    for (int gap = 0; gap < PERF_CUT_GAPS; gap++) begin
+      perf_cut_by_sleep(gap);
+    end
   endtask
 
   // RUN: COUNTERS
