@@ -82,8 +82,8 @@ are active in every run:
      - register reset values, unused bits 0, unmapped and read-only addresses, byte and halfword writes at unaligned addresses writing the whole word, IDLE, BUSY and unselected transfers ignored; three hresetn pulses in mid-traffic: CTRL run enable off before the first, which must return to 1 with SLEEP_TIMEOUT = 0x1000 (read in the first cycle after the release), while BIST_STATUS (a refused start) and the PERF snapshot are kept; a write in the first cycle and a read of the same register pipelined behind it after the second; the third in the middle of a PERF snapshot, after which a snapshot must still work; the detector stream unbroken and pwr_sleep_ack low throughout
      - R7, R9, four-phase handshakes with both ends on one reset
    * - sleep
-     - sleep between symbols (estimator keeps writing while asleep, PERF_CTRL while isolated leaves the registers), twice inside banks with random ready, a request withdrawn before the ack, all drained (DROP_COUNT 0, STATUS drained, no tone cut); a sleep request during the wake-up after rst_n, polled through STATUS until the ack; rst_n while asleep with the request high (ack stays high); STATUS busy low when idle and high with the detector stalled; last, a timeout with det_ready low: SLEEP_TIMEOUT 0xFFFFF holds the drain, a write of 20 during it ends the wait at once, DROP_COUNT checked against the tones outstanding, the stream resumes at the next tone after wake-up, DROP_COUNT survives rst_n and is cleared by writing it back
-     - R6, R7, partial output bank closed before sleep, request during wake-up, drained handshake
+     - sleep between symbols (estimator keeps writing while asleep, PERF_CTRL while isolated leaves the registers), twice inside banks with random ready, a request withdrawn before the ack, all drained (DROP_COUNT 0, STATUS drained, no tone cut); a sleep request during the wake-up after rst_n, polled through STATUS until the ack; rst_n while asleep with the request high (ack stays high); STATUS busy low when idle and high with the detector stalled; last, a timeout with det_ready low: SLEEP_TIMEOUT 0xFFFFF holds the drain, a write of 20 during it ends the wait at once, DROP_COUNT checked against the tones outstanding, the stream resumes at the next tone after wake-up, DROP_COUNT survives rst_n and is cleared by writing it back; then six PERF_CTRL writes met by a sleep request with SLEEP_TIMEOUT 0 and tones in flight (below)
+     - R6, R7, D8, partial output bank closed before sleep, request during wake-up, drained handshake
    * - bist
      - input SRAM test when idle with the estimator offering beats (est_ready low during the test, tones decoded after it), switched test alone, both in one write; during traffic the switched start refused and the input start held until the loader empties the banks, then run, traffic untouched; while asleep the switched start refused at once, the input test run and a second start ignored; input test requested while an input bank holds tones with run enable off: est_ready low, not run while the tones wait, run once they leave, tones intact; a sleep request during the switched test, which runs again after wake-up; fail map 0 throughout
      - BIST start during traffic and during sleep, input BIST over filled banks
@@ -120,29 +120,31 @@ hclk synchronizers. At each clk edge where either changes, other than by rst_n a
 
 - the release rises only while ``iso_q`` is high, and never falls without rst_n;
 - after an ``iso_q`` change the switched side of the drain acknowledge, busy, the PERF
-  acknowledge and the switched BIST acknowledge is low, with the two exceptions below.
+  acknowledge and the switched BIST acknowledge is low, with the three exceptions below.
+
+Besides, the register slave may end a PERF request (take a snapshot) only while the
+sequencer's isolation release ``u_aon.iso_release`` (hclk) is high, which the second exception
+relies on.
 
 The requests into the core do not pass the clamps and are not judged: a switched BIST request
 stays up through a sleep (bist run), as the interface specifies. The check samples at the
 falling edge of clk. It is the checker ``iso_crossing_check`` in ``tb/iso_crossing_check.sv``,
 bound into ``sqrd_aon``. The sign-off command's bench may not reach inside the design, so the
-file is not in design.json's bench files, and the sign-off runs do not include the check. It
-is built with the bench for every run of design.json instead, the same way as ``make bench``
-with one file more::
-
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= --top-module vercelli_sqrd_tb -Mdir build/iso \
-        CELL_MODELS RTL BENCH_FILES tb/iso_crossing_check.sv
-
-Every run passes with it, in Verilator and in the four-state simulator. The netlists have no
+file is not in design.json's bench files, and the sign-off runs do not include the check.
+``make bench`` and ``make sim`` build it with the bench instead, as one file after the bench
+files, so it is active in every run of design.json. Every run passes with it, in Verilator and in the four-state simulator. The netlists have no
 ``sqrd_aon`` module, so a netlist build would leave the bind without a target.
 
-Two changes with a level high are specified behaviour and allowed by name, each only as a
+Three changes with a level high are specified behaviour and allowed by name, each only as a
 step of the sequencer:
 
 - busy high when isolation closes after a drain that timed out (the sequencer has lowered
   its isolation release and STATUS drained is 0). The clamp takes busy to 0 at once, which
   STATUS specifies while isolated. The sleep run's timeout reaches this.
+- the PERF acknowledge high when isolation closes, with the sequencer's hclk isolation release
+  already low. The register slave takes no snapshot from then on, so the clamped counters
+  are never taken, and the request waits for the wake-up. The sleep run's PERF_CTRL write
+  met by a zero timeout reaches this.
 - the PERF acknowledge high when isolation opens, with the PERF request up: a snapshot
   written while isolated is answered by the core as soon as its reset is released, and the
   acknowledge and the counters pass the clamps together when isolation opens. The sleep run
@@ -151,35 +153,81 @@ step of the sequencer:
 A drained sleep lowers the drain acknowledge at the same clk edge that raises ``iso_q``
 (both follow the sequencer's one hclk step through equal synchronizers), so the check takes
 the levels after the edge. The crossing's written reason, that nothing changes while a
-handshake is active, is therefore true only with these two exceptions.
+handshake is active, is therefore true only with these three exceptions.
 
 The check was seen to fail on a wrong sequence. ``+crossing_fault`` forces ``iso_q`` high for
 eight clk cycles once a tone is in flight, as a sequencer would that isolates before the
-drain acknowledge. With the build above::
+drain acknowledge. With the bench that ``make bench`` builds::
 
-    build/iso/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
+    build/flow/bench/Vvercelli_sqrd_tb +test=workload +crossing_fault +period_ns=0.889
 
     crossing_fault: isolation forced at 386715 ps
-    [387000] %Error: iso_crossing_check.sv:57: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0)
-    %Error: tb/iso_crossing_check.sv:57: Verilog $stop
+    [387000] %Error: iso_crossing_check.sv:70: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: isolation changed with busy high, not after a drain timeout (isolation 0 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 0, switched BIST ack 0, PERF request 0, hclk release 1)
+    %Error: tb/iso_crossing_check.sv:70: Verilog $stop
 
 The four-state simulator reports the same failure (``make sim TEST="workload
-+crossing_fault tb/iso_crossing_check.sv"``).
++crossing_fault"``).
 
 The same option fails the sleep, bist and rst_core runs at the first tone in flight.
 
-Open: a PERF snapshot cut by a sleep timeout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+PERF snapshot met by a sleep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checker also fires on a legal sequence that no run of design.json contains: SLEEP_TIMEOUT
-0, a PERF_CTRL write, and ``pwr_sleep_req`` raised in the hclk cycle after its data phase,
-with a tone in flight. The core acknowledges the snapshot, isolation closes with the
-acknowledge high, and the register slave then takes the clamped counters: read while asleep,
-PERF_TONES and PERF_CYCLES were 0 where the snapshot before read 5 and 443. The interface
-says a snapshot copies the core's counters. This was seen in a trial bench in the four-state
-simulator. It is not a run of design.json, because it fails on the frozen RTL, and whether it
-goes in as a failing run is still open. With one to five hclk cycles between the write and
-the request the snapshot completed before isolation.
+At SLEEP_TIMEOUT 0 the sequencer isolates as soon as it takes a sleep request. When its input
+register takes the request at the edge that ends a PERF_CTRL write's data phase, with a tone
+in flight, the core acknowledges the snapshot and isolation closes before that acknowledge
+has passed the hclk synchronizer. The register slave of commit 0199e3d then took the clamped
+counters, and PERF_TONES and PERF_CYCLES read 0 while asleep. Since commit 1dfd196 the
+register slave takes a snapshot only while the sequencer's isolation release is high. Once
+the sequencer has decided to isolate, the request waits for the wake-up, the registers keep
+their values, and the core answers the request at its reset release.
+
+The sleep run ends with this case six times, with the request taken 0 to 5 hclk cycles after
+the data phase. Each time:
+
+- a snapshot is taken while tones flow, SLEEP_TIMEOUT is written 0, and STATUS must show
+  busy;
+- after the ack, the PERF registers must hold that snapshot, or a later one (no counter lower
+  and PERF_CYCLES higher). At gap 0 the snapshot must still be pending;
+- DROP_COUNT must have grown by 1 to the number of tones outstanding;
+- after wake-up a pending snapshot must arrive with PERF_TONES, PERF_LANE_BUSY and PERF_STALL
+  0 and PERF_CYCLES within 10 hclk cycles of the switched reset, as the core gives it fresh
+  from its reset. A snapshot taken before the sleep must be unchanged;
+- one more snapshot must then arrive, so the handshake is free again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap (hclk)
+     - PERF while asleep, commit 0199e3d
+     - PERF while asleep, commit 1dfd196
+     - after wake-up, commit 1dfd196
+   * - 0
+     - tones 0, cycles 0 (clamped)
+     - tones 27, cycles 2,502 (pending)
+     - tones 0, lane busy 0, stall 0, cycles 0
+   * - 1 to 5
+     - tones 40, cycles 3,247 to 3,253 (taken)
+     - tones 40, cycles 3,247 to 3,253 (taken)
+     - unchanged
+
+On commit 0199e3d the sleep run fails. Built as the sign-off command builds the bench, without
+the checker, it ends with::
+
+    ERROR at 21944000 ps, clk cycle 24684: sleep request 0 hclk cycles after the PERF_CTRL data phase: PERF tones 0, lane busy 0, stall 0, cycles 0 while asleep, the snapshot before read tones 27, lane busy 4627, stall 0, cycles 2502
+    ERROR at 21944000 ps, clk cycle 24684: sleep request 0 hclk cycles after the PERF_CTRL data phase: PERF tones 0, lane busy 0, stall 0, cycles 0 while asleep is no later snapshot than tones 27, lane busy 4627, stall 0, cycles 2502
+    BENCH FAIL: 2 errors
+
+With the checker, the run stops earlier, where the register slave takes the clamped
+counters::
+
+    [21902000] %Error: iso_crossing_check.sv:70: Assertion failed in vercelli_sqrd_tb.dut.u_aon.u_iso_crossing_check.unnamedblk1.iso_reset_change_idle: iso_reset_change_idle: PERF snapshot taken with the sequencer's isolation release low (isolation 1 to 1, release 1 to 1; drain ack 0, busy 1, PERF ack 1, switched BIST ack 0, PERF request 1, hclk release 0)
+
+The four-state simulator gives both failures. On commit 1dfd196 all twelve runs pass with the
+checker in Verilator (3.3 s in all, sleep 0.55 s), the sleep run passes in the four-state
+simulator (``make sim TEST=sleep``), and the sign-off command's design and bench checks pass.
+At gap 0 isolation closes with the PERF acknowledge high and the hclk release low, once in
+the run, which is the second exception above.
 
 Other checks
 ------------
