@@ -232,3 +232,17 @@ Later changes
      - assertion ``iso_reset_change_idle`` (``tb/iso_crossing_check.sv``,
        bound into the always-on part) in every bench run built with it;
        fails on ``+crossing_fault``
+   * - D8
+     - SLEEP_TIMEOUT 0, a PERF_CTRL write, and ``pwr_sleep_req`` taken at the
+       edge that ends its data phase, with a tone in flight. The core
+       acknowledges the snapshot, isolation closes with the acknowledge high,
+       and the register slave takes the clamped counters: PERF_TONES and
+       PERF_CYCLES read 0 while asleep, where the snapshot before read 27
+       and 2,502.
+     - medium
+     - The register slave takes a snapshot only while the sequencer's
+       isolation release is high. Once the sequencer has decided to isolate,
+       the request waits for the wake-up, and the registers keep their values
+       until then.
+     - sleep (PERF_CTRL met by a zero timeout, request 0 to 5 hclk cycles
+       after the data phase); ``iso_reset_change_idle``

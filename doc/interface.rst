@@ -363,9 +363,12 @@ Requests that meet
      - The clear applies first, then the increment.
    * - PERF_CTRL write while a snapshot is pending
      - Ignored. The registers take the pending snapshot.
-   * - PERF_CTRL write while isolated
+   * - PERF_CTRL write while isolated, or whose snapshot has not been taken
+       when the sequencer starts isolation
      - Pending until the next wake-up. The registers keep their values until
-       then.
+       then, and then take the snapshot that the core answers at its reset
+       release. A sleep request close behind the write can find the snapshot
+       taken or pending, and either outcome is correct.
    * - BIST_CTRL start while that test is busy
      - Ignored.
    * - Switched BIST start during traffic
