@@ -103,7 +103,7 @@ reason = "held stable while their handshake's acknowledge is high; the register 
 [[crossing]]
 scheme = "other"
 from = ["u_aon.iso_q", "u_aon.u_rst_clk.release_q"]
-reason = "the isolation enable and the clk reset gate the switched outputs at their clamps; they change only while every handshake through those clamps is idle (the sequencer isolates after the drain acknowledge and releases isolation before it raises core_run), so the clamped levels into the hclk synchronizers and the held data do not change because of them"
+reason = "the isolation enable and the clk reset gate the switched outputs at their clamps into two-stage synchronizers on hclk. They change only while the handshakes through those clamps are idle, with two steps of the sequencer as the exceptions: busy may be high when isolation closes after a drain timeout (the clamp then shows busy low, as STATUS specifies while isolated), and the PERF acknowledge may be high when isolation closes after the sequencer has lowered its isolation release or opens with a snapshot pending, when the register slave takes no counters until the wake-up. The assertion iso_reset_change_idle of the bench checker tb/iso_crossing_check.sv holds this in every run of make bench"
 
 # STRUCTURE
 [[allow]]
