@@ -737,19 +737,55 @@ Power and bumps
 The plan estimated 50 mW on VDD_SW and 8 mW on VDD_AON. The first whole sign-off run
 (runs/05) measured 83.3 mW at the typical corner on the workload, of which 7.1 mW is on
 VDD_AON (6.3 mW of it in the two input SRAMs) and 76.2 mW on VDD_SW (29 mW in the ten
-SRAMs, from the kit's Liberty). The logic is larger than planned (see the cell counts in
-runs/01), so the switched rail takes half again the plan's figure. Sign-off takes SRAM power
-from the kit's Liberty with the workload's activity, so no macro power is added on top.
+SRAMs). The logic is larger than planned (see Size as built), so the switched rail takes
+half again the plan's figure.
 
 The specification allows 3% of static drop at 1.25 times the power of back-to-back
 full-rate decomposition. Static drop scales with current, so that is 2.4% at the workload's
 power, the figure that sign-off holds.
 
+SRAM power
+~~~~~~~~~~
+
+The specification takes each 256-word SRAM at 3 mW and each 64x64 register file at 2 mW,
+both estimates. Sign-off takes SRAM power from the kit's Liberty with the workload's
+activity (``power/instances.tsv`` of the run), and adds ``power.macro_mw`` to every instance
+of a macro where that is set. The kit's views are typical only, so these figures are
+estimates too. Most of each macro's power is the internal power of its clock, so the output
+SRAMs, which are read and written only a few words a tone, draw nearly as much as the input
+buffers. In the run of runs/07 every instance is at or above its estimate:
+
+==========================  ====================  ===========  ========  =========
+instance                    macro                 Liberty, mW  estimate  shortfall
+==========================  ====================  ===========  ========  =========
+``u_aon/u_inbuf0``          fakeram_256x64        3.157        3         none
+``u_aon/u_inbuf1``          fakeram_256x64        3.156        3         none
+``u_core/u_qbuf0``          fakeram_256x64        3.152        3         none
+``u_core/u_qbuf1``          fakeram_256x64        3.147        3         none
+``u_core/u_rbuf0``          fakeram7_256x32       3.149        3         none
+``u_core/u_rbuf1``          fakeram7_256x32       3.147        3         none
+``u_core/u_work0``          fakeregfile_64x64     2.520        2         none
+``u_core/u_work1``          fakeregfile_64x64     2.505        2         none
+``u_core/u_work2``          fakeregfile_64x64     2.499        2         none
+``u_core/u_work3``          fakeregfile_64x64     2.496        2         none
+==========================  ====================  ===========  ========  =========
+
+No macro power is added, because the largest shortfall of every macro is zero. The rails
+then carry 29.9 mW of SRAM power against the 26 mW of the estimates. If a later change of
+the bench or the macros takes an instance under its estimate, its macro gets the largest
+shortfall among its instances as ``power.macro_mw`` in the sign-off configuration.
+
+Bumps
+~~~~~
+
 Bumps stand at a 40 um pitch, centred on the die, as many as lie 10 um inside its edge: six
-columns and four rows on the |DIE_W| x |DIE_H| um die. The south row alternates VDD_AON and
-VSS, and the rows above alternate VDD_SW and VSS in a checkerboard. This is an estimate until
-the chip's bump map is fixed; ``scripts/bump_sources.py`` writes each bump's feed point on
-the nearest M9 strap of its net into the sign-off configuration.
+columns and four rows on the |DIE_W| x |DIE_H| um die, the first column at x = 25.82 um and
+the south row at y = 24.24 um. The south row alternates VDD_AON and VSS, and the rows above
+alternate VDD_SW and VSS in a checkerboard. This is an estimate until the chip's bump map is
+fixed. ``scripts/bump_sources.py`` holds the map. It gives the power grid the VDD_AON bump
+positions, and writes each bump's feed point into the sign-off configuration: a VDD_AON
+bump feeds at its own position on its landing, every other bump on the M9 strap of its net
+nearest to it.
 
 ======  ==========================================  ========================
 row     bumps, west to east                         count
@@ -760,27 +796,43 @@ row     bumps, west to east                         count
 south   VDD_AON, VSS, VDD_AON, VSS, VDD_AON, VSS    3 VDD_AON, 3 VSS
 ======  ==========================================  ========================
 
+The run of runs/07 measured 82.1 mW on the workload at the typical corner, 74.8 mW of it on
+VDD_SW and 7.3 mW on VDD_AON:
+
 =======  =====  ==============  ================  ===================
 rail     bumps  mW (measured)   mW a bump 1.25x   mA a bump at 0.7 V
 =======  =====  ==============  ================  ===================
-VDD_SW   9      76.2            10.6              15.1
-VDD_AON  3      7.1             3.0               4.2
-VSS      12     83.3            8.7               12.4
+VDD_SW   9      74.8            10.4              14.8
+VDD_AON  3      7.3             3.0               4.3
+VSS      12     82.1            8.6               12.2
 =======  =====  ==============  ================  ===================
 
-Only one VDD_AON bump lies over the pocket; the other two feed the strip. The mesh on M8 and
-M9 is a strap of 1.7 um every 5.4 um for each net, 31% of each layer, because sign-off takes
-0.4 ohm a square on both and the first layout, with 1.6 um every 10.8 um, dropped up to
-3.8%.
+The mesh on M8 and M9 is a strap of 1.7 um every 5.4 um for each net, 31% of each layer,
+because sign-off takes 0.4 ohm a square on both and the first layout, with 1.6 um every
+10.8 um, dropped up to 3.8%.
 
-With that mesh the second whole sign-off run (runs/06) measured 82.3 mW and static drops
-of 1.93% on VDD_SW, 1.06% on VDD_AON and 1.89% on VSS.
+VDD_AON landings
+~~~~~~~~~~~~~~~~
 
-The plan has VDD_AON straps on M9 from the south bumps over the switched region down to
-the strip. They are not drawn yet: M9 there carries the switched grid, and the feed point
-of those two bumps stands at the top of the strip's own strap below them, which leaves out
-the resistance of about 13 um of strap.
+Each VDD_AON bump lands on M9 under its pad, taken as 12 x 12 um. M9 may be at most 2 um
+wide, so a landing is a ladder: every M9 strap under the pad turns VDD_AON over the pad's
+height, and a 1.7 um bar joins them at each end, about 15 x 12 um in all. The first landing
+lies over the pocket and joins its own VDD_AON straps. The other two lie over the switched
+region, 18 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
+strip's grid up to the landing, two straps of 1.7 um a landing. The switched grid's M9 and
+its M8 to M9 vias keep the mesh spacing of 1 um from the landing and from these straps. The
+VSS straps through the pad are cut around it, and the M8 straps of both other nets pass
+under it without vias. ``flow/pdn.tcl`` draws the landings after the grid, from the bump
+map, and draws the grid's M9 pins again from the metal that is left, so the LEF's VDD_AON
+pins include the landings and the straps. A first landing drawn as one 12 um square broke
+the kit's maximum width of M9 (runs/07).
 
+With the landings, the run of runs/07 dropped 0.56% (3.9 mV) on VDD_AON, at the input SRAM
+``u_aon/u_inbuf1`` under the pocket's landing, against 1.06% in runs/06, whose feed points
+stood on the straps. Along the strip, the cells under the two landings over the switched
+region lie within 0.35 mV of the supply, so the strap from each landing down to the strip
+adds about 0.05% there. The strip's own worst point, 2.3 mV at its west end, is fed from the
+pocket. VDD_SW dropped 1.96% and VSS 1.94% in the same run.
 
 RTL freeze
 ----------
@@ -790,3 +842,9 @@ changes: registered flags ahead of every crossing between clk and hclk, the dete
 clamps' own reset synchronizer, reset synchronizers without a test bypass, and the
 detector skid as three named registers. From here on an RTL change needs a reason from a
 report, a review or a failing test, and the review table records it.
+
+One change has been made since, at commit 1dfd196, from a failing test: a PERF snapshot
+requested just before a sleep whose drain timed out took the clamped counters (zeros). The
+register slave now takes a snapshot only while the sequencer holds isolation released, so
+such a request waits for the wake-up (review table, the sleep run). The RTL is frozen again
+at that commit.
