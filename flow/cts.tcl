@@ -158,48 +158,101 @@ foreach {iterm net} $macro_clocks {
 assign_new_cells
 detailed_placement
 
-# EARLY CLOCK AT THE DETECTOR CLAMPS
-# The isolation enable and the reset release of the detector clamps launch into the
-# detector outputs, whose 311 ps count from the port registers' clock. They stand at the far
-# end of the strip, where the always-on branch of the tree is deepest, so each is clocked
-# from the net a few buffers nearer the root. Clock gates end the climb.
-foreach pattern $early_clock_registers {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set net [$clock_pin getNet]
-        set levels 0
-        while {$levels < $early_clock_levels} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [[$driver findITerm A] getNet]
-            incr levels
-        }
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts "CTS [$inst getName] clocked $levels buffers nearer the root, from [$net getName]"
-        incr found
-    }
-    if {$found != 1} {
-        error "cts: $found registers match $pattern"
-    }
-}
-
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# DETECTOR CLAMP ENABLES
+# The isolation enable and the reset release of the detector clamps launch into the
+# detector outputs, whose 311 ps count from the port registers' clock, and stand at the far
+# end of the strip, where the always-on branch of the tree is deepest. Each is clocked from
+# the net a few buffers nearer the root, always-on buffers only, and leaf buffers left
+# without a load go. Three buffers put a long wire on the clock pin, so its edge slowed the
+# register by 40 ps; two served.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        error "cts: no rising clock edge at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set early_pins [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [string map {\\ {}} [get_full_name [$pin instance]]]
+    foreach pattern $early_clock_registers {
+        if {[string match $pattern $name]} {
+            dict lappend early_pins $pattern $pin
+        }
+    }
+}
+
+foreach pattern $early_clock_registers {
+    if {![dict exists $early_pins $pattern] || [llength [dict get $early_pins $pattern]] != 1} {
+        error "cts: not one register matches $pattern"
+    }
+    set pin [dict get $early_pins $pattern]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set before [clock_arrival $pin]
+
+    set net $leaf
+    set levels 0
+    while {$levels < $early_clock_levels} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![in_aon_region $driver]} {
+            break
+        }
+        set above_net [[$driver findITerm A] getNet]
+        set above ""
+        foreach iterm [$above_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set above [$iterm getInst]
+            }
+        }
+        if {$above eq "" || ![in_aon_region $above]} {
+            break
+        }
+        set net $above_net
+        incr levels
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    puts [format "CTS %s from %s, %d buffers nearer the root: %.1f ps, was %.1f ps" [$inst getName] \
+        [$net getName] $levels [clock_arrival $pin] $before]
+
+    # Buffers of the old path that now clock nothing.
+    set old $leaf
+    while {$old ne $net} {
+        set loads 0
+        set driver ""
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq ""} {
+            break
+        }
+        set above_net [[$driver findITerm A] getNet]
+        puts "CTS [$driver getName] clocks nothing now and goes"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $above_net
+    }
+}
 estimate_parasitics -placement
 report_clock_skew > [file join $stage_dir skew_before_repair.rpt]
 

@@ -54,7 +54,7 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 set bare_ports {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in [concat clk hclk $held_ports]} continue
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match TIE* [$master getName]]} {
@@ -91,7 +91,7 @@ foreach bterm $bare_ports {
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name port_buffer
 }
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells

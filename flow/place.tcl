@@ -50,21 +50,6 @@ if {[string trim $text] ne ""} {
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at the pin, scan outputs included.
 buffer_ports
-
-# Inputs under case analysis get no buffer from buffer_ports, so they get theirs here.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk hclk}} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match TIE* [$master getName]]} {
-            insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer
-            break
-        }
-    }
-}
 assign_new_cells
 
 # Timing repair may rebuild a port buffer into the gate beside it, which leaves the port on

@@ -43,9 +43,10 @@ repair_timing -hold -hold_margin $hold_margin
 assign_new_cells
 
 # Buffers that timing repair adds can end near the slew limit, which sign-off's extraction
-# then passes by a few picoseconds; a last pass keeps a margin.
+# then passes by a few picoseconds; a last pass keeps a margin. The held test inputs are
+# repaired too, since every mode judges their slew.
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -case_ports
 assign_new_cells
 detailed_placement
 global_route -end_incremental

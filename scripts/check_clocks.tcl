@@ -78,6 +78,24 @@ if {![dict size $latency]} {
     fail "no clocked flops found"
 }
 
+# CLOCKED AHEAD
+# The detector clamp enables are clocked ahead of the tree on purpose (flow/cts.tcl). They
+# are left out of the skew and the port window, and must stand ahead of their clock's mean.
+set ahead {}
+dict for {name group} $group_of {
+    foreach pattern $early_clock_registers {
+        if {[string match $pattern $name]} {
+            lappend ahead $name
+        }
+    }
+}
+if {[llength $ahead] != [llength $early_clock_registers]} {
+    fail "[llength $ahead] registers clocked ahead, [llength $early_clock_registers] expected"
+}
+foreach name $ahead {
+    dict unset group_of $name
+}
+
 # BY DOMAIN
 # Insertion delay and skew of each clock in each power domain, and of each clock as a whole.
 set groups [dict create]
@@ -153,8 +171,17 @@ foreach bterm [$block getBTerms] {
 }
 set outside 0
 set counted 0
+foreach name $ahead {
+    foreach corner $corners {
+        set offset [expr {[dict get $latency $name $corner] - [dict get $mean clk $corner]}]
+        puts [format "CHECK %s clocked %+.1f ps from the mean of clk at %s, ahead on purpose" $name $offset $corner]
+        if {$offset > 0} {
+            fail "$name is not ahead of the mean of clk at $corner"
+        }
+    }
+}
 dict for {name unused} $port_flops {
-    if {![dict exists $latency $name]} {
+    if {![dict exists $latency $name] || $name in $ahead} {
         continue
     }
     incr counted

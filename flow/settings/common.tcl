@@ -44,6 +44,9 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_AS
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
+
+# Inputs that the functional mode holds by case analysis; they switch only in test.
+set held_ports {scan_en test_mode}
 set tap_cell TAPCELL_ASAP7_75t_R
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 

@@ -23,7 +23,9 @@ set clock_wire_layer M5
 set clock_routing_layers M4-M7
 
 # Registers that launch into the detector outputs from the far end of the strip, and how
-# many buffers nearer the root they are clocked. Two buffers gave about 55 ps.
+# many buffers nearer the root they are clocked. Their path to the pins takes about 275 ps
+# of the 311; two buffers gave about 55 ps, which puts them outside the port register
+# window, so sign-off lists them as clocked apart.
 set early_clock_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
 set early_clock_levels 2
 
