@@ -57,6 +57,7 @@
   "bench": {
     "top": "vercelli_sqrd_tb",
     "files": [
+      "rtl/models/sram_fault.sv",
       "rtl/models/fakeram_256x64.sv",
       "rtl/models/fakeram7_256x32.sv",
       "rtl/models/fakeregfile_64x64.sv",

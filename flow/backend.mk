@@ -81,7 +81,7 @@ check-clocks:
 # Cell models: the kit's, whose only flavour is RVT, are copied at run time under the LVT and
 # SLVT names, without the primitives that the first copy already holds.
 KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)) $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v) $(PLATFORM)/verilog/stdcell/empty.v
-MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_64x64.sv
+MACRO_MODELS := rtl/models/sram_fault.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_64x64.sv
 
 $(GATE)/cells.v: $(KIT_MODELS)
 	@mkdir -p $(GATE)

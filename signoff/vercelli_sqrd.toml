@@ -71,15 +71,15 @@ reason = "clocked ahead of the tree on purpose, for the detector outputs' 311 ps
 # takes the project's own model.
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/sram_fault.sv", "rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.sv"]
+model = ["rtl/models/sram_fault.sv", "rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
+model = ["rtl/models/sram_fault.sv", "rtl/models/fakeregfile_64x64.sv"]
 
 # SCAN
 [[inserted]]

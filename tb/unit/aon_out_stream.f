@@ -2,6 +2,7 @@
 rtl/out_stream.sv
 rtl/sram_256x64.sv
 rtl/sram_256x32.sv
+rtl/models/sram_fault.sv
 rtl/models/fakeram_256x64.sv
 rtl/models/fakeram7_256x32.sv
 tb/unit/aon_out_stream_tb.sv

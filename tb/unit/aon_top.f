@@ -6,6 +6,7 @@ rtl/rst_sync.sv
 rtl/iso_clamp_lo.sv
 rtl/iso_clamps.sv
 rtl/sram_256x64.sv
+rtl/models/sram_fault.sv
 rtl/models/fakeram_256x64.sv
 rtl/ahb_slave.sv
 rtl/power_seq.sv

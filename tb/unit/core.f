@@ -15,6 +15,7 @@ rtl/sram_rf64x64.sv
 rtl/sram_256x64.sv
 rtl/sram_256x32.sv
 rtl/cg_icg.sv
+rtl/models/sram_fault.sv
 rtl/models/fakeregfile_64x64.sv
 rtl/models/fakeram_256x64.sv
 rtl/models/fakeram7_256x32.sv
