@@ -118,11 +118,13 @@ ci:
 # The whole flow to GDS, the project's own checks on the final views, every check of the
 # sign-off command, then the hand-off folder, whose IR maps come from that run.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, or --release.
+# Six jobs keep the run within the machine's memory at this size.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 
 signoff: finish
 	$(MAKE) checks
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 clean:
