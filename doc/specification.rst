@@ -584,7 +584,8 @@ The plan estimated about 48,000 cells at four lanes. Synthesis of the flow run
 on commit 9fdcf8c (RTL frozen at a1716f1) gives |CELLS| standard cells, 17,863
 of them registers, in |CELL_AREA| um^2, besides the ten SRAMs. The second whole
 sign-off run (commit 69807f1, same RTL and synthesis settings) recorded the
-same count.
+same count. The one RTL change since (commit 1dfd196, see RTL freeze) adds 7
+cells to the register slave, so the final synthesis has 111,574.
 
 The netlist is flat below ``u_aon`` and ``u_core``. Registers keep their
 hierarchical names and are counted by name. Combinational cells have lost
