@@ -1,5 +1,5 @@
 First closing run: own clock check and scan enable slew
-======================================================
+=======================================================
 
 Run: the whole flow from a clean build folder on commit 7e2fe43 (flow inputs as at 9737085),
 ``make checks``, then the sign-off command with ``--record`` on commit 9737085. The run was
