@@ -10,10 +10,9 @@ through a two-wire handshake. The ports, registers and handshakes are
 specified in the interface document, the behaviour in the specification.
 
 Figures that rest on the SRAMs' typical-only views or on the bump map are
-marked as estimates. Power, drop and bump currents are
-those of the second whole sign-off run (run 06, commit 69807f1). Pin positions
-are those of the flow run on commit 9fdcf8c. All of them change with the next
-layout.
+marked as estimates. Pin positions, power, drop, bump currents and clock
+figures are those of the final layout, from the closing run (runs/09, commit
+9737085).
 
 
 Outline and pins
@@ -33,26 +32,25 @@ height and east pins within the lowest 20 um of the core.
 ==============  =========================================  ====  =====  ======  ===============
 interface       ports                                      pins  edge   layers  from south, um
 ==============  =========================================  ====  =====  ======  ===============
-estimator       ``est_*``                                  84    west   M4, M6  28.1 to 53.9
-AHB             ``h*`` except ``hclk``                     87    west   M4, M6  1.8 to 54.7
-power           ``pwr_sleep_req``                          1     west   M6      1.7
-\               ``pwr_sleep_ack``                          1     west   M4      1.8
-clocks          ``clk``                                    1     west   M6      36.0
-\               ``hclk``                                   1     west   M6      2.6
-reset           ``rst_n``                                  1     west   M4      1.7
+estimator       ``est_*``                                  84    west   M4, M6  27.9 to 54.0
+AHB             ``h*`` except ``hclk``                     87    west   M4, M6  1.7 to 54.6
+power           ``pwr_sleep_req``, ``pwr_sleep_ack``       2     west   M4      1.8 to 2.9
+clocks          ``clk``                                    1     west   M4      35.9
+\               ``hclk``                                   1     west   M4      2.6
+reset           ``rst_n``                                  1     west   M6      1.6
 test            ``scan_*``, ``test_mode``                  22    west   M4, M6  1.2 to 55.1
-detector        ``det_*``                                  108   east   M4, M6  9.9 to 21.0
+detector        ``det_*``                                  108   east   M4, M6  9.9 to 19.6
 ==============  =========================================  ====  =====  ======  ===============
 
-The west edge holds 198 pins (115 on M4, 83 on M6) and the east edge 108 (64
-on M4, 44 on M6). The detector takes 578 ps of the cycle outside the block,
+The west edge holds 198 pins (115 on M4, 83 on M6) and the east edge 108 (60
+on M4, 48 on M6). The detector takes 578 ps of the cycle outside the block,
 so it should sit against the east edge.
 
 
 Supplies and bumps
 ------------------
 
-The supplies reach the block only on its M9 straps, which the LEF gives as
+The supplies reach the block only on its M9 metal, which the LEF gives as
 pins. Each net has a strap of 1.7 um every 5.4 um. VDD_SW straps cover the
 switched region, VDD_AON straps the strip and the pocket, and VSS straps the
 whole block.
@@ -62,28 +60,31 @@ rows, with VDD_AON and VSS on the south row. The columns stand at these x
 positions (um):
 
 =====  ========  =======  =======  =======  =======  =======  =======
-row    y, um     19.15    59.15    99.15    139.15   179.15   219.15
+row    y, um     25.82    65.82    105.82   145.82   185.82   225.82
 =====  ========  =======  =======  =======  =======  =======  =======
-4      139.785   VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-3      99.785    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
-2      59.785    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-south  19.785    VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
+4      144.24    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+3      104.24    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
+2      64.24     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+south  24.24     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
 =====  ========  =======  =======  =======  =======  =======  =======
 
-Only the west VDD_AON bump lies over the pocket. In the layout of commit
-9fdcf8c the other two have no VDD_AON metal under them, and the block's drop
-analysis feeds them at the top of the strip's M9 strap below each, about 13 um
-south. Until the block draws a landing under them, the chip must join them to
-those straps.
+Every VDD_AON bump lands on VDD_AON metal. Each landing is a ladder of five
+M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 18.24 to
+30.24 um above the south edge, because M9 may be at most 2 um wide. The west
+landing (x from 19.73 to 32.23 um) lies over the pocket and joins its
+VDD_AON straps. The other two (x from 100.73 to 113.23 um and from 179.03 to
+191.53 um) lie over the switched region, and VDD_AON straps run from each down
+to the strip, three under the middle landing and two under the east one. The
+LEF's VDD_AON pins include the landings and these straps.
 
 Mean current a bump, at 0.7 V (estimate):
 
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      107.5        11.9       14.9
-VDD_AON  3      10.1         3.4        4.2
-VSS      12     117.6        9.8        12.3
+VDD_SW   9      105.9        11.8       14.7
+VDD_AON  3      10.4         3.5        4.3
+VSS      12     116.1        9.7        12.1
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -99,27 +100,26 @@ tones at full rate (estimate):
 =======================  ========  ==========  ==========  ==================================
 mode                     VDD_SW    VDD_AON     VSS         source
 =======================  ========  ==========  ==========  ==================================
-func, workload           75.2 mW   7.1 mW      82.3 mW     total run 06, VDD_AON run 05
-func, 1.25 x workload    94.0 mW   8.9 mW      102.9 mW    the specification's drop condition
+func, workload           74.1 mW   7.25 mW     81.3 mW     the closing run
+func, 1.25 x workload    92.6 mW   9.1 mW      101.6 mW    the specification's drop condition
 func_swoff, VDD_SW off   0         about 7 mW  about 7 mW  expected, not measured
 shift                                                      not measured
 =======================  ========  ==========  ==========  ==================================
 
-Run 06 did not split the total by rail, so VDD_SW is the total less the
-VDD_AON figure of run 05 (first whole sign-off run), of which 6.3 mW is in the
-two input SRAMs. Of the 82.3 mW, 29.0 mW is in the ten SRAMs. The block draws
-about 2.2 W/mm^2. In func_swoff the always-on part keeps both clocks and its
-input SRAMs, which are clocked every cycle, so we expect VDD_AON near its func
-figure.
+Of the 81.3 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
+input SRAMs on VDD_AON. The block draws about 1.9 W/mm^2. In func_swoff the
+always-on part keeps both clocks and its input SRAMs, which are clocked every
+cycle, so we expect VDD_AON near its func figure.
 
-Static drop inside the block at the workload's power, run 06 (estimate):
+Static drop inside the block at the workload's power, from the closing run
+(estimate):
 
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   1.93%      13.5    2.41%           0.59% (4.1 mV)
-VDD_AON  1.06%      7.4     1.33%           1.67% (11.7 mV)
-VSS      1.89%      13.3    2.37%           0.63% (4.4 mV)
+VDD_SW   1.96%      13.7    2.44%           0.56% (3.9 mV)
+VDD_AON  1.21%      8.4     1.51%           1.49% (10.4 mV)
+VSS      1.74%      12.2    2.18%           0.82% (5.7 mV)
 =======  =========  ======  ==============  ==========================
 
 The specification allows 3% on each rail at 1.25 times the workload's power.
@@ -194,7 +194,11 @@ output                       while VDD_SW is off
 
 Inside the block the clamped control nets (drain and busy flags, the loader's
 read port into the input SRAMs, the PERF counters and the switched BIST
-results) read 0 in the always-on part.
+results) read 0 in the always-on part. The register slave takes a PERF
+snapshot only while the sequencer holds isolation released, so the PERF
+registers keep their values through a sleep. A snapshot still pending when
+isolation starts, or requested while isolated, is taken after the wake-up from
+the counters of the freshly reset core.
 
 
 Clocks and timing views
@@ -203,17 +207,20 @@ Clocks and timing views
 ==========  ========  ================  ======  ===============================  ========================
 clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS
 ==========  ========  ================  ======  ===============================  ========================
-``clk``     west, M6  889 ps            10 ns   estimator port, input writer,    347 ps, 9.0 ps
+``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    389 ps, 59.1 ps
                                                 isolation, ``clk_sw`` gate
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   334 ps, 17.0 ps
-``hclk``    west, M6  2.5 ns            10 ns   AHB slave, power sequencer       191 ps, 7.0 ps
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   375 ps, 14.5 ps
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       175 ps, 4.2 ps
 ==========  ========  ================  ======  ===============================  ========================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. Timing holds with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
-(0.77 V, 0 C). Insertion delays and skew are from the project's clock check
-on the run 06 layout.
+(0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
+from the project's clock check on the final layout. Most of the skew on
+``clk`` comes from the isolation and reset-release registers of the detector
+clamps, which hang nearer the clock root so that their paths fit in the
+detector's 311 ps.
 
 Port budgets are the time the chip may use outside the block. They count from
 the clock's mean arrival at the block's port registers, not from the clock
@@ -239,7 +246,7 @@ the clock edge at the block's registers, and ``det_ready`` may arrive 578 ps
 after it. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
-the block's internal one, about 340 ps after the pin (run 06).
+the block's internal one, about 375 ps after the pin at SS.
 
 ``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
 its own constraints and a Liberty view at each corner:
@@ -256,9 +263,27 @@ shift       scan shift, VDD_SW on         ``vercelli_sqrd_shift.sdc``,          
 ==========  ============================  ==============================================  ===========================================
 
 The corners are ``slow`` (SS, setup and hold), ``typical`` (TT) and ``fast``
-(FF, hold). The same folder holds the GDS, the LEF abstract, the final
-netlist, the SPEF and the UPF. The SDC of a mode holds the block's
-constraints as the chip applies them around the block, at its ports.
+(FF, hold). The SDC of a mode holds the block's constraints as the chip
+applies them around the block, at its ports. The same folder holds the rest:
+
+- ``vercelli_sqrd.gds``, the layout, and ``vercelli_sqrd.lef``, the abstract
+- ``vercelli_sqrd.v``, the final netlist, and ``vercelli_sqrd_supplies.v``,
+  the same with every instance's supplies
+- ``vercelli_sqrd.spef`` and ``vercelli_sqrd.upf``
+- ``ir/``, a static drop map of each rail with its ten worst points, from the
+  last whole sign-off run
+- ``view_comparison.txt``, the compared arcs of every view against the
+  router's timing
+- ``contents.txt``, every file with its size, checksum and the commit it was
+  built from
+
+Each Liberty view is compared with the router's own timing of the final
+layout on a few ports of each interface, inputs and outputs. An arc may differ
+by 2 ps or 1% of the router's figure, whichever is larger. One difference is
+allowed beyond that: the hold arc of a falling ``est_valid`` stands up to 4 ps
+above the router's figure, in every mode and at every corner. The view is the
+stricter of the two there, so the chip can lose margin through it but never
+miss a hold violation.
 
 
 Resets
@@ -350,12 +375,9 @@ Estimates
   its use. Every power, current and drop figure above rests on this.
 - The bump map is ours until the chip's is fixed. The drop and the currents
   a bump rest on it.
-- The VDD_SW and VDD_AON power of run 06 borrows the VDD_AON figure of run 05.
-  Currents a bump are rail currents spread evenly.
+- Currents a bump are rail currents spread evenly.
 - VDD_AON power in func_swoff is expected, not measured. Shift power is not
   known.
-- The drop analysis feeds two VDD_AON bumps at the top of the strip's strap and
-  leaves out about 13 um of strap each.
 
 
 What the chip must check
@@ -372,9 +394,9 @@ The block checks none of these:
   inputs have no clamps, and the block has no level shifters.
 - ``test_mode`` and ``scan_en`` low whenever VDD_SW is off or ramping, and
   both clocks running through ``rst_n`` and every sleep and wake-up.
-- The chip's own bump map against the one above, the two VDD_AON bumps east
-  of the pocket, and the drop from the bumps to the block within the share
-  left above.
+- The chip's own bump map against the one above, with every VDD_AON bump on
+  its landing, and the drop from the bumps to the block within the share left
+  above.
 - Current density in the bumps and the M9 straps. Sign-off does not judge it,
   and the kit gives no limits.
 - The clock arrival of the estimator's and detector's flops against the
