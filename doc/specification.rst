@@ -772,7 +772,7 @@ instance                    macro                 Liberty, mW  estimate  shortfa
 ==========================  ====================  ===========  ========  =========
 
 No macro power is added, because the largest shortfall of every macro is zero. The rails
-then carry 29.9 mW of SRAM power against the 26 mW of the estimates. If a later change of
+then carry 28.9 mW of SRAM power against the 26 mW of the estimates. If a later change of
 the bench or the macros takes an instance under its estimate, its macro gets the largest
 shortfall among its instances as ``power.macro_mw`` in the sign-off configuration.
 
@@ -784,9 +784,9 @@ columns and four rows on the |DIE_W| x |DIE_H| um die, the first column at x = 2
 the south row at y = 24.24 um. The south row alternates VDD_AON and VSS, and the rows above
 alternate VDD_SW and VSS in a checkerboard. This is an estimate until the chip's bump map is
 fixed. ``scripts/bump_sources.py`` holds the map. It gives the power grid the VDD_AON bump
-positions, and writes each bump's feed point into the sign-off configuration: a VDD_AON
-bump feeds at its own position on its landing, every other bump on the M9 strap of its net
-nearest to it.
+positions, and writes each bump's feed point into the sign-off configuration: the point of
+the bump's own net on M9 nearest to its centre, which for a VDD_AON bump lies on its
+landing.
 
 ======  ==========================================  ========================
 row     bumps, west to east                         count
@@ -817,10 +817,10 @@ VDD_AON landings
 
 Each VDD_AON bump lands on M9 under its pad, taken as 12 x 12 um. M9 may be at most 2 um
 wide, so a landing is a ladder: every M9 strap under the pad turns VDD_AON over the pad's
-height, and a 1.7 um bar joins them at each end, about 15 x 12 um in all. The first landing
-lies over the pocket and joins its own VDD_AON straps. The other two lie over the switched
-region, 18 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
-strip's grid up to the landing, two straps of 1.7 um a landing. The switched grid's M9 and
+height, and a 1.7 um bar joins them at each end, 12.5 to 15.2 um wide and 12 um tall. The
+first landing lies over the pocket and joins its own VDD_AON straps. The other two lie over
+the switched region, from y = 18.24 um, about 12 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
+strip's grid up to the landing, two or three straps of 1.7 um a landing. The switched grid's M9 and
 its M8 to M9 vias keep the mesh spacing of 1 um from the landing and from these straps. The
 VSS straps through the pad are cut around it, and the M8 straps of both other nets pass
 under it without vias. ``flow/pdn.tcl`` draws the landings after the grid, from the bump
