@@ -72,3 +72,39 @@ placed cells and macros over the core.
      - 1 edge by 1 track
      - 0 (sign-off)
      - 59.9%
+   * - 07 outline and landings
+     - 2cdb34b
+     - sign-off, layout groups
+     - +8.5 ps
+     - 0
+     - +6.6 ps
+     - 1 edge by 1 track
+     - M9.W.5 at the landings
+     - 53.5%
+   * - 08 mutant tests
+     - d0beb8f
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30, 19 of 20
+   * - 09 first closing run
+     - 9737085
+     - sign-off, stopped
+     - +9.1 ps
+     - 0
+     - +7.8 ps
+     - 2 edges by 2 tracks
+     - not reached
+     - 53.6%
+   * - 10 closing run
+     - b227d85
+     - sign-off (PASS); release run not finished
+     - +13.8 ps
+     - 0
+     - +6.1 ps
+     - 2 edges by 2 tracks
+     - 0 (sign-off)
+     - 53.6%
