@@ -11,8 +11,8 @@ specified in the interface document, the behaviour in the specification.
 
 Figures that rest on the SRAMs' typical-only views or on the bump map are
 marked as estimates. Pin positions, power, drop, bump currents and clock
-figures are those of the final layout, from the closing run (runs/09, commit
-9737085).
+figures are those of the final layout, from the closing run (runs/10, commit
+b227d85).
 
 
 Outline and pins
@@ -82,9 +82,9 @@ Mean current a bump, at 0.7 V (estimate):
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      105.9        11.8       14.7
-VDD_AON  3      10.4         3.5        4.3
-VSS      12     116.1        9.7        12.1
+VDD_SW   9      106.9        11.9       14.8
+VDD_AON  3      10.4         3.5        4.4
+VSS      12     117.3        9.8        12.2
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -100,13 +100,13 @@ tones at full rate (estimate):
 =======================  ========  ==========  ==========  ==================================
 mode                     VDD_SW    VDD_AON     VSS         source
 =======================  ========  ==========  ==========  ==================================
-func, workload           74.1 mW   7.25 mW     81.3 mW     the closing run
-func, 1.25 x workload    92.6 mW   9.1 mW      101.6 mW    the specification's drop condition
+func, workload           74.8 mW   7.3 mW      82.1 mW     the closing run
+func, 1.25 x workload    93.5 mW   9.1 mW      102.6 mW    the specification's drop condition
 func_swoff, VDD_SW off   0         about 7 mW  about 7 mW  expected, not measured
 shift                                                      not measured
 =======================  ========  ==========  ==========  ==================================
 
-Of the 81.3 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
+Of the 82.1 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
 input SRAMs on VDD_AON. The block draws about 1.9 W/mm^2. In func_swoff the
 always-on part keeps both clocks and its input SRAMs, which are clocked every
 cycle, so we expect VDD_AON near its func figure.
@@ -117,9 +117,9 @@ Static drop inside the block at the workload's power, from the closing run
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   1.96%      13.7    2.44%           0.56% (3.9 mV)
-VDD_AON  1.21%      8.4     1.51%           1.49% (10.4 mV)
-VSS      1.74%      12.2    2.18%           0.82% (5.7 mV)
+VDD_SW   1.97%      13.8    2.46%           0.54% (3.8 mV)
+VDD_AON  1.20%      8.4     1.50%           1.50% (10.5 mV)
+VSS      1.75%      12.2    2.19%           0.81% (5.7 mV)
 =======  =========  ======  ==============  ==========================
 
 The specification allows 3% on each rail at 1.25 times the workload's power.
@@ -207,20 +207,21 @@ Clocks and timing views
 ==========  ========  ================  ======  ===============================  ========================
 clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS
 ==========  ========  ================  ======  ===============================  ========================
-``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    389 ps, 59.1 ps
+``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    346 ps, 19.5 ps
                                                 isolation, ``clk_sw`` gate
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   375 ps, 14.5 ps
-``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       175 ps, 4.2 ps
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   338 ps, 11.1 ps
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       181 ps, 9.2 ps
 ==========  ========  ================  ======  ===============================  ========================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. Timing holds with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
 (0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
-from the project's clock check on the final layout. Most of the skew on
-``clk`` comes from the isolation and reset-release registers of the detector
-clamps, which hang nearer the clock root so that their paths fit in the
-detector's 311 ps.
+from the project's clock check on the final layout. The isolation and
+reset-release registers of the detector clamps are left out of the ``clk``
+figures: they hang two buffers nearer the clock root, about 27 ps ahead of the
+mean, so that their paths fit in the detector's 311 ps, and the sign-off
+configuration lists them as clocked apart.
 
 Port budgets are the time the chip may use outside the block. They count from
 the clock's mean arrival at the block's port registers, not from the clock
@@ -246,7 +247,7 @@ the clock edge at the block's registers, and ``det_ready`` may arrive 578 ps
 after it. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
-the block's internal one, about 375 ps after the pin at SS.
+the block's internal one, about 340 ps after the pin at SS.
 
 ``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
 its own constraints and a Liberty view at each corner:

@@ -675,8 +675,8 @@ outline is sized from the synthesized netlist and what the flow adds to it:
 - A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
   |DIE_AREA| um^2, within the 42,500 um^2 of the specification's limits.
 
-The flow run of runs/07 placed the design at 52.9% of that core, and the final
-layout, with clock trees, hold buffers and routing, is at 53.5% (22,203 um^2).
+The closing run (runs/10) placed the design at 52.9% of that core, and the final
+layout, with clock trees, hold buffers and routing, is at 53.6% (22,250 um^2).
 The floorplan check in CI fails a placed design above 54% or more than four
 points below it, and the final layout is held to the same band.
 
@@ -754,7 +754,8 @@ activity (``power/instances.tsv`` of the run), and adds ``power.macro_mw`` to ev
 of a macro where that is set. The kit's views are typical only, so these figures are
 estimates too. Most of each macro's power is the internal power of its clock, so the output
 SRAMs, which are read and written only a few words a tone, draw nearly as much as the input
-buffers. In the run of runs/07 every instance is at or above its estimate:
+buffers. In the run of runs/07 every instance is at or above its estimate, and the closing
+run (runs/10) gives the same figures within 0.005 mW:
 
 ==========================  ====================  ===========  ========  =========
 instance                    macro                 Liberty, mW  estimate  shortfall
@@ -797,8 +798,8 @@ row     bumps, west to east                         count
 south   VDD_AON, VSS, VDD_AON, VSS, VDD_AON, VSS    3 VDD_AON, 3 VSS
 ======  ==========================================  ========================
 
-The run of runs/07 measured 82.1 mW on the workload at the typical corner, 74.8 mW of it on
-VDD_SW and 7.3 mW on VDD_AON:
+The closing run (runs/10) measured 82.1 mW on the workload at the typical corner, 74.8 mW
+of it on VDD_SW and 7.3 mW on VDD_AON:
 
 =======  =====  ==============  ================  ===================
 rail     bumps  mW (measured)   mW a bump 1.25x   mA a bump at 0.7 V
@@ -817,7 +818,7 @@ VDD_AON landings
 
 Each VDD_AON bump lands on M9 under its pad, taken as 12 x 12 um. M9 may be at most 2 um
 wide, so a landing is a ladder: every M9 strap under the pad turns VDD_AON over the pad's
-height, and a 1.7 um bar joins them at each end, 12.5 to 15.2 um wide and 12 um tall. The
+height, and a 1.7 um bar joins them at each end, 12.5 um wide and 12 um tall. The
 first landing lies over the pocket and joins its own VDD_AON straps. The other two lie over
 the switched region, from y = 18.24 um, about 12 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
 strip's grid up to the landing, two or three straps of 1.7 um a landing. The switched grid's M9 and
@@ -828,12 +829,14 @@ map, and draws the grid's M9 pins again from the metal that is left, so the LEF'
 pins include the landings and the straps. A first landing drawn as one 12 um square broke
 the kit's maximum width of M9 (runs/07).
 
-With the landings, the run of runs/07 dropped 0.56% (3.9 mV) on VDD_AON, at the input SRAM
-``u_aon/u_inbuf1`` under the pocket's landing, against 1.06% in runs/06, whose feed points
-stood on the straps. Along the strip, the cells under the two landings over the switched
-region lie within 0.35 mV of the supply, so the strap from each landing down to the strip
-adds about 0.05% there. The strip's own worst point, 2.3 mV at its west end, is fed from the
-pocket. VDD_SW dropped 1.96% and VSS 1.94% in the same run.
+In the closing run (runs/10) VDD_AON dropped 1.20% (8.4 mV), at the clock buffer of an input
+SRAM at the top of the pocket (22.4, 50.5), against 1.06% in runs/06, whose feed points
+stood on the straps, and 0.56% in runs/07, whose landings were solid squares that the deck
+rejects. Along the strip, the cells under the two landings over the switched region lie
+within 0.8 mV of the supply, so the strap from each landing down to the strip adds about
+0.1% there. The strip's own worst point, 4.0 mV at its west end, is fed from the pocket.
+VDD_SW dropped 1.97% and VSS 1.75% in the same run, both within the 2.4% that sign-off
+holds.
 
 RTL freeze
 ----------
