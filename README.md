@@ -10,51 +10,66 @@ buffers, clamps) on VDD_AON. Four lanes deliver one tone every 72 cycles.
 
 ![Layout](doc/layout.png)
 
-**Status: signed off.** The whole sign-off run on commit 69807f1 (flow from a clean build
-folder) gave SIGNOFF PASS, and the project's own checks passed on the same final views
-(`runs/06-second-signoff.rst`). Two of the project's own rows stay open in
-`signoff/pending`: the cell count against the plan's estimate, and the placed utilization
-against the 54% that sizes the outline. RTL freeze: commit a1716f1; a later RTL change needs
-a reason from a report, a review or a failing test.
+**Status: signed off; release 1.0 not made yet.** The closing run on commit b227d85 (a clean
+clone, the whole flow from an empty build folder, `make checks`, then the whole sign-off
+run) gave SIGNOFF PASS with 28 checks passed, and every one of the project's own checks
+passed on the same final views (`runs/10-closing-and-release.rst`). Nothing stands in
+`signoff/pending` or `tb/pending`. The release run with the release bars (`--release`) was
+started on commit 86f7f03 and did not finish within the working session, so there is no
+release tag yet. The hand-off folder (`make handoff`) was built from the closing run. RTL
+freeze: commit 1dfd196 (one change since a1716f1, from a failing test; see the
+specification).
 
 ## Targets and results
 
-Figures from the whole sign-off run `runs/06-second-signoff.rst` on commit 69807f1, unless
+Figures from the closing run `runs/10-closing-and-release.rst` on commit b227d85, unless
 another run is named.
 
 | target | specification | result |
 |---|---|---|
-| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +13.6 ps |
-| hold at FF and SS | 8 ps uncertainty | met, worst slack +7.6 ps |
+| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +13.8 ps |
+| hold at FF and SS | 8 ps uncertainty | met, worst slack +6.1 ps |
 | throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) |
 | reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) |
 | detector outputs | 311 ps from flop to pin | met in the slack above |
-| port registers of one clock | within 30 ps of their mean | 749 port registers, none outside (own clock check) |
-| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.93%, VDD_AON 1.06%, VSS 1.89% at 24 bumps |
-| power at the workload (TT) | estimate 58 mW | 82.3 mW, 29.0 mW of it in the SRAMs |
-| SLVT share | at most 35% of cells | 9.8% (own check) |
-| outline | 1.5:1, 54% utilization | core 236.14 x 157.41 um (1.500:1), die 238.30 x 159.57 um, sized at 54% of the synthesized area; 59.9% once scan, taps, trees and buffers are in |
+| port registers of one clock | within 30 ps of their mean | 746 port registers, none outside; the 2 detector clamp enables clocked about 27 ps ahead on purpose, listed as clocked apart (own clock check, sign-off clocks) |
+| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.97%, VDD_AON 1.20%, VSS 1.75%, fed at 24 bumps, every VDD_AON bump on its own M9 landing |
+| power at the workload (TT) | estimate 58 mW; SRAMs 3 mW a 256-word macro, 2 mW a register file | 82.1 mW; SRAMs 28.9 mW, every instance above its estimate, so no macro power is added |
+| SLVT share | at most 35% of cells | 5.9% (own check) |
+| outline | 1.5:1, 54% utilization of the placed design | core 249.48 x 166.32 um (1.500:1), die 251.64 x 168.48 um = 42,396 um2 (goal at most 42,500); 52.9% placed, 53.6% after clock trees and routing |
 | signal layers | M7 and below, M8 and M9 power | met (routing check) |
-| size | about 48,000 cells | 111,567 cells in synthesis (open, see `runs/01-first-synthesis.rst`) |
+| size | about 48,000 cells (estimate) | 111,574 cells in synthesis, by unit in the specification (Size as built) |
 | DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules |
 | isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`) |
-| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.7% branches |
+| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.7% branches, mutants 28 of 30 and 19 of 20 |
+| hand-off views | Liberty by mode and corner, SDC, IR maps | 9 views within 0.92 ps of the router's timing; IR maps of each rail below |
+
+IR maps of the closing run (static drop at the workload's power; circles are the bumps):
+
+| VDD_SW | VDD_AON | VSS |
+|---|---|---|
+| ![VDD_SW](doc/ir_vdd_sw.png) | ![VDD_AON](doc/ir_vdd_aon.png) | ![VSS](doc/ir_vss.png) |
+
+The layout picture colours the placed cells by unit; most combinational cells of the
+datapath have no unit in their name after synthesis, and take the unit of most of their
+neighbours.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan and scan check |
-| `make bench` | the testbench's ten runs in Verilator |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command, the bench with the isolation crossing checker, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan and scan check |
+| `make bench` | the testbench's twelve runs in Verilator, with the isolation crossing checker bound in |
 | `make sim TEST=workload` | one run in the four-state simulator |
 | `make synth floorplan pdn place` | the flow stage by stage, each saving its database under `build/flow/` |
-| `make cts route eco finish` | clock trees, routing, the ECO stage and the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in `build/flow/final/` |
+| `make cts route eco finish` | clock trees, routing, the ECO stage and the final layout: DEF, database, GDS, netlist, SPEF and SDC in `build/flow/final/` |
 | `make checks` | the project's own checks on the final views: SLVT share, utilization, clock skew and insertion delay, and netlist simulations of scan shift, reset, isolation and memory BIST |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run |
-| `make bumps`, `make picture` | regenerate the supply feed points and the picture above |
+| `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, Liberty and SDC for each mode at each corner, IR maps of each rail from the last whole sign-off run, the views' comparison with the router's timing, and a listing with sizes and the commit |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run and the hand-off folder; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
-to a folder elsewhere. The whole flow takes about 10 minutes and the sign-off run about 40
+to a folder elsewhere. The whole flow takes about 15 minutes and the sign-off run about 50
 on six cores.
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
