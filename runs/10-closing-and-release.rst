@@ -15,9 +15,9 @@ flow and the own checks, 93 for the sign-off run at six jobs):
 - ``make handoff``: every hand-off view, the views' comparison with the router's timing and
   the IR maps from the closing run.
 - ``signoff run signoff/vercelli_sqrd.toml -j 10 --release --out build/signoff/release`` on
-  the same build after ``git pull`` to 86f7f03, which changed only the record: started at
-  15:55, it did not finish within the working session, so release 1.0 is not made yet and
-  the repository carries no tag.
+  the same build after ``git pull`` to 86f7f03, which changed only the record:
+  ``SIGNOFF PASS vercelli_sqrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, 59 minutes. The commit that records it is release 1.0, tagged
+  v1.0; its design and flow files are those of b227d85.
 
 The flow inputs of b227d85 are those of every later commit in this series; the content
 stamps of the build show it.
@@ -71,6 +71,16 @@ The drop analysis (ir/NET.log of the run) and the power table::
     VDD_SW  Total power : 7.48e-02 W  Worstcase IR drop: 1.38e-02 V  Percentage drop : 1.97 %
     VDD_AON Total power : 7.31e-03 W  Worstcase IR drop: 8.41e-03 V  Percentage drop : 1.20 %
     VSS     Total power : 8.21e-02 W  Worstcase IR drop: 1.22e-02 V  Percentage drop : 1.75 %
+
+Lines from the release run's report::
+
+    PASS  electrical   19 of 19 items passed, 1834 s
+    PASS  slack        63 of 63 items passed, 1860 s
+    PASS  drc          3 of 3 items passed, 3148 s
+    PASS  mutants      2 of 2 items passed, 3308 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vercelli_sqrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Worst paths
 -----------

@@ -101,7 +101,7 @@ placed cells and macros over the core.
      - 53.6%
    * - 10 closing run
      - b227d85
-     - sign-off (PASS); release run not finished
+     - sign-off and release, both PASS
      - +13.8 ps
      - 0
      - +6.1 ps

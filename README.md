@@ -10,13 +10,13 @@ buffers, clamps) on VDD_AON. Four lanes deliver one tone every 72 cycles.
 
 ![Layout](doc/layout.png)
 
-**Status: signed off; release 1.0 not made yet.** The closing run on commit b227d85 (a clean
+**Status: signed off, release 1.0.** This commit is release 1.0 (tag v1.0). The closing run on commit b227d85 (a clean
 clone, the whole flow from an empty build folder, `make checks`, then the whole sign-off
 run) gave SIGNOFF PASS with 28 checks passed, and every one of the project's own checks
 passed on the same final views (`runs/10-closing-and-release.rst`). Nothing stands in
-`signoff/pending` or `tb/pending`. The release run with the release bars (`--release`) was
-started on commit 86f7f03 and did not finish within the working session, so there is no
-release tag yet. The hand-off folder (`make handoff`) was built from the closing run. RTL
+`signoff/pending` or `tb/pending`. The release run with the release bars (`--release`) on
+the same build at commit 86f7f03 gave SIGNOFF PASS vercelli_sqrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults. The hand-off folder (`make handoff`) was
+built from the closing run. RTL
 freeze: commit 1dfd196 (one change since a1716f1, from a failing test; see the
 specification).
 
