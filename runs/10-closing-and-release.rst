@@ -119,9 +119,8 @@ The floorplan check on the placed design of the same build::
     CHECK core 249.48 x 166.32 um, aspect 1.500, utilization 52.9%
     CHECK PASSED
 
-The equivalence of the placed netlist with the RTL, in the same build (82 s)::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+The equivalence check of the placed netlist with the RTL passed in the same build (82 s);
+its log line is in tools/README.rst.
 
 Hand-off
 --------
