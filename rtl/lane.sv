@@ -64,7 +64,7 @@ module lane #(
 
   // DOT CONTROL PIPELINE
   logic [7:1] dot_live;
-  logic [2:1] dot_on;
+  logic [5:1] dot_on;
   logic [7:1] dot_kind_d;
   logic [1:0] dot_m_d [7:1];
   logic [7:1] dot_parity_d;     // slot parity, selects the buffer and dot register set
@@ -75,7 +75,7 @@ module lane #(
       dot_on   <= '0;
     end else begin
       dot_live <= {dot_live[6:1], dot_op};
-      dot_on   <= {dot_on[1], dot_op && dot_enable};
+      dot_on   <= {dot_on[4:1], dot_op && dot_enable};
     end
   end
 
@@ -118,8 +118,10 @@ module lane #(
   logic signed [19:0] a_im;
 
   always_ff @(posedge clk) begin
-    a_re <= operand(rd_data[63:32]);
-    a_im <= operand(rd_data[31:0]);
+    if (dot_on[2]) begin
+      a_re <= operand(rd_data[63:32]);
+      a_im <= operand(rd_data[31:0]);
+    end
   end
 
   // DOT PRE-ADD
@@ -131,12 +133,14 @@ module lane #(
   logic signed [18:0] b_coef_ba;
 
   always_ff @(posedge clk) begin
-    b_re      <= a_re;
-    b_im      <= a_im;
-    b_sum     <= 21'(a_re) + 21'(a_im);
-    b_coef_a  <= dot_coef_a;
-    b_coef_ab <= dot_coef_ab;
-    b_coef_ba <= dot_coef_ba;
+    if (dot_on[3]) begin
+      b_re      <= a_re;
+      b_im      <= a_im;
+      b_sum     <= 21'(a_re) + 21'(a_im);
+      b_coef_a  <= dot_coef_a;
+      b_coef_ab <= dot_coef_ab;
+      b_coef_ba <= dot_coef_ba;
+    end
   end
 
   // DOT PRODUCTS
@@ -149,12 +153,14 @@ module lane #(
   logic signed [29:0] dot_k3_high;
 
   always_ff @(posedge clk) begin
-    dot_k1_low  <= b_sum * $signed({1'b0, b_coef_a[8:0]});
-    dot_k1_high <= b_sum * $signed(b_coef_a[17:9]);
-    dot_k2_low  <= b_im * $signed({1'b0, b_coef_ab[8:0]});
-    dot_k2_high <= b_im * $signed(b_coef_ab[18:9]);
-    dot_k3_low  <= b_re * $signed({1'b0, b_coef_ba[8:0]});
-    dot_k3_high <= b_re * $signed(b_coef_ba[18:9]);
+    if (dot_on[4]) begin
+      dot_k1_low  <= b_sum * $signed({1'b0, b_coef_a[8:0]});
+      dot_k1_high <= b_sum * $signed(b_coef_a[17:9]);
+      dot_k2_low  <= b_im * $signed({1'b0, b_coef_ab[8:0]});
+      dot_k2_high <= b_im * $signed(b_coef_ab[18:9]);
+      dot_k3_low  <= b_re * $signed({1'b0, b_coef_ba[8:0]});
+      dot_k3_high <= b_re * $signed(b_coef_ba[18:9]);
+    end
   end
 
   // PRODUCT
@@ -162,8 +168,10 @@ module lane #(
   logic signed [39:0] term_im;
 
   always_ff @(posedge clk) begin
-    term_re <= ((40'(dot_k1_high) - 40'(dot_k2_high)) <<< 9) + 40'(dot_k1_low) - 40'(dot_k2_low);
-    term_im <= ((40'(dot_k1_high) + 40'(dot_k3_high)) <<< 9) + 40'(dot_k1_low) + 40'(dot_k3_low);
+    if (dot_on[5]) begin
+      term_re <= ((40'(dot_k1_high) - 40'(dot_k2_high)) <<< 9) + 40'(dot_k1_low) - 40'(dot_k2_low);
+      term_im <= ((40'(dot_k1_high) + 40'(dot_k3_high)) <<< 9) + 40'(dot_k1_low) + 40'(dot_k3_low);
+    end
   end
 
   // ACCUMULATE
@@ -253,12 +261,14 @@ module lane #(
   logic signed [18:0] o_coef_ba;
 
   always_ff @(posedge clk) begin
-    o_re      <= dot_re[upd_kind][upd_slot[0]];
-    o_im      <= dot_im[upd_kind][upd_slot[0]];
-    o_sum     <= 22'(dot_re[upd_kind][upd_slot[0]]) + 22'(dot_im[upd_kind][upd_slot[0]]);
-    o_coef_a  <= upd_coef_a;
-    o_coef_ab <= upd_coef_ab;
-    o_coef_ba <= upd_coef_ba;
+    if (upd_op && upd_enable) begin
+      o_re      <= dot_re[upd_kind][upd_slot[0]];
+      o_im      <= dot_im[upd_kind][upd_slot[0]];
+      o_sum     <= 22'(dot_re[upd_kind][upd_slot[0]]) + 22'(dot_im[upd_kind][upd_slot[0]]);
+      o_coef_a  <= upd_coef_a;
+      o_coef_ab <= upd_coef_ab;
+      o_coef_ba <= upd_coef_ba;
+    end
   end
 
   // UPDATE PRODUCTS
@@ -270,12 +280,14 @@ module lane #(
   logic signed [30:0] upd_k3_high;
 
   always_ff @(posedge clk) begin
-    upd_k1_low  <= o_sum * $signed({1'b0, o_coef_a[8:0]});
-    upd_k1_high <= o_sum * $signed(o_coef_a[17:9]);
-    upd_k2_low  <= o_im * $signed({1'b0, o_coef_ab[8:0]});
-    upd_k2_high <= o_im * $signed(o_coef_ab[18:9]);
-    upd_k3_low  <= o_re * $signed({1'b0, o_coef_ba[8:0]});
-    upd_k3_high <= o_re * $signed(o_coef_ba[18:9]);
+    if (upd_on[1]) begin
+      upd_k1_low  <= o_sum * $signed({1'b0, o_coef_a[8:0]});
+      upd_k1_high <= o_sum * $signed(o_coef_a[17:9]);
+      upd_k2_low  <= o_im * $signed({1'b0, o_coef_ab[8:0]});
+      upd_k2_high <= o_im * $signed(o_coef_ab[18:9]);
+      upd_k3_low  <= o_re * $signed({1'b0, o_coef_ba[8:0]});
+      upd_k3_high <= o_re * $signed(o_coef_ba[18:9]);
+    end
   end
 
   // PRODUCT SUM
@@ -283,8 +295,10 @@ module lane #(
   logic signed [41:0] prod_im;
 
   always_ff @(posedge clk) begin
-    prod_re <= ((42'(upd_k1_high) - 42'(upd_k2_high)) <<< 9) + 42'(upd_k1_low) - 42'(upd_k2_low) + 42'sd4;
-    prod_im <= ((42'(upd_k1_high) + 42'(upd_k3_high)) <<< 9) + 42'(upd_k1_low) + 42'(upd_k3_low) + 42'sd4;
+    if (upd_on[2]) begin
+      prod_re <= ((42'(upd_k1_high) - 42'(upd_k2_high)) <<< 9) + 42'(upd_k1_low) - 42'(upd_k2_low) + 42'sd4;
+      prod_im <= ((42'(upd_k1_high) + 42'(upd_k3_high)) <<< 9) + 42'(upd_k1_low) + 42'(upd_k3_low) + 42'sd4;
+    end
   end
 
   // COLUMN WORD
@@ -319,8 +333,10 @@ module lane #(
   logic [31:0] out_im;
 
   always_ff @(posedge clk) begin
-    out_re <= difference(column_word[63:32], prod_re);
-    out_im <= difference(column_word[31:0], prod_im);
+    if (upd_on[3]) begin
+      out_re <= difference(column_word[63:32], prod_re);
+      out_im <= difference(column_word[31:0], prod_im);
+    end
   end
 
   // WRITE REQUEST
@@ -332,12 +348,15 @@ module lane #(
 
   // NORM PIPELINE
   // The norm of an H column sums the rounded squares of positions 1 to 4 and (2 sigma)^2.
+  logic [6:5]         upd_kind_late;
   logic signed [19:0] n_re;
   logic signed [19:0] n_im;
 
   always_ff @(posedge clk) begin
-    n_re <= operand(out_re);
-    n_im <= operand(out_im);
+    if (upd_on[4] && !upd_kind_d[4]) begin
+      n_re <= operand(out_re);
+      n_im <= operand(out_im);
+    end
   end
 
   logic signed [29:0] sq_re_low;
@@ -346,13 +365,14 @@ module lane #(
   logic signed [29:0] sq_im_high;
 
   always_ff @(posedge clk) begin
-    sq_re_low  <= n_re * $signed({1'b0, n_re[9:0]});
-    sq_re_high <= n_re * $signed(n_re[19:10]);
-    sq_im_low  <= n_im * $signed({1'b0, n_im[9:0]});
-    sq_im_high <= n_im * $signed(n_im[19:10]);
+    if (upd_on[5] && !upd_kind_late[5]) begin
+      sq_re_low  <= n_re * $signed({1'b0, n_re[9:0]});
+      sq_re_high <= n_re * $signed(n_re[19:10]);
+      sq_im_low  <= n_im * $signed({1'b0, n_im[9:0]});
+      sq_im_high <= n_im * $signed(n_im[19:10]);
+    end
   end
 
-  logic [6:5]  upd_kind_late;
   logic [41:0] norm_sum;
   logic        norm_take;
 
