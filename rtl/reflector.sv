@@ -243,8 +243,10 @@ module reflector (
   end
 
   always_ff @(posedge clk) begin
-    pivot_norm <= pivot_norm_next;
-    exponent   <= exponent_next;
+    if (start) begin
+      pivot_norm <= pivot_norm_next;
+      exponent   <= exponent_next;
+    end
   end
 
   // PIVOT COLUMN READS
@@ -332,7 +334,8 @@ module reflector (
 
   // OFFSETS 4-8: SCALED PIVOT ENTRIES
   // Entry m arrives at offset 3+m and is scaled at offset 4+m; the entries then wait in a
-  // delay line for the final scaling at offsets 17+m.
+  // delay line for the final scaling at offsets 17+m. Stage t of the line moves only while
+  // an entry passes it, at offsets 4+t to 8+t.
   logic [63:0]              read_data;
   logic signed [23:0]       scaled_re;
   logic signed [23:0]       scaled_im;
@@ -343,12 +346,18 @@ module reflector (
   assign scaled_im = scale_entry(read_data[31:0], entry_shift, entry_round);
 
   always_ff @(posedge clk) begin
-    read_data   <= prd_data;
-    entry_re[0] <= scaled_re;
-    entry_im[0] <= scaled_im;
+    if (|live[7:3]) begin
+      read_data <= prd_data;
+    end
+    if (|live[8:4]) begin
+      entry_re[0] <= scaled_re;
+      entry_im[0] <= scaled_im;
+    end
     for (int t = 1; t < 12; t++) begin
-      entry_re[t] <= entry_re[t-1];
-      entry_im[t] <= entry_im[t-1];
+      if (|live[t+4 +: 5]) begin
+        entry_re[t] <= entry_re[t-1];
+        entry_im[t] <= entry_im[t-1];
+      end
     end
   end
 
