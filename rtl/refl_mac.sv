@@ -8,6 +8,7 @@ module refl_mac #(
   parameter int OUT_ROWS  = 2      // carry-save rows of a product between the stages
 ) (
   input  logic                        clk,
+  input  logic                        load,      // first stage takes the products
   input  logic signed [A_WIDTH-1:0]   a0,
   input  logic signed [B_WIDTH-1:0]   b0,
   input  logic signed [SUM_WIDTH-1:0] offset0,   // added to the first product, with the operands
@@ -56,8 +57,10 @@ module refl_mac #(
   );
 
   always_ff @(posedge clk) begin
-    rows0_q <= rows0;
-    rows1_q <= rows1;
+    if (load) begin
+      rows0_q <= rows0;
+      rows1_q <= rows1;
+    end
   end
 
   // SECOND STAGE

@@ -380,6 +380,8 @@ module reflector (
   logic signed [49:0] front_sum;
   logic signed [49:0] front_sum1;
   logic [47:0]        product_q;     // front_sum a cycle later
+  logic               front_load;    // operands taken at offsets 1, 3-5, 7, 8, 10, 11
+  logic               front_product; // products taken a cycle later
   logic [19:0]        inverse_root;  // offsets 6..16
   logic               first_positive;    // offsets 6..16
   logic [23:0]        first_magnitude;
@@ -442,25 +444,30 @@ module reflector (
     end
   end
 
+  assign front_load    = live[1] || live[3] || live[4] || live[5] || live[7] || live[8] || live[10] || live[11];
+  assign front_product = live[2] || live[4] || live[5] || live[6] || live[8] || live[9] || live[11] || live[12];
+
   // The offset goes with the operands and takes the sign of the first product with it.
   always_ff @(posedge clk) begin
-    front_a0     <= front_a0_next;
-    front_b0     <= front_b0_next;
-    front_a1     <= front_a1_next;
-    front_b1     <= front_b1_next;
-    front_offset <= '0;
-    if (live[1]) begin
-      front_offset <= -((50'sd3 <<< 42) + 50'sd2097151);
-    end else if (live[3]) begin
-      front_offset <= 50'sd4096;
-    end else if (live[5]) begin
-      front_offset <= 50'sd131072;
-    end else if (live[7]) begin
-      front_offset <= {2'd0, product_q};
-    end else if (live[8]) begin
-      front_offset <= first_positive ? 50'sd16777216 : -50'sd16777215;
-    end else if (live[10] || live[11]) begin
-      front_offset <= 50'sd16384;
+    if (front_load) begin
+      front_a0     <= front_a0_next;
+      front_b0     <= front_b0_next;
+      front_a1     <= front_a1_next;
+      front_b1     <= front_b1_next;
+      front_offset <= '0;
+      if (live[1]) begin
+        front_offset <= -((50'sd3 <<< 42) + 50'sd2097151);
+      end else if (live[3]) begin
+        front_offset <= 50'sd4096;
+      end else if (live[5]) begin
+        front_offset <= 50'sd131072;
+      end else if (live[7]) begin
+        front_offset <= {2'd0, product_q};
+      end else if (live[8]) begin
+        front_offset <= first_positive ? 50'sd16777216 : -50'sd16777215;
+      end else if (live[10] || live[11]) begin
+        front_offset <= 50'sd16384;
+      end
     end
   end
 
@@ -484,6 +491,7 @@ module reflector (
     .SUM_WIDTH(50)
   ) u_front_unit (
     .clk    (clk),
+    .load   (front_product),
     .a0     (front_a0),
     .b0     (front_b0),
     .offset0(front_offset),
@@ -498,8 +506,12 @@ module reflector (
   );
 
   always_ff @(posedge clk) begin
-    product_q   <= front_sum[47:0];
-    tau_conj_im <= front_sum1[45:25];
+    if (live[6] || live[7] || live[9] || live[10]) begin
+      product_q <= front_sum[47:0];
+    end
+    if (live[10]) begin
+      tau_conj_im <= front_sum1[45:25];
+    end
     if (live[5]) begin
       inverse_root    <= front_sum[32:13];
       first_positive  <= !entry_re[0][23];
@@ -530,8 +542,8 @@ module reflector (
   logic [31:0] beta_9;
 
   always_ff @(posedge clk) begin
-    beta_9 <= beta_magnitude;
     if (live[8]) begin
+      beta_9        <= beta_magnitude;
       alpha_conj_re <= alpha_conj_re_next;
       alpha_conj_im <= alpha_conj_im_next;
     end
@@ -554,16 +566,15 @@ module reflector (
     end
   end
 
-  // rkk_data is only taken with rkk_valid, so it is written every cycle.
   always_ff @(posedge clk) begin
-    if (loop_zero) begin
-      rkk_data <= '0;
-    end else if (first_positive) begin
-      rkk_data <= {32'(-beta_9), 32'd0};
-    end else begin
-      rkk_data <= {beta_9, 32'd0};
-    end
     if (live[9]) begin
+      if (loop_zero) begin
+        rkk_data <= '0;
+      end else if (first_positive) begin
+        rkk_data <= {32'(-beta_9), 32'd0};
+      end else begin
+        rkk_data <= {beta_9, 32'd0};
+      end
       neg_q[loop_slot][loop_step] <= !loop_zero && first_positive && beta_9 != '0;
     end
   end
