@@ -9,6 +9,7 @@ module refl_scale #(
   parameter int OUT_ROWS  = 2
 ) (
   input  logic                        clk,
+  input  logic                        load,      // first stage takes the products
   input  logic signed [A_WIDTH-1:0]   a1,
   input  logic signed [B_WIDTH-1:0]   b1,
   input  logic signed [A_WIDTH-1:0]   a2,
@@ -72,9 +73,11 @@ module refl_scale #(
   );
 
   always_ff @(posedge clk) begin
-    rows1_q <= rows1;
-    rows2_q <= rows2;
-    rows3_q <= rows3;
+    if (load) begin
+      rows1_q <= rows1;
+      rows2_q <= rows2;
+      rows3_q <= rows3;
+    end
   end
 
   // SECOND STAGE

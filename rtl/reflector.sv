@@ -638,6 +638,9 @@ module reflector (
   logic signed [23:0]  w_b2;                // Im(h)
   logic signed [28:0]  w_b3;                // Im(conj(tau) conj(alpha)), Re(h) + Im(h)
   logic                entry_load;
+  logic                scale_load;          // operands taken at offsets 10, 12, 14 and 17-20
+  logic                v_product;           // products taken a cycle later
+  logic                w_product;
   logic signed [50:0]  v_re_sum;
   logic signed [50:0]  v_im_sum;
   logic signed [50:0]  w_re_sum;
@@ -668,33 +671,42 @@ module reflector (
 
   assign alpha_mantissa = alpha_normalized[47:28];
 
+  // The w unit's products at offsets 11 and 13 are never used.
+  assign scale_load = live[10] || live[12] || live[14] || entry_load;
+  assign v_product  = live[11] || live[13] || live[15] || (|live[21:18]);
+  assign w_product  = live[15] || (|live[21:18]);
+
   // Entry m is taken from the delay line at offset 16+m.
   always_ff @(posedge clk) begin
-    if (live[10]) begin
-      scale_a1 <= -$signed({4'd0, alpha_mantissa});
-    end else if (live[12]) begin
-      scale_a1 <= {3'd0, v_re_sum[31:11]};
-    end else if (live[14]) begin
-      scale_a1 <= {4'd0, v_re_sum[31:12]};
-    end else begin
-      scale_a1 <= entry_re[11];
-    end
-    scale_a2 <= entry_load ? entry_im[11] : '0;
-    if (live[14]) begin
-      scale_a3 <= {5'd0, v_re_sum[31:12]};
-    end else if (entry_load) begin
-      scale_a3 <= 25'($signed(entry_re[11])) + 25'($signed(entry_im[11]));
-    end else begin
-      scale_a3 <= '0;
+    if (scale_load) begin
+      if (live[10]) begin
+        scale_a1 <= -$signed({4'd0, alpha_mantissa});
+      end else if (live[12]) begin
+        scale_a1 <= {3'd0, v_re_sum[31:11]};
+      end else if (live[14]) begin
+        scale_a1 <= {4'd0, v_re_sum[31:12]};
+      end else begin
+        scale_a1 <= entry_re[11];
+      end
+      scale_a2 <= entry_load ? entry_im[11] : '0;
+      if (live[14]) begin
+        scale_a3 <= {5'd0, v_re_sum[31:12]};
+      end else if (entry_load) begin
+        scale_a3 <= 25'($signed(entry_re[11])) + 25'($signed(entry_im[11]));
+      end else begin
+        scale_a3 <= '0;
+      end
     end
     // A zero norm selects no window, so that v and w of entries 1..4 come out zero.
     if (live[12]) begin
       window_select <= loop_zero ? '0 : 9'(1) << reciprocal_shift;
     end
-    g_re_window <= v_re_sum[50:19];
-    g_im_window <= v_im_sum[50:19];
-    h_re_window <= w_re_sum[50:19];
-    h_im_window <= w_im_sum[50:19];
+    if (live[16]) begin
+      g_re_window <= v_re_sum[50:19];
+      g_im_window <= v_im_sum[50:19];
+      h_re_window <= w_re_sum[50:19];
+      h_im_window <= w_im_sum[50:19];
+    end
     if (live[10]) begin
       v_b1 <= {14'd0, RECIPROCAL_TABLE[alpha_mantissa[19:12]]};
       v_b2 <= '0;
@@ -735,16 +747,18 @@ module reflector (
     entry_load       <= live[16] || live[17] || live[18] || live[19];
     scale_complex[0] <= live[12] || live[18] || live[19] || live[20] || live[21];
     scale_complex[1] <= live[18] || live[19] || live[20] || live[21];
-    if (live[10]) begin
-      v_offset <= -((51'sd1 <<< 32) + 51'sd1023);
-    end else if (live[12]) begin
-      v_offset <= -51'sd2048;
-    end else if (live[14]) begin
-      v_offset <= scalar_offset;
-    end else begin
-      v_offset <= -51'sd8388608;
+    if (scale_load) begin
+      if (live[10]) begin
+        v_offset <= -((51'sd1 <<< 32) + 51'sd1023);
+      end else if (live[12]) begin
+        v_offset <= -51'sd2048;
+      end else if (live[14]) begin
+        v_offset <= scalar_offset;
+      end else begin
+        v_offset <= -51'sd8388608;
+      end
+      w_offset <= live[14] ? scalar_offset : -51'sd16777216;
     end
-    w_offset <= live[14] ? scalar_offset : -51'sd16777216;
   end
 
   refl_scale #(
@@ -756,6 +770,7 @@ module reflector (
     .SUM_WIDTH(51)
   ) u_v_unit (
     .clk    (clk),
+    .load   (v_product),
     .a1     (scale_a1),
     .b1     (v_b1),
     .a2     (scale_a2),
@@ -777,6 +792,7 @@ module reflector (
     .SUM_WIDTH(51)
   ) u_w_unit (
     .clk    (clk),
+    .load   (w_product),
     .a1     (scale_a1),
     .b1     (w_b1),
     .a2     (scale_a2),
@@ -813,10 +829,12 @@ module reflector (
   end
 
   always_ff @(posedge clk) begin
-    v_re_result <= v_re_sum[47:24];
-    v_im_result <= v_im_sum[47:24];
-    w_re_result <= w_re_sum[48:25];
-    w_im_result <= w_im_sum[48:25];
+    if (|live[22:19]) begin
+      v_re_result <= v_re_sum[47:24];
+      v_im_result <= v_im_sum[47:24];
+      w_re_result <= w_re_sum[48:25];
+      w_im_result <= w_im_sum[48:25];
+    end
     if (live[20] || live[21] || live[22] || live[23]) begin
       v_re_q[write_slot][write_entry] <= saturate18(v_re_result);
       v_im_q[write_slot][write_entry] <= saturate18(v_im_result);
