@@ -126,9 +126,11 @@ module unloader
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      rd_col[j] <= q_read ? {1'b1, 2'(j)} : {1'b0, (start ? start_pivot[j] : pivot[j])};
-      rd_row[j] <= {1'b0, q_read ? q_row : r_row};
+    if (next_active && (r_read || q_read)) begin
+      for (int j = 0; j < 4; j++) begin
+        rd_col[j] <= q_read ? {1'b1, 2'(j)} : {1'b0, (start ? start_pivot[j] : pivot[j])};
+        rd_row[j] <= {1'b0, q_read ? q_row : r_row};
+      end
     end
     read_row <= q_read ? q_row : r_row;
   end
@@ -232,24 +234,33 @@ module unloader
     endcase
   end
 
+  logic r_write;
+  logic q_write;
+
   assign q_offset = offset - 7'(Q_OFFSET + UNLOAD_OUT_LAT - 1);
+  assign r_write  = active && (offset >= 7'd3) && (offset <= 7'd10);
+  assign q_write  = active && (offset >= 7'(Q_OFFSET + UNLOAD_OUT_LAT - 1)) && (offset <= 7'(Q_OFFSET + UNLOAD_OUT_LAT + 6));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_we <= 1'b0;
       q_we <= 1'b0;
     end else begin
-      r_we <= active && (offset >= 7'd3) && (offset <= 7'd10);
-      q_we <= active && (offset >= 7'(Q_OFFSET + UNLOAD_OUT_LAT - 1)) && (offset <= 7'(Q_OFFSET + UNLOAD_OUT_LAT + 6));
+      r_we <= r_write;
+      q_we <= q_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_addr  <= {position, r_beat};
-    r_wdata <= r_word;
-    q_addr  <= {position, q_offset[2:0]};
-    q_wdata <= q_offset[0] ? {round_re[2], round_im[2], round_re[3], round_im[3]}
-                           : {round_re[0], round_im[0], round_re[1], round_im[1]};
+    if (r_write) begin
+      r_addr  <= {position, r_beat};
+      r_wdata <= r_word;
+    end
+    if (q_write) begin
+      q_addr  <= {position, q_offset[2:0]};
+      q_wdata <= q_offset[0] ? {round_re[2], round_im[2], round_re[3], round_im[3]}
+                             : {round_re[0], round_im[0], round_re[1], round_im[1]};
+    end
   end
 
   assign r_bank = bank;
