@@ -120,7 +120,9 @@ module out_stream (
         read_tag.eos   <= bank_eos && (tone == last_tone);
       end
       arrive_valid <= rd_ce;
-      arrive_tag   <= read_tag;
+      if (rd_ce) begin
+        arrive_tag <= read_tag;
+      end
     end
   end
 
