@@ -39,8 +39,26 @@ set fast_libs [concat [corner_libs FF] $macro_libs]
 
 # CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin; the weak cells and the delay cells are kept out as
-# in the kit's own flow; scan flops and clock gates come only from the scan step and the RTL.
-set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# in the kit's own flow; scan flops come only from the scan step. Clock gates are the one
+# RVT ICGx1, from the RTL's wrappers and from synthesis, which turns held registers' enables
+# into gates; no other gate is used.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# CLOCK GATING
+# Enable groups of fewer bits keep their hold multiplexers (see the specification, Clock
+# gating).
+set clock_gate_min_bits 4
+
+# A gate feeds at most one leaf cluster of the clock tree (see clock_sink_cluster_size); the
+# tree builder copies a gate whose registers lie far apart.
+set clock_gate_max_bits 24
+
+# The skid and port registers of the detector stream load under det_ready, which arrives
+# 578 ps into the cycle. A gate's enable would have to settle before the gate's own clock
+# edge, which is earlier in the tree than the registers', so these keep their multiplexers.
+set clock_gate_except {*u_out_stream*skid_* *u_out_stream*det_*}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
