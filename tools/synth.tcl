@@ -31,6 +31,9 @@ link_design
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
+# Held registers' enables become clock gates; the gates' test enables are joined to scan
+# enable by the scan step.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits -except $clock_gate_except
 set_thread_count 4
 synthesize -stages [file join $out_dir stages]
 
