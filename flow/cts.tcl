@@ -104,7 +104,14 @@ puts "CTS [expr {[llength $macro_clocks] / 2}] macro clock pins taken off for th
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster_size \
     -sink_clustering_max_diameter $clock_sink_cluster_diameter
-clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters
+# Clock gates that synthesis made may be copied where their registers lie far apart. The
+# switched root gate and the register file gates stay single, so they keep their domain.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *clockgate* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+clock_tree_synthesis -max_skew $clock_max_skew -clone_clock_gates -no_inverters
 assign_new_cells
 
 # MACRO CLOCK PINS BACK

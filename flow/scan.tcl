@@ -21,6 +21,26 @@ proc scan_swap {} {
         }
     }
 
+    # Clock gates that synthesis made have their test enable tied low; shift must open them.
+    set opened 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_enable [$inst findITerm SE]
+        if {[$test_enable getNet] in [list $port_net $core_net]} {
+            continue
+        }
+        $test_enable disconnect
+        if {[string match u_core/* [$inst getName]]} {
+            $test_enable connect $core_net
+        } else {
+            $test_enable connect $port_net
+        }
+        incr opened
+    }
+    puts "SCAN $opened clock gates opened by scan enable"
+
     # The twin has two more pins, so each flop is made anew under its own name.
     set swapped 0
     foreach inst [$block getInsts] {
@@ -120,6 +140,36 @@ proc scan_out_net {port} {
     return $found
 }
 
+# ORDER ALONG A CHAIN
+# Flops behind one clock gate follow each other, placed at their mean height, so that the
+# chain steps between clock branches, whose arrivals can differ, once per gate and not at
+# every flop.
+proc scan_order {flops direction} {
+    set groups [dict create]
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        set driver [scan_driver [[$inst findITerm CLK] getNet]]
+        set key [$inst getName]
+        if {$driver ne "" && [string match *clockgate* [$driver getName]]} {
+            set key [$driver getName]
+        }
+        dict lappend groups $key $flop
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 2]
+        }
+        set mean [expr {$sum / [llength $members]}]
+        foreach flop [lsort -integer $direction -index 2 $members] {
+            lappend keyed [list $mean $key {*}$flop]
+        }
+    }
+    set ordered [lsort -integer $direction -index 0 [lsort -index 1 $keyed]]
+    return [lmap item $ordered {lrange $item 2 end}]
+}
+
 # STITCH
 # Flops are split into the chains by domain and clock, the switched ones into vertical
 # stripes of equal count. Each chain runs north through the west half of its flops and back
@@ -166,8 +216,8 @@ proc scan_stitch {} {
         set flops [lsort -integer -index 1 $flops]
         set half [expr {[llength $flops] / 2}]
         set flops [concat \
-            [lsort -integer -increasing -index 2 [lrange $flops 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 2 [lrange $flops $half end]]]
+            [scan_order [lrange $flops 0 [expr {$half - 1}]] -increasing] \
+            [scan_order [lrange $flops $half end] -decreasing]]
 
         # A chain never ends on the first stage of a synchronizer.
         while {[string match */stage* [[lindex $flops end 0] getName]]} {
