@@ -104,14 +104,9 @@ puts "CTS [expr {[llength $macro_clocks] / 2}] macro clock pins taken off for th
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster_size \
     -sink_clustering_max_diameter $clock_sink_cluster_diameter
-# Clock gates that synthesis made may be copied where their registers lie far apart. The
-# switched root gate and the register file gates stay single, so they keep their domain.
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *clockgate* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-clock_tree_synthesis -max_skew $clock_max_skew -clone_clock_gates -no_inverters
+# Clock gates are not copied. Copies split the gates' groups into ones of one to three
+# flops, which cost more at their clock pins than they save, and undo the scan order.
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters
 assign_new_cells
 
 # MACRO CLOCK PINS BACK
@@ -167,9 +162,13 @@ detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers.
+# The reference pins of the budgets are chosen from the arrivals at the time the constraints
+# are read, so they are read again once the tree's wires are estimated.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # DETECTOR CLAMP ENABLES

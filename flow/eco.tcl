@@ -31,14 +31,25 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
         if {[llength $files] != 1} {
             error "eco: no single $kit_corner parasitics file in $::env(PARASITICS)"
         }
-        read_spef -corner $corner [lindex $files 0]
+        set spef_file($corner) [lindex $files 0]
     }
 } else {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef [file join $stage_dir before.spef]
     foreach corner $corners {
-        read_spef -corner $corner [file join $stage_dir before.spef]
+        set spef_file($corner) [file join $stage_dir before.spef]
     }
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef_file($corner)
+}
+
+# Port budgets count from reference pins at the mean arrival, chosen when the constraints are
+# read, so they are read again with these parasitics, and the parasitics after them, since
+# the constraints set the port loads.
+read_sdc constraints/func.sdc
+foreach corner $corners {
+    read_spef -corner $corner $spef_file($corner)
 }
 
 # WHAT FAILS
@@ -144,6 +155,10 @@ check_placement -verbose
 # AFTER
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $stage_dir after.spef]
+foreach corner $corners {
+    read_spef -corner $corner [file join $stage_dir after.spef]
+}
+read_sdc constraints/func.sdc
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir after.spef]
 }

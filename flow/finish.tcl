@@ -25,6 +25,10 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+read_sdc constraints/func.sdc
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
 
 # FINAL VIEWS
 # The hand-off views are written from this database and these parasitics. Fillers, decaps

@@ -31,6 +31,10 @@ global_route -congestion_report_file [file join $stage_dir congestion.rpt]
 
 # REPAIR ON GLOBAL ROUTES
 # The routes of nets that repair touches are renewed at the end of the incremental session.
+# Port budgets count from reference pins at the mean arrival, chosen when the constraints are
+# read, so they are read again with the global routes' wires.
+estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -72,6 +76,10 @@ check_antennas -report_file [file join $stage_dir antenna.rpt]
 # REPORTS
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $stage_dir route.spef]
+foreach corner $corners {
+    read_spef -corner $corner [file join $stage_dir route.spef]
+}
+read_sdc constraints/func.sdc
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir route.spef]
 }

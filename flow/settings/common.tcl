@@ -51,8 +51,7 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_AS
 # gating).
 set clock_gate_min_bits 4
 
-# A gate feeds at most one leaf cluster of the clock tree (see clock_sink_cluster_size); the
-# tree builder copies a gate whose registers lie far apart.
+# A gate feeds at most one leaf cluster of the clock tree (see clock_sink_cluster_size).
 set clock_gate_max_bits 24
 
 # The skid and port registers of the detector stream load under det_ready, which arrives

@@ -27,7 +27,7 @@ set clock_routing_layers M4-M7
 # of the 311; two buffers gave about 55 ps, which puts them outside the port register
 # window, so sign-off lists them as clocked apart.
 set early_clock_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
-set early_clock_levels 3
+set early_clock_levels 2
 
 # SRAM CLOCK PINS
 # Each pin loads 25 fF, so its buffer is strong enough to keep the edge as sharp as a leaf's.
