@@ -237,6 +237,15 @@ proc tree_cells {net} {
     return $found
 }
 
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock cell [$inst getName] has no output"
+}
+
 proc reaches_aon {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -246,7 +255,7 @@ proc reaches_aon {net} {
         if {[string match u_aon/* [plain [$inst getName]]]} {
             return 1
         }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_aon [[$inst findITerm Y] getNet]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_aon [output_net $inst]]} {
             return 1
         }
     }
@@ -266,7 +275,7 @@ foreach port {clk hclk} {
         } elseif {[string match u_core/* $name]} {
             set aon 0
         } else {
-            set aon [reaches_aon [[$inst findITerm Y] getNet]]
+            set aon [reaches_aon [output_net $inst]]
         }
         if {$aon != [inside_region $inst]} {
             if {[incr misplaced] <= 10} {
@@ -291,7 +300,7 @@ proc sinks_below {net} {
         }
         set inst [$iterm getInst]
         if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            lappend found {*}[sinks_below [[$inst findITerm Y] getNet]]
+            lappend found {*}[sinks_below [output_net $inst]]
         } else {
             lappend found $inst
         }
