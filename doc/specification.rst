@@ -459,6 +459,46 @@ Modes
   ``test_mode`` holds every clamp enable at 0, so the switched scan outputs
   pass in shift.
 
+Clock gating
+~~~~~~~~~~~~
+
+Held registers do not take their clock. Synthesis turns each enable that the
+RTL writes (``if (load) q <= d``) into an integrated clock gate, the kit's
+ICGx1 in RVT, in place of the hold multiplexer that an ASAP7 flip-flop
+without an enable pin would need. Pipeline stages that are idle on most cycles
+of the timetable load only while their valid is set, so they are held too:
+the lanes' dot, update and norm stages between jobs, the reflector's pivot
+path, front multiplier and v and w units outside the loop offsets that use
+them, the unloader's output words between writes and the output stream's
+returning tag.
+
+- A gate serves between 4 and 24 register bits that share one enable. An
+  ICGx1 takes 0.262 um^2, and the multiplexer that it replaces takes 0.087 to
+  0.131 um^2 a bit, so from four bits on a gate costs no more area than the
+  multiplexers. Counted on both supply pins (kit Liberty, TT), a held
+  flip-flop's clock pin takes about 1.2 fJ a cycle, a shut gate 0.35 fJ and
+  an open one 1.4 fJ, so two bits held half the time save at most 0.3 fJ a
+  cycle before the gate's enable toggles, and smaller groups keep their
+  multiplexers. The upper bound is one leaf cluster of the clock tree (24
+  sinks).
+- The test enable of every gate is ``scan_en``, so shift opens every gate.
+  The scan step joins the gates that synthesis makes to the scan enable of
+  their domain.
+- The detector skid and port registers load under ``det_ready``, which
+  arrives 578 ps into the cycle. A gate's enable has to settle before the
+  gate's own clock edge, which comes earlier in the tree than the
+  registers', so these keep their multiplexers. ``est_valid`` (360 ps)
+  reaches the enables of three gates of the input writer through one gate;
+  these meet their setup by about 180 ps at SS.
+- The clock tree treats each gate as a sink of its parent tree and balances
+  the gated branches against the others. Gates are placed by their
+  registers and are not copied: copies split a group into gates of one to
+  three flops, which cost more than they save, and cross the scan order.
+- A scan chain takes the flops behind one gate one after the other, so the
+  chain crosses between clock branches once a gate.
+
+The always-on registers on hclk and clk are gated by the same rules.
+
 
 Power intent
 ------------
@@ -852,3 +892,10 @@ requested just before a sleep whose drain timed out took the clamped counters (z
 register slave now takes a snapshot only while the sequencer holds isolation released, so
 such a request waits for the wake-up (review table, the sleep run). The RTL is frozen again
 at that commit.
+
+Release 1.1 changes the RTL for clock gating (Clock gating, above) in commits 1d5912a to
+48fd1dd: the idle pipeline stages of the lanes, the reflector, the unloader and the output
+stream load only while their valid is set. Each held value was checked against its readers,
+none of which reads it while its valid is low, so no port sees a change. The testbench,
+locked at release 1.0, passes every run on the changed RTL. The RTL is frozen again at
+48fd1dd.
