@@ -108,3 +108,12 @@ placed cells and macros over the core.
      - 2 edges by 2 tracks
      - 0 (sign-off)
      - 53.6%
+   * - 11 power breakdown of 1.0
+     - 6ec66d7
+     - power analysis of the 1.0 layout
+     - +13.8 ps (sign-off)
+     - 0
+     - +6.1 ps (sign-off)
+     - 0
+     - 0
+     - 82.1 mW, 9,221 hold multiplexers in 1,132 um2
