@@ -499,6 +499,11 @@ returning tag.
 
 The always-on registers on hclk and clk are gated by the same rules.
 
+Release 1.1 adds two goals to the sign-off configuration. Power at the workload (TT) is at
+most 70 mW, 15% below release 1.0's 82.1 mW. Synthesis gives at most 105,195 cells: release
+1.0's 111,574, less the 9,221 hold multiplexers that its netlist holds (runs/11), plus the
+779 gates that synthesis adds, with 2% to spare.
+
 
 Power intent
 ------------

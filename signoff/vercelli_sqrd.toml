@@ -125,3 +125,15 @@ reason = "the register slave has no wait states and answers every transfer OKAY"
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every register is one 32-bit word at a word address, so the byte lanes, the size and the sequential bit of the transfer type are not needed, and no register field lies above bit 19"
+
+# RELEASE 1.1
+# Derived in the specification (Clock gating): power 15% below release 1.0's 82.1 mW, and
+# release 1.0's 111,574 cells less its 9,221 hold multiplexers plus the 779 clock gates of
+# synthesis, with 2% to spare.
+[[goal]]
+figure = "power_mw"
+max = 70
+
+[[goal]]
+figure = "synth_cells"
+max = 105195
