@@ -246,3 +246,72 @@ Later changes
        until then.
      - sleep (PERF_CTRL met by a zero timeout, request 0 to 5 hclk cycles
        after the data phase); ``iso_reset_change_idle``
+
+Clock gating (release 1.1)
+--------------------------
+
+The clock-gating change (specification, Clock gating) was reviewed the same way, against
+the trial layouts of runs/12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Hold from ``det_ready`` to ``det_valid`` read -16.0 ps at FF and to
+       ``det_data[62]`` -14.3 ps at SS after the ECO stage. The budgets'
+       reference pin, chosen when the constraints were read without wires,
+       stood 54 ps ahead of the registers' mean at FF, behind a gate near
+       the root.
+     - high
+     - The flow reads the constraints again once wires are estimated or
+       extracted, so the reference pin is chosen at the real mean.
+     - sign-off slack in every mode and corner
+   * - C2
+     - The outline sized for release 1.0's growth (1.115) gave 53.0% when
+       placed but 56.8% at the end with gate copies and 54.6% without,
+       against the 54% of the utilization check.
+     - medium
+     - Growth measured again on the gated layout (1.14, runs/12).
+     - floorplan check in CI, utilization check in ``make checks``
+   * - C3
+     - The tree builder made 2,103 copies of the 779 gates. 1,906 of the
+       2,882 gates then clocked one to three flops, which cost more than
+       they save, and the scan chains crossed clock branches 4,946 times
+       instead of 1,662.
+     - medium
+     - Gates are not copied.
+     - sign-off power; hold buffer count in the run record
+   * - C4
+     - The clock check stopped on a gate copy in the tree, which has no
+       output pin named Y.
+     - medium
+     - A clock cell's output is found by direction.
+     - ``make check-clocks``
+   * - C5
+     - ``est_valid`` (360 ps budget) reaches the enables of three input
+       writer gates through one gate, which the specification denied.
+     - low
+     - None needed: they meet setup by about 180 ps at SS. The
+       specification names them.
+     - sign-off slack (gating checks)
+   * - C6
+     - Clocked three buffers ahead, the detector clamp enables stood 86 ps
+       before the mean at SS, where the comment and the reason said 40.
+     - low
+     - Back to two buffers, where they stand about 47 ps ahead.
+     - own clock check, sign-off clocks
+   * - C7
+     - The clock-pin energies quoted for the group size did not match the
+       kit's Liberty under one convention; counted on both supply pins a
+       held flop takes 1.17 fJ a cycle, a shut gate 0.35 fJ, an open one
+       1.39 fJ, and two bits held half the time still save 0.3 fJ.
+     - low
+     - Figures restated. The floor of four bits rests on area, where a
+       gate equals four multiplexers.
+     - sign-off power
