@@ -1,10 +1,11 @@
 # OUTLINE
-# The 54% holds for the placed design. Scan flops, taps and repair buffers add 9.8% to the
-# synthesized cell and macro area by the end of placement, clock trees and hold buffers
-# another 1.0% (20,066 to 22,040 and 22,265 um2 in the second sign-off run); half a point
-# more allows for the longer wires of the larger outline.
+# The 54% holds for the placed design at the end of the flow. With clock gating, scan flops,
+# taps and repair buffers add 9.6% to the synthesized cell and macro area by the end of
+# placement, and the clock tree with its leaf buffers behind the gates and the hold buffers
+# another 3.4% (18,846 to 20,660 and 21,292 um2 in the first gated layout, runs/12); half a
+# point more allows for the longer wires of the larger outline.
 set core_utilization 0.54
-set placed_area_growth 1.115
+set placed_area_growth 1.14
 set core_aspect 1.5
 set core_margin 1.08
 
