@@ -625,79 +625,103 @@ to X while isolation is on, and checks that no port and no AON flop goes X.
 Size as built
 -------------
 
-The plan estimated about 48,000 cells at four lanes. Synthesis of the flow run
-on commit 9fdcf8c (RTL frozen at a1716f1) gives |CELLS| standard cells, 17,863
-of them registers, in |CELL_AREA| um^2, besides the ten SRAMs. The second whole
-sign-off run (commit 69807f1, same RTL and synthesis settings) recorded the
-same count. The one RTL change since (commit 1dfd196, see RTL freeze) adds 7
-cells to the register slave, so the final synthesis has 111,574.
+The plan estimated about 48,000 cells at four lanes. The table counts the synthesized
+netlists of both releases, standard cells only, besides the ten SRAMs, with each cell's
+Liberty area at the slow corner. ``scripts/unit_size.py`` prints it from a netlist.
 
-The netlist is flat below ``u_aon`` and ``u_core``. Registers keep their
-hierarchical names and are counted by name. Combinational cells have lost
-theirs, so each is counted with the units whose registers, ports or macros its
-fan-out reaches, in equal shares where it reaches several. Logic that feeds
-only the working banks is counted with ``bank_xbar`` and logic that feeds only
-the output banks with ``unloader``, so those two also hold the memory test's
-port multiplexers, which the figure of ``mbist_sw`` leaves out. Shares are
-rounded.
+- Release 1.0 is the release build (commit b227d85, RTL frozen at 1dfd196): 111,574 cells,
+  17,863 of them registers, in 15,618 um^2. The sign-off runs before the last RTL change
+  (commit 9fdcf8c, RTL frozen at a1716f1) synthesized |CELLS| cells, and that change in
+  the register slave (see RTL freeze) adds 7 cells to the always-on part.
+- Release 1.1 is synthesized from commit 505bf25 (RTL frozen at 48fd1dd): 96,093 cells,
+  17,875 of them registers, and 779 clock gates added by synthesis, in 14,399 um^2.
 
-=========================  =======  =========  ===========  ======
-unit                       cells    registers  um^2         plan
-=========================  =======  =========  ===========  ======
-``lane``, four             62,274   9,772      8,652        22,000
-``reflector``              28,694   4,468      4,165        10,000
-``loader``                 4,923    547        644          2,500
-``scheduler``              4,336    914        612          2,500
-``out_stream``             3,850    993        553          1,500
-``bank_xbar``              2,442    330        353          2,000
-``unloader``               1,752    329        232          1,500
-``mbist_sw``               580      28         61           1,500
-register file clock gates  152      0          16
-other switched logic       23       7          3
-switched part              109,025  17,388     15,290       43,500
-``in_writer``              842      169        114          700
-``ahb_slave``              808      196        113          1,500
-``power_seq``              238      42         30           200
-``mbist_aon``              237      21         27           600
-``iso_clamps``             274      0          24           300
-synchronizers              130      42         18
-other always-on logic      13       5          2
-always-on part             2,542    475        328          3,300
-total                      |CELLS|  17,863     |CELL_AREA|  46,800
-=========================  =======  =========  ===========  ======
+The netlist is flat below ``u_aon`` and ``u_core``. Registers and clock gates keep their
+hierarchical names and are counted by name, and a gate that synthesis adds counts with the
+unit of its registers. Cells of the clamp and synchronizer modules count in their own
+rows. Combinational cells have lost their names, so each is counted with the units whose
+registers, ports or macros its fan-out reaches, in equal shares where it reaches several.
+Each lane and each register file clock gate is a unit of its own here. An output port of
+``u_core`` or ``u_aon`` belongs to the unit whose function it carries (the loader's read
+port of the input banks to ``loader``, the drain request to ``power_seq``). Logic that
+feeds only the working banks is counted with ``bank_xbar`` and logic that feeds only the
+output banks with ``unloader``, so those two also hold the memory test's port
+multiplexers, which the figure of ``mbist_sw`` leaves out. Shares are rounded.
 
-Each lane is 15,501 to 15,690 cells with 2,443 registers, about 2.8 times the
-plan's 5,500. It carries two complex multipliers (one for dot products, one for
-updates), each of three 20 x 18 bit products, and four column buffers of four
-64-bit words, one for each kind of column and slot parity, which alone are
-1,024 registers. The 72-cycle static timetable needs both. With a single
-multiplier shared by dot products and updates and two buffers, no timetable
-of 72 cycles was found (runs/01); longer II values were not searched. The
-ASAP7 flip-flops have no enable, so every held register, buffers included,
-also costs a multiplexer.
+=========================  =======  ======  ======  ======  =========  =====  ======
+\                          release 1.0      release 1.1
+-------------------------  ---------------  --------------------------------  ------
+unit                       cells    um^2    cells   um^2    registers  gates  plan
+=========================  =======  ======  ======  ======  =========  =====  ======
+``lane``, four             62,274   8,652   51,863  7,876   9,784      432    22,000
+``reflector``              28,694   4,165   25,972  3,889   4,468      203    10,000
+``loader``                 4,923    644     4,525   614     547        12     2,500
+``scheduler``              4,336    612     3,900   573     914        30     2,500
+``out_stream``             3,850    553     2,749   482     993        68     1,500
+``bank_xbar``              2,441    353     2,453   356     330        0      2,000
+``unloader``               1,751    232     1,497   214     329        16     1,500
+``mbist_sw``               580      60      559     59      28         1      1,500
+register file clock gates  153      16      154     16      0          0
+other switched logic       23       3       24      3       7          0
+switched part              109,025  15,290  93,697  14,082  17,400     762    43,500
+``in_writer``              852      114     760     107     169        11     700
+``ahb_slave``              806      113     781     112     196        2      1,500
+``power_seq``              238      30      212     28      42         3      200
+``mbist_aon``              235      27      224     26      21         1      600
+``iso_clamps``             274      24      274     24      0          0      300
+synchronizers              130      18      130     18      42         0
+other always-on logic      13       2       14      2       5          0
+always-on part             2,549    329     2,396   317     475        17     3,300
+total                      111,574  15,618  96,093  14,399  17,875     779    46,800
+=========================  =======  ======  ======  ======  =========  =====  ======
 
-The reflector is 28,694 cells, about 2.9 times the plan's 10,000. It forms
-the exact numerics of the reflector section (normalization, inverse square
-root and reciprocal by table and Newton step, the scalings, each rounded and
-saturated as the model does) within the 28-cycle loop at 889 ps. That takes
-eight Booth multipliers (about 12,000 cells), shared over the 11-cycle spacing
-of loop starts, and a register at nearly every stage. It also keeps every
-slot's state between steps, the four column norms of 42 bits and the v and w
-words, which is about 1,860 of its 4,468 registers.
+The registers are those of release 1.1. Release 1.0 has three fewer in each lane (the dot
+stages' valid is three stages longer in release 1.1), so 9,772 in the lanes and 17,863 in
+all. The gates are those that synthesis adds. The nine gates of the RTL's wrappers (the
+switched clock root and the read and write clocks of the register files) are cells of
+their rows in both releases.
 
-The loader and scheduler are under twice their estimates. ``out_stream`` is
-2.6 times its own, because it holds the layer order of both output banks in
-512 registers and a skid of three beats (318) besides its port registers. The
-always-on part is below its estimate.
+Each lane of release 1.0 is 15,501 to 15,690 cells with 2,443 registers, about 2.8 times
+the plan's 5,500. It carries two complex multipliers (one for dot products, one for
+updates), each of three 20 x 18 bit products, and four column buffers of four 64-bit
+words, one for each kind of column and slot parity, which alone are 1,024 registers. The
+72-cycle static timetable needs both. With a single multiplier shared by dot products and
+updates and two buffers, no timetable of 72 cycles was found (runs/01); longer II values
+were not searched. The ASAP7 flip-flops have no enable, so in release 1.0 every held
+register, buffers included, also costs a multiplexer. Release 1.1 gates the held registers
+instead. In the lanes 432 gates serve the column buffers and the dot, update and norm
+stages, and a lane comes to 12,943 to 12,993 cells with 2,446 registers, about 2.4 times
+the plan.
 
-The locked limits set ``cells`` = 96,000 and describe it as twice the planned
-48,000. The sign-off command reads that setting as the planned count, and its
-size check passes a synthesized netlist of up to 1.5 times it (limit
-``size_ratio``), 144,000 cells. |CELLS| cells lie 16% above the 96,000
-setting, so the check passes on that ratio, not on the setting itself. Against
-the plan's 48,000 the design is 2.3 times as large, and ``signoff/pending``
-keeps that open as ``plan_cells``. The design is neither reduced nor padded to
-meet the estimate, and area recovery is left until after the release.
+Across the design, the 779 gates of release 1.1 serve 15,398 register bits. Counted as in
+runs/11, the cells that feed a register's own value back fall from 9,221 to 863, and 440
+of those are in ``out_stream``, whose detector skid and port registers keep their
+multiplexers (Clock gating, above). Release 1.1 is 15,481 cells smaller than release 1.0,
+more than the multiplexers alone, and stays well under its goal of 105,195 cells.
+
+The reflector of release 1.0 is 28,694 cells, about 2.9 times the plan's 10,000. It forms
+the exact numerics of the reflector section (normalization, inverse square root and
+reciprocal by table and Newton step, the scalings, each rounded and saturated as the model
+does) within the 28-cycle loop at 889 ps. That takes eight Booth multipliers (about 12,000
+cells), shared over the 11-cycle spacing of loop starts, and a register at nearly every
+stage. It also keeps every slot's state between steps, the four column norms of 42 bits
+and the v and w words, which is about 1,860 of its 4,468 registers. In release 1.1, 203
+gates hold the slot state and, outside the loop offsets that use them, the pivot path, the
+multipliers and the v and w units. It comes to 25,972 cells.
+
+The loader and scheduler are under twice their estimates. ``out_stream`` is 2.6 times its
+own in release 1.0 and 1.8 times in release 1.1, because it holds the layer order of both
+output banks in 512 registers and a skid of three beats (318) besides its port registers.
+The always-on part is below its estimate.
+
+The locked limits set ``cells`` = 96,000 and describe it as twice the planned 48,000. The
+sign-off command reads that setting as the planned count, and its size check passes a
+synthesized netlist of up to 1.5 times it (limit ``size_ratio``), 144,000 cells. |CELLS|
+cells lie 16% above the 96,000 setting, so the check passes on that ratio, not on the
+setting itself. Release 1.1's 96,093 cells lie 0.1% above it. Against the plan's 48,000
+the design is 2.3 times as large in release 1.0 and 2.0 times in release 1.1, for the
+reasons given by unit above. The design is neither reduced nor padded to meet the
+estimate.
 
 
 Floorplan
