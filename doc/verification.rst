@@ -306,3 +306,37 @@ Three survivors have no test, each for the reason given:
   the 16-bit outputs. 4,000 random and diagonal channels run against the mutant showed no
   difference, and a directed tone needs the multiplier's internal sums, which the model does
   not compute. No vector case was added for these two.
+
+Release 1.1
+-----------
+
+The testbench is locked at release 1.0 and did not change. The RTL of release 1.1 holds its
+idle pipeline stages (specification, Clock gating), and the same sign-off groups on it
+(``--only lock,design,bench,coverage,mutants`` on commit 505bf25) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - mutants over all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants in control logic
+     - 19 of 20
+     - 20 of 20
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.1%, 98.6%
+
+The command draws its mutants anew from the changed RTL. Two survive:
+
+- The clear of DROP_COUNT bit 14 (``hwdata[14]`` inverted in the register slave's write of
+  the kept count), the same fault as release 1.0's survivor, for the same reason.
+- Bit 58 of the second carry-save row of the reflector's front multiplier held at 0 where
+  the row loads (``refl_mac``). The cause was not analysed beyond the command's line, and no
+  test was added, since the bench is locked in this release.
+
+No survivor forces a clock gate's enable on. Such a mutant would change power and no
+function, and would be listed here with that reason.
