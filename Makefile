@@ -68,8 +68,10 @@ place: $(BUILD)/place/place.odb
 equiv: $(BUILD)/place/place.odb
 	$(EQUIV) $(BUILD)/place/$(TOP).v $(BUILD)/equiv $(RTL)
 
+EARLY_JOBS ?= 5
+
 early: $(BUILD)/place/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def
+	signoff run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(BUILD)/place/place.def
 
 check: $(BUILD)/place/place.odb
 	DEF=$(BUILD)/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -80,39 +82,98 @@ bumps: $(BUILD)/pdn/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/pdn/pdn.def signoff/bumps.toml
 
 # BENCH
-# Verilator, as sign-off builds it, with the kit's cell models for the cells in the RTL. The
-# checker of the isolation crossings is bound inside the design, which sign-off's bench may
-# not do, so it is built here alone and is active in every run.
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=
+# Verilator with the defines of sign-off's bench and the kit's cell models for the cells in
+# the RTL. The checker of the isolation crossings is bound inside the design, which sign-off's
+# bench may not do, so it is built here alone and is active in every run.
+# The bench is compiled without optimization. Its main initial block becomes a single
+# coroutine of about 78,000 lines of C++, which takes five minutes to compile at -O1 and
+# under one at -O0, and the twelve runs then take about 30 s in all.
+BENCH_JOBS ?= 2
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	--build-jobs $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 CHECKERS := tb/iso_crossing_check.sv
 
 $(BUILD)/bench/V$(BENCH_TOP): $(RTL) $(BENCH_FILES) $(CHECKERS)
 	@mkdir -p $(BUILD)/bench
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BUILD)/bench $(CELL_MODELS) $(RTL) $(BENCH_FILES) $(CHECKERS) > $(BUILD)/bench/build.log 2>&1 || (tail -20 $(BUILD)/bench/build.log; exit 1)
 
-# Each run takes its whole entry of design.json; a run is named after its test.
-bench: $(BUILD)/bench/V$(BENCH_TOP)
-	@for run in $(RUNS); do \
-		args=$$(echo $$run | tr ',' ' '); \
-		test=$$(echo $$run | sed -e 's/^+test=//' -e 's/,.*//'); \
-		$(BUILD)/bench/V$(BENCH_TOP) $$args +period_ns=0.889 > $(BUILD)/bench/$$test.log 2>&1; \
-		echo "$$test: $$(grep -E '^(BENCH|FIGURE)' $(BUILD)/bench/$$test.log | tr '\n' ' ')"; \
-		grep -q '^BENCH PASS' $(BUILD)/bench/$$test.log || exit 1; \
-		! grep -q -E '%Error|Assertion failed' $(BUILD)/bench/$$test.log || exit 1; \
-	done
+# Each run takes its whole entry of design.json and is named after its test, so that
+# make -j runs them side by side.
+comma := ,
+bench_name = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
+bench_args = $(subst $(comma), ,$(filter +test=$(1) +test=$(1)$(comma)%,$(RUNS)))
+
+bench: $(foreach run,$(RUNS),bench-$(call bench_name,$(run)))
+
+bench-%: $(BUILD)/bench/V$(BENCH_TOP)
+	@$(BUILD)/bench/V$(BENCH_TOP) $(call bench_args,$*) +period_ns=0.889 > $(BUILD)/bench/$*.log 2>&1; \
+	echo "$*: $$(grep -E '^(BENCH|FIGURE)' $(BUILD)/bench/$*.log | tr '\n' ' ')"; \
+	grep -q '^BENCH PASS' $(BUILD)/bench/$*.log && ! grep -q -E '%Error|Assertion failed' $(BUILD)/bench/$*.log
 
 # Four-state simulation of one run; TEST picks it.
 sim:
 	$(SIM) -DFUNCTIONAL $(CELL_MODELS) $(RTL) $(BENCH_FILES) $(CHECKERS) +test=$(TEST) +period_ns=0.889
 
 # CONTINUOUS INTEGRATION
+# The parts run side by side, each with its output in build/ci/PART.log, and make ci fails
+# when any of them fails, after printing the end of that part's log. Sign-off's checks of the
+# sources and the bench share nothing with the flow, so they start with it. Early sign-off is
+# the longest part and starts as soon as placement is done. Equivalence and the floorplan
+# check also wait for sign-off's checks of the sources, so that at most eight threads run at
+# once (the flow and equivalence take four each, sign-off's checks of the sources three, the
+# bench one and early sign-off five).
+CI_DIR := build/ci
+CI_SIGNOFF_JOBS ?= 3
+CI_BENCH_JOBS ?= 1
+CI_PARTS := sources bench place early equiv check
+SOURCE_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+
+# Runs one part with its output in its own log, and notes the result and the seconds taken.
+define ci_part
+	@start=$$(date +%s); \
+	if { $(2); } > $(CI_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_DIR)/$(1).result; \
+	echo "CI $(1): $$result in $$seconds s"
+endef
+
+# The parts after placement read the placed design and must not rebuild it, so their own
+# make takes it as it is; without a placed design they fail at once.
+placed = { grep -q '^passed' $(CI_DIR)/place.result || { echo "placement failed, so this part did not run"; false; }; }
+after_place = $(MAKE) --no-print-directory -o $(BUILD)/place/place.odb
+
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) bench
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS))
+	@failed=0; \
+	for part in $(CI_PARTS); do \
+		if ! grep -q '^passed' $(CI_DIR)/$$part.result 2> /dev/null; then \
+			failed=1; \
+			echo; echo "CI $$part failed, end of $(CI_DIR)/$$part.log:"; \
+			tail -40 $(CI_DIR)/$$part.log; \
+		fi; \
+	done; \
+	exit $$failed
+
+ci-sources:
+	$(call ci_part,sources,signoff run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(SOURCE_CHECKS) --out build/signoff-ci)
+
+ci-bench:
+	$(call ci_part,bench,$(MAKE) --no-print-directory -k -j $(CI_BENCH_JOBS) bench BENCH_JOBS=$(CI_BENCH_JOBS))
+
+ci-place:
+	$(call ci_part,place,$(MAKE) --no-print-directory place)
+
+ci-early: ci-place
+	$(call ci_part,early,$(placed) && $(after_place) early)
+
+ci-equiv: ci-place ci-sources
+	$(call ci_part,equiv,$(placed) && $(after_place) equiv)
+
+ci-check: ci-place ci-sources
+	$(call ci_part,check,$(placed) && $(after_place) check)
 
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks on the final views, every check of the
