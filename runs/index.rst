@@ -117,3 +117,12 @@ placed cells and macros over the core.
      - 0
      - 0
      - 82.1 mW, 9,221 hold multiplexers in 1,132 um2
+   * - 12 first gated layouts
+     - 39ca68c
+     - six trial layouts, power on three
+     - +5.4 ps (flow, build 6)
+     - 0
+     - +3.3 ps (flow, build 6)
+     - 6 edges by 6 tracks
+     - 0
+     - 51.8% placed, 53.2% final
