@@ -19,7 +19,9 @@ proc in_aon_region {inst} {
 
 # Cells that placement and repair add join no group. A new cell joins PD_AON when it drives an
 # always-on pin, so that no switched cell drives the always-on domain; the rest stay switched.
-# The data pin of a clamp is the exception: it is there to take a switched signal.
+# The data pin of a clamp is the exception: it is there to take a switched signal. The name
+# does not decide: the tree builder names the switched clock's buffers after the always-on
+# gate that drives them, and 104 of them in the pocket drew 1.7 mW from VDD_AON.
 proc assign_new_cells {} {
     set block [ord::get_db_block]
     set group [$block findGroup PD_AON]
@@ -31,7 +33,7 @@ proc assign_new_cells {} {
             if {[$inst getGroup] ne "NULL" || [string match u_core/* [$inst getName]] || [[$inst getMaster] isBlock]} {
                 continue
             }
-            if {[string match u_aon/* [$inst getName]] || [drives_aon $inst $group]} {
+            if {[drives_aon $inst $group]} {
                 $group addInst $inst
                 incr added
             }

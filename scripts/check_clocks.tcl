@@ -252,28 +252,30 @@ proc reaches_aon {net} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[string match u_aon/* [plain [$inst getName]]]} {
-            return 1
-        }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_aon [output_net $inst]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[reaches_aon [output_net $inst]]} {
+                return 1
+            }
+        } elseif {[string match u_aon/* [plain [$inst getName]]]} {
             return 1
         }
     }
     return 0
 }
 
-# A cell of the tree is always-on when its name says so or, for a buffer, when it clocks
-# anything always-on.
+# A clock gate belongs to the domain of its module. A buffer is always-on when it clocks
+# anything always-on, whatever its name, since the tree builder names buffers after their
+# driver.
 set misplaced 0
 set tree_count 0
 foreach port {clk hclk} {
     foreach inst [tree_cells [[$block findBTerm $port] getNet]] {
         incr tree_count
         set name [plain [$inst getName]]
-        if {[string match u_aon/* $name]} {
-            set aon 1
-        } elseif {[string match u_core/* $name]} {
+        if {[string match u_core/* $name]} {
             set aon 0
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set aon [string match u_aon/* $name]
         } else {
             set aon [reaches_aon [output_net $inst]]
         }
