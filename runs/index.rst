@@ -126,3 +126,12 @@ placed cells and macros over the core.
      - 6 edges by 6 tracks
      - 0
      - 51.8% placed, 53.2% final
+   * - 13 first record run of 1.1
+     - 133fc5e
+     - sign-off, FAIL (VDD_AON drop 2.85%)
+     - +8.4 ps
+     - 0
+     - +2.3 ps
+     - 6 edges by 6 tracks
+     - 0 (sign-off)
+     - 53.2%
