@@ -214,9 +214,29 @@ if {[llength $iso_pins] == 0} {
     fail "no isolation register found"
 }
 set_case_analysis 0 $iso_pins
-set_case_analysis 0 [outputs $aon_gates]
+# The gate is shut by its enables. Case analysis on its output, a clock pin, stopped the
+# power analysis with a crash once the switched tree held other gates.
+set gate_enables [get_pins -of_objects $aon_gates -filter "name == ENA || name == SE"]
+set_case_analysis 0 $gate_enables
 
 set data_density [density 0.1 $fabric_period]
+
+# Gated clocks are given their activity, since the power analysis crashed when it derived
+# them through the gates of this layout. Switched gates have no supply. The always-on gates
+# are taken as open every cycle of their clock, an upper bound: those of the input writer
+# and the input BIST are on clk, those of the register slave and the sequencer on hclk.
+foreach gate $clock_gates {
+    set name [get_full_name $gate]
+    if {$gate in $aon_gates || $on_rail($gate) ne "VDD_AON"} {
+        set_power_activity -pins [outputs $gate] -density 0
+    } elseif {[string match u_aon/u_writer/* $name] || [string match u_aon/u_mbist/* $name]} {
+        set_power_activity -pins [outputs $gate] -density [density 2 $core_period]
+    } elseif {[string match u_aon/u_ahb/* $name] || [string match u_aon/u_power/* $name]} {
+        set_power_activity -pins [outputs $gate] -density [density 2 $fabric_period]
+    } else {
+        fail "always-on clock gate $name on no known clock"
+    }
+}
 set aon_flops [on VDD_AON $flops]
 set_power_activity -pins [outputs $flops] -density 0
 set_power_activity -pins [outputs $aon_flops] -density $data_density
@@ -232,8 +252,9 @@ set ranked [lsort -real -decreasing -index 1 [lmap cell [on VDD_AON $cells] {lis
 report_power -instances [lmap entry [lrange $ranked 0 5] {lindex $entry 0}]
 
 unset_power_activity -pins [outputs $flops]
+unset_power_activity -pins [outputs $clock_gates]
 unset_power_activity -input_ports $inputs
-unset_case_analysis [concat $iso_pins [outputs $aon_gates]]
+unset_case_analysis [concat $iso_pins $gate_enables]
 unset_case_analysis [get_ports {scan_en test_mode}]
 delete_clock [all_clocks]
 
