@@ -108,6 +108,7 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # flops, which cost more at their clock pins than they save, and undo the scan order.
 clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters
 assign_new_cells
+release_switched_clock_cells
 
 # MACRO CLOCK PINS BACK
 # An SRAM clock pin loads as much as fifty flops, so each takes a buffer of its own beside

@@ -43,6 +43,30 @@ proc assign_new_cells {} {
     puts "DOMAINS $total new cells joined PD_AON"
 }
 
+# The tree builder puts the buffers below a gate into the gate's fence, so the switched clock's
+# upper tree would stand in the pocket on VDD_AON. Tree buffers that clock nothing always-on
+# leave the fence, leaves first, and the next legalization moves them out.
+proc release_switched_clock_cells {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup PD_AON]
+    set total 0
+    set released 1
+    while {$released} {
+        set released 0
+        foreach inst [$group getInsts] {
+            if {![string match *clkbuf* [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {![drives_aon $inst $group]} {
+                $group removeInst $inst
+                incr released
+            }
+        }
+        incr total $released
+    }
+    puts "DOMAINS $total switched clock buffers left PD_AON"
+}
+
 proc drives_aon {inst group} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
