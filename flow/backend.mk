@@ -3,7 +3,7 @@ ROUTE_SETTINGS := flow/settings/route.tcl
 FINAL := $(BUILD)/final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks gate-timing gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -69,6 +69,11 @@ GATE := $(BUILD)/gate
 
 check-slvt:
 	DEF=$(CHECK_DEF) NETLIST=$(NETLIST) openroad -exit -no_init scripts/check_slvt.tcl
+
+# Slack of the clock gates' enables and of det_ready into the detector skid, in the router's
+# timing of the final layout, for the run records.
+gate-timing:
+	BUILD=$(BUILD) $(PNR) scripts/report_gate_timing.tcl
 
 check-utilization:
 	DEF=$(CHECK_DEF) openroad -exit -no_init scripts/check_utilization.tcl
