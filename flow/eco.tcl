@@ -55,8 +55,14 @@ foreach corner $corners {
 # WHAT FAILS
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+# The timer judges no slew on the nets that case analysis holds, but sign-off does, in every
+# mode, so the held test inputs are freed for this report. Their tree (26 scan enable pins at
+# 0.40 ns, runs/14) passed the last repair of routing on estimated wires.
+unset_case_analysis [get_ports $held_ports]
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set_case_analysis 0 [get_ports $held_ports]
 set electrical [string trim $electrical]
+puts "ECO electrical violations: [expr {$electrical eq "" ? "none" : [llength [regexp -all -inline {\(VIOLATED\)} $electrical]]}]"
 puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # PORTS WITHOUT A BUFFER
@@ -102,7 +108,11 @@ foreach bterm $bare_ports {
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name port_buffer
 }
+# The held test inputs are freed for the design repair too, since it passes over their tree
+# below the port's own net otherwise.
+unset_case_analysis [get_ports $held_ports]
 repair_design -slew_margin $slew_margin -case_ports
+set_case_analysis 0 [get_ports $held_ports]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells
