@@ -135,3 +135,12 @@ placed cells and macros over the core.
      - 6 edges by 6 tracks
      - 0 (sign-off)
      - 53.2%
+   * - 14 second record run of 1.1
+     - 84e8ad0
+     - sign-off, FAIL (scan enable slew), stopped after the drop analysis
+     - +5.9 ps (flow)
+     - 0
+     - +2.1 ps (flow)
+     - 
+     - 
+     - 53.3%
