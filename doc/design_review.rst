@@ -294,10 +294,10 @@ the trial layouts of runs/12.
      - A clock cell's output is found by direction.
      - ``make check-clocks``
    * - C5
-     - ``est_valid`` (360 ps budget) reaches the enables of three input
+     - ``est_valid`` (360 ps budget) reaches the enables of four input
        writer gates through one gate, which the specification denied.
      - low
-     - None needed: they meet setup by about 180 ps at SS. The
+     - None needed: they meet setup by about 140 ps at SS. The
        specification names them.
      - sign-off slack (gating checks)
    * - C6

@@ -11,8 +11,8 @@ specified in the interface document, the behaviour in the specification.
 
 Figures that rest on the SRAMs' typical-only views or on the bump map are
 marked as estimates. Pin positions, power, drop, bump currents and clock
-figures are those of the final layout, from the closing run (runs/10, commit
-b227d85).
+figures are those of the layout of release 1.1 from its closing run (runs/15,
+commit 0b02221).
 
 
 Outline and pins
@@ -32,18 +32,18 @@ height and east pins within the lowest 20 um of the core.
 ==============  =========================================  ====  =====  ======  ===============
 interface       ports                                      pins  edge   layers  from south, um
 ==============  =========================================  ====  =====  ======  ===============
-estimator       ``est_*``                                  84    west   M4, M6  27.9 to 54.0
-AHB             ``h*`` except ``hclk``                     87    west   M4, M6  1.7 to 54.6
-power           ``pwr_sleep_req``, ``pwr_sleep_ack``       2     west   M4      1.8 to 2.9
-clocks          ``clk``                                    1     west   M4      35.9
-\               ``hclk``                                   1     west   M4      2.6
-reset           ``rst_n``                                  1     west   M6      1.6
+estimator       ``est_*``                                  84    west   M4, M6  26.5 to 53.9
+AHB             ``h*`` except ``hclk``                     87    west   M4, M6  1.7 to 54.7
+power           ``pwr_sleep_req``, ``pwr_sleep_ack``       2     west   M4      7.5 to 12.2
+clocks          ``clk``                                    1     west   M4      24.8
+\               ``hclk``                                   1     west   M4      26.3
+reset           ``rst_n``                                  1     west   M4      5.7
 test            ``scan_*``, ``test_mode``                  22    west   M4, M6  1.2 to 55.1
-detector        ``det_*``                                  108   east   M4, M6  9.9 to 19.6
+detector        ``det_*``                                  108   east   M4, M6  10.9 to 20.5
 ==============  =========================================  ====  =====  ======  ===============
 
-The west edge holds 198 pins (115 on M4, 83 on M6) and the east edge 108 (60
-on M4, 48 on M6). The detector takes 578 ps of the cycle outside the block,
+The west edge holds 198 pins (120 on M4, 78 on M6) and the east edge 108 (57
+on M4, 51 on M6). The detector takes 578 ps of the cycle outside the block,
 so it should sit against the east edge.
 
 
@@ -60,21 +60,21 @@ rows, with VDD_AON and VSS on the south row. The columns stand at these x
 positions (um):
 
 =====  ========  =======  =======  =======  =======  =======  =======
-row    y, um     25.82    65.82    105.82   145.82   185.82   225.82
+row    y, um     23.39    63.39    103.39   143.39   183.39   223.39
 =====  ========  =======  =======  =======  =======  =======  =======
-4      144.24    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-3      104.24    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
-2      64.24     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-south  24.24     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
+4      142.62    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+3      102.62    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
+2      62.62     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+south  22.62     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
 =====  ========  =======  =======  =======  =======  =======  =======
 
 Every VDD_AON bump lands on VDD_AON metal. Each landing is a ladder of five
-M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 18.24 to
-30.24 um above the south edge, because M9 may be at most 2 um wide. The west
-landing (x from 19.73 to 32.23 um) lies over the pocket and joins its
-VDD_AON straps. The other two (x from 100.73 to 113.23 um and from 179.03 to
-191.53 um) lie over the switched region, and VDD_AON straps run from each down
-to the strip, three under the middle landing and two under the east one. The
+M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 16.62 to
+28.62 um above the south edge, because M9 may be at most 2 um wide. The west
+landing (x from 17.03 to 29.53 um) lies over the pocket and joins its
+VDD_AON straps. The other two (x from 98.03 to 110.53 um and from 176.33 to
+188.83 um) lie over the switched region, and VDD_AON straps run from each down
+to the strip, two under the middle landing and three under the east one. The
 LEF's VDD_AON pins include the landings and these straps.
 
 Mean current a bump, at 0.7 V (estimate):
@@ -82,9 +82,9 @@ Mean current a bump, at 0.7 V (estimate):
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      106.9        11.9       14.8
-VDD_AON  3      10.4         3.5        4.4
-VSS      12     117.3        9.8        12.2
+VDD_SW   9      68.7         7.6        9.5
+VDD_AON  3      10.1         3.4        4.2
+VSS      12     78.9         6.6        8.2
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -94,32 +94,41 @@ current flows in the pocket, under its one bump.
 Power by rail and mode
 ----------------------
 
-Power is at the typical corner on the testbench's workload, back-to-back
-tones at full rate (estimate):
+Power is at the typical corner (estimate). In func it is that of the
+testbench's workload, back-to-back tones at full rate:
 
-=======================  ========  ==========  ==========  ==================================
-mode                     VDD_SW    VDD_AON     VSS         source
-=======================  ========  ==========  ==========  ==================================
-func, workload           74.8 mW   7.3 mW      82.1 mW     the closing run
-func, 1.25 x workload    93.5 mW   9.1 mW      102.6 mW    the specification's drop condition
-func_swoff, VDD_SW off   0         about 7 mW  about 7 mW  expected, not measured
-shift                                                      not measured
-=======================  ========  ==========  ==========  ==================================
+=======================  ==============  =============  ===============  ==================================
+mode                     VDD_SW          VDD_AON        VSS              source
+=======================  ==============  =============  ===============  ==================================
+func, workload           48.1 mW         7.1 mW         55.2 mW          the record run
+func, 1.25 x workload    60.1 mW         8.9 mW         69.0 mW          the specification's drop condition
+func_swoff, VDD_SW off   0               7.4 mW         7.4 mW           estimate, layout of runs/13
+shift                    9.3 to 32.3 mW  1.1 to 1.2 mW  10.4 to 33.5 mW  estimate, layout of runs/13
+=======================  ==============  =============  ===============  ==================================
 
-Of the 82.1 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
-input SRAMs on VDD_AON. The block draws about 1.9 W/mm^2. In func_swoff the
-always-on part keeps both clocks and its input SRAMs, which are clocked every
-cycle, so we expect VDD_AON near its func figure.
+Of the 55.2 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
+input SRAMs on VDD_AON. The block draws about 1.4 W/mm^2.
 
-Static drop inside the block at the workload's power, from the closing run
+The func_swoff and shift rows come from the power analysis of the layout of
+runs/13 (``scripts/mode_power.tcl``), whose logic equals that of runs/15 but
+for where 104 buffers of the switched clock tree stand (on VDD_AON in
+runs/13). In func_swoff the switched clock stops at its gate, the always-on
+registers and the AHB inputs toggle 0.1 times an hclk cycle, the estimator is
+idle and every always-on clock gate is taken as open, so 6.3 mW of the 7.4 mW
+is the input SRAMs, which stay clocked. In shift both clocks run at 100 MHz
+with every clock gate open and every scan flop toggling 0.5 times a cycle. The
+range runs from logic without glitches up to the analysis's transition
+density, which counts glitches as if every gate input switched apart.
+
+Static drop inside the block at the workload's power, from the record run
 (estimate):
 
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   1.97%      13.8    2.46%           0.54% (3.8 mV)
-VDD_AON  1.20%      8.4     1.50%           1.50% (10.5 mV)
-VSS      1.75%      12.2    2.19%           0.81% (5.7 mV)
+VDD_SW   1.89%      13.2    2.36%           0.64% (4.5 mV)
+VDD_AON  1.46%      10.2    1.82%           1.18% (8.2 mV)
+VSS      1.53%      10.7    1.91%           1.09% (7.6 mV)
 =======  =========  ======  ==============  ==========================
 
 The specification allows 3% on each rail at 1.25 times the workload's power.
@@ -207,10 +216,10 @@ Clocks and timing views
 ==========  ========  ================  ======  ===============================  ========================
 clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS
 ==========  ========  ================  ======  ===============================  ========================
-``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    346 ps, 19.5 ps
+``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    390 ps, 22.8 ps
                                                 isolation, ``clk_sw`` gate
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   338 ps, 11.1 ps
-``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       181 ps, 9.2 ps
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   387 ps, 32.7 ps
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       200 ps, 4.4 ps
 ==========  ========  ================  ======  ===============================  ========================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
@@ -219,7 +228,7 @@ uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
 (0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
 from the project's clock check on the final layout. The isolation and
 reset-release registers of the detector clamps are left out of the ``clk``
-figures: they hang two buffers nearer the clock root, about 27 ps ahead of the
+figures: they hang two buffers nearer the clock root, about 52 ps ahead of the
 mean, so that their paths fit in the detector's 311 ps, and the sign-off
 configuration lists them as clocked apart.
 
@@ -247,7 +256,7 @@ the clock edge at the block's registers, and ``det_ready`` may arrive 578 ps
 after it. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
-the block's internal one, about 340 ps after the pin at SS.
+the block's internal one, about 390 ps after the pin at SS.
 
 ``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
 its own constraints and a Liberty view at each corner:
@@ -377,8 +386,8 @@ Estimates
 - The bump map is ours until the chip's is fixed. The drop and the currents
   a bump rest on it.
 - Currents a bump are rail currents spread evenly.
-- VDD_AON power in func_swoff is expected, not measured. Shift power is not
-  known.
+- Power in func_swoff and shift rests on assumed activity rather than a
+  simulation, and was taken on the layout of runs/13.
 
 
 What the chip must check

@@ -488,8 +488,8 @@ returning tag.
   arrives 578 ps into the cycle. A gate's enable has to settle before the
   gate's own clock edge, which comes earlier in the tree than the
   registers', so these keep their multiplexers. ``est_valid`` (360 ps)
-  reaches the enables of three gates of the input writer through one gate;
-  these meet their setup by about 180 ps at SS.
+  reaches the enables of four gates of the input writer, each through one
+  logic gate, and these meet their setup by about 140 ps at SS.
 - The clock tree treats each gate as a sink of its parent tree and balances
   the gated branches against the others. Gates are placed by their
   registers and are not copied: copies split a group into gates of one to
@@ -633,8 +633,9 @@ Liberty area at the slow corner. ``scripts/unit_size.py`` prints it from a netli
   17,863 of them registers, in 15,618 um^2. The sign-off runs before the last RTL change
   (commit 9fdcf8c, RTL frozen at a1716f1) synthesized |CELLS| cells, and that change in
   the register slave (see RTL freeze) adds 7 cells to the always-on part.
-- Release 1.1 is synthesized from commit 505bf25 (RTL frozen at 48fd1dd): 96,093 cells,
-  17,875 of them registers, and 779 clock gates added by synthesis, in 14,399 um^2.
+- Release 1.1 is the closing run's synthesis (runs/15, commit 0b02221, RTL frozen at
+  48fd1dd): 96,093 cells, 17,875 of them registers, and 779 clock gates added by
+  synthesis, in 14,399 um^2.
 
 The netlist is flat below ``u_aon`` and ``u_core``. Registers and clock gates keep their
 hierarchical names and are counted by name, and a gate that synthesis adds counts with the
@@ -733,19 +734,21 @@ plus the macros, over the core area. Fillers and decaps are not counted. The
 outline is sized from the synthesized netlist and what the flow adds to it:
 
 - The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
-  Synthesis gives |CELLS| cells of |CELL_AREA| um^2, so 20,066 um^2 in all.
-- In the second whole sign-off run (runs/06), scan flops, taps and repair
-  buffers added 9.8% by the end of placement (22,040 um^2), and clock trees
-  and hold buffers another 1.0% (22,265 um^2). We size for 11.5%, which
-  leaves half a point for the longer wires of the larger outline: 22,374 um^2.
-- The core area is that over 0.54, 41,433 um^2. Its height is rounded up to
+  Synthesis of release 1.1 gives 96,093 cells of 14,399 um^2, so 18,846 um^2
+  in all.
+- In the first gated layout (runs/12, build 5), scan flops, taps and repair
+  buffers added 9.6% by the end of placement (20,660 um^2), and the clock tree
+  with its leaf buffers behind the gates and the hold buffers another 3.4%
+  (21,292 um^2). We size for 14%, which leaves about a point of margin:
+  21,485 um^2.
+- The core area is that over 0.54, 39,787 um^2. Its height is rounded up to
   whole 0.27 um rows and its width to whole 0.054 um sites at 1.5:1: the core
   is |CORE_W| x |CORE_H| um.
 - A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
   |DIE_AREA| um^2, within the 42,500 um^2 of the specification's limits.
 
-The closing run (runs/10) placed the design at 52.9% of that core, and the final
-layout, with clock trees, hold buffers and routing, is at 53.6% (22,250 um^2).
+The closing run of release 1.1 (runs/15) placed the design at 51.8% of that core, and the
+final layout, with clock trees, hold buffers and routing, is at 53.3% (21,267 um^2).
 The floorplan check in CI fails a placed design above 54% or more than four
 points below it, and the final layout is held to the same band.
 
@@ -807,8 +810,10 @@ Power and bumps
 The plan estimated 50 mW on VDD_SW and 8 mW on VDD_AON. The first whole sign-off run
 (runs/05) measured 83.3 mW at the typical corner on the workload, of which 7.1 mW is on
 VDD_AON (6.3 mW of it in the two input SRAMs) and 76.2 mW on VDD_SW (29 mW in the ten
-SRAMs). The logic is larger than planned (see Size as built), so the switched rail takes
-half again the plan's figure.
+SRAMs). The logic is larger than planned (see Size as built), so in release 1.0 the switched
+rail took half again the plan's figure. Release 1.1 gates the clocks of held registers (see
+Clock gating), and its closing run (runs/15) measured 55.2 mW, 48.1 mW of it on VDD_SW and
+7.1 mW on VDD_AON, so both rails are within the plan's figures.
 
 The specification allows 3% of static drop at 1.25 times the power of back-to-back
 full-rate decomposition. Static drop scales with current, so that is 2.4% at the workload's
@@ -823,22 +828,22 @@ activity (``power/instances.tsv`` of the run), and adds ``power.macro_mw`` to ev
 of a macro where that is set. The kit's views are typical only, so these figures are
 estimates too. Most of each macro's power is the internal power of its clock, so the output
 SRAMs, which are read and written only a few words a tone, draw nearly as much as the input
-buffers. In the run of runs/07 every instance is at or above its estimate, and the closing
-run (runs/10) gives the same figures within 0.005 mW:
+buffers. In the closing run of release 1.1 (runs/15) every instance is at or above its
+estimate, within 0.005 mW of the figures of release 1.0 (runs/10):
 
 ==========================  ====================  ===========  ========  =========
 instance                    macro                 Liberty, mW  estimate  shortfall
 ==========================  ====================  ===========  ========  =========
-``u_aon/u_inbuf0``          fakeram_256x64        3.157        3         none
+``u_aon/u_inbuf0``          fakeram_256x64        3.158        3         none
 ``u_aon/u_inbuf1``          fakeram_256x64        3.156        3         none
 ``u_core/u_qbuf0``          fakeram_256x64        3.152        3         none
 ``u_core/u_qbuf1``          fakeram_256x64        3.147        3         none
 ``u_core/u_rbuf0``          fakeram7_256x32       3.149        3         none
 ``u_core/u_rbuf1``          fakeram7_256x32       3.147        3         none
-``u_core/u_work0``          fakeregfile_64x64     2.520        2         none
-``u_core/u_work1``          fakeregfile_64x64     2.505        2         none
-``u_core/u_work2``          fakeregfile_64x64     2.499        2         none
-``u_core/u_work3``          fakeregfile_64x64     2.496        2         none
+``u_core/u_work0``          fakeregfile_64x64     2.516        2         none
+``u_core/u_work1``          fakeregfile_64x64     2.502        2         none
+``u_core/u_work2``          fakeregfile_64x64     2.498        2         none
+``u_core/u_work3``          fakeregfile_64x64     2.493        2         none
 ==========================  ====================  ===========  ========  =========
 
 No macro power is added, because the largest shortfall of every macro is zero. The rails
@@ -850,8 +855,8 @@ Bumps
 ~~~~~
 
 Bumps stand at a 40 um pitch, centred on the die, as many as lie 10 um inside its edge: six
-columns and four rows on the |DIE_W| x |DIE_H| um die, the first column at x = 25.82 um and
-the south row at y = 24.24 um. The south row alternates VDD_AON and VSS, and the rows above
+columns and four rows on the |DIE_W| x |DIE_H| um die, the first column at x = 23.39 um and
+the south row at y = 22.62 um. The south row alternates VDD_AON and VSS, and the rows above
 alternate VDD_SW and VSS in a checkerboard. This is an estimate until the chip's bump map is
 fixed. ``scripts/bump_sources.py`` holds the map. It gives the power grid the VDD_AON bump
 positions, and writes each bump's feed point into the sign-off configuration: the point of
@@ -867,15 +872,15 @@ row     bumps, west to east                         count
 south   VDD_AON, VSS, VDD_AON, VSS, VDD_AON, VSS    3 VDD_AON, 3 VSS
 ======  ==========================================  ========================
 
-The closing run (runs/10) measured 82.1 mW on the workload at the typical corner, 74.8 mW
-of it on VDD_SW and 7.3 mW on VDD_AON:
+The closing run of release 1.1 (runs/15) measured 55.2 mW on the workload at the typical
+corner, 48.1 mW of it on VDD_SW and 7.1 mW on VDD_AON:
 
 =======  =====  ==============  ================  ===================
 rail     bumps  mW (measured)   mW a bump 1.25x   mA a bump at 0.7 V
 =======  =====  ==============  ================  ===================
-VDD_SW   9      74.8            10.4              14.8
-VDD_AON  3      7.3             3.0               4.3
-VSS      12     82.1            8.6               12.2
+VDD_SW   9      48.1            6.7               9.5
+VDD_AON  3      7.1             3.0               4.2
+VSS      12     55.2            5.8               8.2
 =======  =====  ==============  ================  ===================
 
 The mesh on M8 and M9 is a strap of 1.7 um every 5.4 um for each net, 31% of each layer,
@@ -889,7 +894,7 @@ Each VDD_AON bump lands on M9 under its pad, taken as 12 x 12 um. M9 may be at m
 wide, so a landing is a ladder: every M9 strap under the pad turns VDD_AON over the pad's
 height, and a 1.7 um bar joins them at each end, 12.5 um wide and 12 um tall. The
 first landing lies over the pocket and joins its own VDD_AON straps. The other two lie over
-the switched region, from y = 18.24 um, about 12 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
+the switched region, from y = 16.62 um, about 10 um above the strip: there the VDD_SW straps under the pad stay VDD_AON from the
 strip's grid up to the landing, two or three straps of 1.7 um a landing. The switched grid's M9 and
 its M8 to M9 vias keep the mesh spacing of 1 um from the landing and from these straps. The
 VSS straps through the pad are cut around it, and the M8 straps of both other nets pass
@@ -898,14 +903,14 @@ map, and draws the grid's M9 pins again from the metal that is left, so the LEF'
 pins include the landings and the straps. A first landing drawn as one 12 um square broke
 the kit's maximum width of M9 (runs/07).
 
-In the closing run (runs/10) VDD_AON dropped 1.20% (8.4 mV), at the clock buffer of an input
-SRAM at the top of the pocket (22.4, 50.5), against 1.06% in runs/06, whose feed points
-stood on the straps, and 0.56% in runs/07, whose landings were solid squares that the deck
-rejects. Along the strip, the cells under the two landings over the switched region lie
-within 0.8 mV of the supply, so the strap from each landing down to the strip adds about
-0.1% there. The strip's own worst point, 4.0 mV at its west end, is fed from the pocket.
-VDD_SW dropped 1.97% and VSS 1.75% in the same run, both within the 2.4% that sign-off
-holds.
+In the closing run of release 1.1 (runs/15) VDD_AON dropped 1.46% (10.2 mV), at the input
+SRAM ``u_aon/u_inbuf1`` in the pocket (44.7, 29.7), against 1.20% in release 1.0 (runs/10),
+1.06% in runs/06, whose feed points stood on the straps, and 0.56% in runs/07, whose
+landings were solid squares that the deck rejects. Along the strip, the cells under the two
+landings over the switched region lie within 1.2 mV of the supply, so the strap from each
+landing down to the strip adds about 0.2% there. The strip's own worst point, 5.8 mV at its
+west end, is fed from the pocket. VDD_SW dropped 1.89% and VSS 1.53% in the same run, both
+within the 2.4% that sign-off holds.
 
 RTL freeze
 ----------
