@@ -144,3 +144,12 @@ placed cells and macros over the core.
      - 
      - 
      - 53.3%
+   * - 15 closing run of 1.1
+     - 0b02221
+     - sign-off PASS (record written); release run not made
+     - +10.3 ps
+     - 0
+     - +2.6 ps
+     - 6 edges by 6 tracks
+     - 0 (sign-off)
+     - 53.3%
