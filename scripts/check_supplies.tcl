@@ -17,8 +17,9 @@ while {[gets $input line] >= 0} {
     if {![string match {*);*} $line]} continue
 
     # Cells outside both units (port, clock and repair buffers, taps, fillers) follow their
-    # region and are only counted.
-    if {[string match u_aon/* $instance]} {
+    # region and are only counted. The tree builder names the switched clock's buffers after
+    # the always-on root gate (u_aon/clkbuf_*), so those count as clock buffers.
+    if {[string match u_aon/* $instance] && ![string match u_aon/clkbuf_* $instance]} {
         set group always-on
         set expected VDD_AON
     } elseif {[string match u_core/* $instance]} {
