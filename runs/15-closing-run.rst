@@ -6,7 +6,11 @@ Run: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in a clean clone of
 checks`` 2, and every own check passed. The make command was then stopped by mistake two
 minutes into the sign-off run, so the sign-off step was started again by hand on the same
 build, with the same flags (``signoff run signoff/vercelli_sqrd.toml -j 12 --record``), and
-the hand-off folder after it (``make handoff``). The sign-off run took 53 minutes and gave ``SIGNOFF PASS`` with 28 checks passed.
+the hand-off folder after it (``make handoff``). The hand-off's supply check first failed on
+the 104 switched clock buffers that the tree builder names ``u_aon/clkbuf_*``, which now
+stand on VDD_SW as intended; with the check judging them as clock buffers (commit b4490f2),
+``SUPPLIES PASS``, and every view passed its comparison (largest 3.6 ps, ``det_data[0]``
+late fall, within 1%). The sign-off run took 53 minutes and gave ``SIGNOFF PASS`` with 28 checks passed.
 
 Lines from the sign-off report::
 
@@ -93,8 +97,22 @@ sign-off run                             93 min at six jobs       53 min at twel
 Power by group
 --------------
 
-``scripts/power_groups.py`` on this run (the grouping of runs/11) is given below once it has
-run; see the table above for the rails.
+``scripts/power_groups.py`` on this run, grouped as in runs/11 (mW, TT, the workload)::
+
+    group                                      total   VDD_AON    VDD_SW     share
+    clock tree (2238 cells)                    7.191     0.397     6.795     13.0%
+      leaf buffers (1179)                      2.914     0.118     2.796      5.3%
+      clock gates (788)                        0.594     0.012     0.582      1.1%
+    register clock pins (17875)                5.567     0.212     5.355     10.1%
+    registers, other                           3.476     0.018     3.457      6.3%
+    combinational (85419 cells)               10.030     0.152     9.878     18.2%
+    macros (10)                               28.918     6.314    22.604     52.4%
+    CHECK groups 55.183 mW, sign-off total 55.183 mW, difference -0.000% (limit 0.5%): PASS
+
+Against release 1.0 (runs/11): clock tree 11.07 to 7.19 mW, register clock pins 22.45 to
+5.57 mW, registers' other power 4.30 to 3.48 mW, combinational 15.34 to 10.03 mW, SRAMs 28.93
+to 28.92 mW. The gates themselves draw 0.59 mW. 867 registers keep a hold multiplexer, most of
+them the detector skid and port registers and groups under four bits.
 
 Not run
 -------

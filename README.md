@@ -6,45 +6,43 @@ returns an upper-triangular R with a real, non-negative diagonal, the conjugate 
 the top 4x4 block of Q, and the layer order, by sorted Householder reflections on
 [H; sigma I]. It is one flat block in ASAP7 at 1.125 GHz (889 ps), with the datapath on the
 switched supply VDD_SW and an always-on part (AHB-Lite registers, power sequencer, input
-buffers, clamps) on VDD_AON. Four lanes deliver one tone every 72 cycles.
+buffers, clamps) on VDD_AON. Four lanes deliver one tone every 72 cycles. Held registers and
+idle pipeline stages take no clock: 779 clock gates replace the hold multiplexers.
 
 ![Layout](doc/layout.png)
 
-**Status: signed off, release 1.0.** This commit is release 1.0 (tag v1.0). The closing run on commit b227d85 (a clean
-clone, the whole flow from an empty build folder, `make checks`, then the whole sign-off
-run) gave SIGNOFF PASS with 28 checks passed, and every one of the project's own checks
-passed on the same final views (`runs/10-closing-and-release.rst`). Nothing stands in
-`signoff/pending` or `tb/pending`. The release run with the release bars (`--release`) on
-the same build at commit 86f7f03 gave SIGNOFF PASS vercelli_sqrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults. The hand-off folder (`make handoff`) was
-built from the closing run. RTL
-freeze: commit 1dfd196 (one change since a1716f1, from a failing test; see the
-specification).
+**Status: release 1.1, signed off in its closing run; its release run has not been made.** The closing run on commit 0b02221 (a clean clone, the whole flow from an empty build folder, `make checks`, then the whole sign-off run with `--record`) gave SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed (`runs/15-closing-run.rst`). The release run with the release bars (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of the commit that holds the record) has not been made, so release 1.1 is not tagged. One own target is open in `signoff/pending`: `det_ready` into the detector skid lost 3.5 ps of setup against release 1.0 (still met). RTL freeze: commit 48fd1dd (the idle-stage enables of release 1.1; see the specification).
+
+Release 1.0 is commit 6ec66d7 (tag v1.0), without clock gating: 82.1 mW at the workload and
+111,574 cells. `make signoff` on that commit rebuilds it.
 
 ## Targets and results
 
-Figures from the closing run `runs/10-closing-and-release.rst` on commit b227d85, unless
-another run is named.
+Figures from the record run of release 1.1 (`runs/14-closing-and-release.rst`, commit
+0b02221), unless another run is named; release 1.0's in the last column.
 
-| target | specification | result |
-|---|---|---|
-| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +13.8 ps |
-| hold at FF and SS | 8 ps uncertainty | met, worst slack +6.1 ps |
-| throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) |
-| reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) |
-| detector outputs | 311 ps from flop to pin | met in the slack above |
-| port registers of one clock | within 30 ps of their mean | 746 port registers, none outside; the 2 detector clamp enables clocked about 27 ps ahead on purpose, listed as clocked apart (own clock check, sign-off clocks) |
-| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.97%, VDD_AON 1.20%, VSS 1.75%, fed at 24 bumps, every VDD_AON bump on its own M9 landing |
-| power at the workload (TT) | estimate 58 mW; SRAMs 3 mW a 256-word macro, 2 mW a register file | 82.1 mW; SRAMs 28.9 mW, every instance above its estimate, so no macro power is added |
-| SLVT share | at most 35% of cells | 5.9% (own check) |
-| outline | 1.5:1, 54% utilization of the placed design | core 249.48 x 166.32 um (1.500:1), die 251.64 x 168.48 um = 42,396 um2 (goal at most 42,500); 52.9% placed, 53.6% after clock trees and routing |
-| signal layers | M7 and below, M8 and M9 power | met (routing check) |
-| size | about 48,000 cells (estimate) | 111,574 cells in synthesis, by unit in the specification (Size as built) |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules |
-| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`) |
-| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.7% branches, mutants 28 of 30 and 19 of 20 |
-| hand-off views | Liberty by mode and corner, SDC, IR maps | 9 views within 0.92 ps of the router's timing; IR maps of each rail below |
+| target | specification | release 1.1 | release 1.0 |
+|---|---|---|---|
+| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +10.3 (det_ready to the skid, func and func_swoff) ps | +13.8 ps |
+| hold at FF and SS | 8 ps uncertainty | met, worst slack +2.6 (det_ready to the skid write pointer, FF) ps | +6.1 ps |
+| clock gates' enables (setup at SS, hold at FF) | met in every mode | within sign-off's slack; in the router's timing +70.0 ps setup and +65.5 ps hold (`make gate-timing`) | no inferred gates |
+| throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) | 288 |
+| reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 |
+| detector outputs | 311 ps from flop to pin | met in the slack above | met |
+| det_ready into the skid registers | not worse than release 1.0 | +10.3 ps at SS (sign-off), +5.3 ps in the router's timing (`make gate-timing`): not held, open in `signoff/pending` | +13.8 ps (sign-off), +10.9 ps (router) |
+| port registers of one clock | within 30 ps of their mean | 746 port registers, none outside; the 2 detector clamp enables clocked about 52 ps ahead on purpose, listed as clocked apart (own clock check, sign-off clocks) | none outside |
+| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.89%, VDD_AON 1.46%, VSS 1.53%, fed at 24 bumps, every VDD_AON bump on its own M9 landing | 1.97%, 1.20%, 1.75% |
+| power at the workload (TT) | at most 70 mW (release 1.1 goal) | 55.2 (VDD_SW 48.1, VDD_AON 7.1); SRAMs 28.9 mW; func_swoff about 7.4 mW and shift 10 to 34 mW, estimates (integration notes) mW | 82.1 mW |
+| synthesized cells | at most 105,195 (release 1.1 goal) | 96,093, with 779 clock gates | 111,574 |
+| SLVT share | at most 35% of cells | 10.8% (own check) | 5.9% |
+| outline | 1.5:1, 54% utilization of the placed design | core 244.62 x 163.08 um, die 246.78 x 165.24 um = 40,778 um2 (goal at most 42,500); 51.8% placed, 53.3% at the end | 42,396 um2, 52.9% and 53.6% |
+| signal layers | M7 and below, M8 and M9 power | met (routing check) | met |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | clean |
+| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`) | pass |
+| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.1% lines, 98.6% branches, mutants 28 of 30 and 20 of 20 | 99.4%, 98.7%, 28 of 30 and 19 of 20 |
+| hand-off views | Liberty by mode and corner, SDC, IR maps | 9 views, each within its tolerance of the router's timing (largest 3.6 ps, `det_data[0]` late fall, within 1%); hand-off folder from the closing run's build | 9 views within 0.92 ps |
 
-IR maps of the closing run (static drop at the workload's power; circles are the bumps):
+IR maps of the record run (static drop at the workload's power; circles are the bumps):
 
 | VDD_SW | VDD_AON | VSS |
 |---|---|---|
@@ -58,19 +56,23 @@ neighbours.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command, the bench with the isolation crossing checker, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan and scan check |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command, the bench with the isolation crossing checker, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan and scan check, side by side with a log each in `build/ci/` |
 | `make bench` | the testbench's twelve runs in Verilator, with the isolation crossing checker bound in |
 | `make sim TEST=workload` | one run in the four-state simulator |
 | `make synth floorplan pdn place` | the flow stage by stage, each saving its database under `build/flow/` |
 | `make cts route eco finish` | clock trees, routing, the ECO stage and the final layout: DEF, database, GDS, netlist, SPEF and SDC in `build/flow/final/` |
 | `make checks` | the project's own checks on the final views: SLVT share, utilization, clock skew and insertion delay, and netlist simulations of scan shift, reset, isolation and memory BIST |
+| `make gate-timing` | slack of the clock gates' enables and of `det_ready` into the detector skid on the final layout |
 | `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, Liberty and SDC for each mode at each corner, IR maps of each rail from the last whole sign-off run, the views' comparison with the router's timing, and a listing with sizes and the commit |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the hand-off folder; `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
-to a folder elsewhere. The whole flow takes about 15 minutes and the sign-off run about 50
-on six cores.
+to a folder elsewhere. In the closing run of release 1.1 the whole flow took 17 minutes,
+`make checks` 2 and the sign-off run 53 minutes at twelve jobs (`SIGNOFF_JOBS=12` on the command
+line; the default stays at six). `make ci` took 18.6 and 21.3 minutes in two
+runs from a clean clone while the machine was loaded by other runs; it was not measured on a
+quiet machine.
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
@@ -88,7 +90,7 @@ platform is taken from the installed flow (`$FLOW_HOME`).
 | `tests/cases/` | vectors generated by `model/make_cases.py` |
 | `constraints/`, `power/` | SDC by mode, UPF |
 | `flow/` | one Tcl script per stage and its settings |
-| `scripts/` | the project's own checks and the bump map |
+| `scripts/` | the project's own checks, the bump map, and the power, size and gate timing reports |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
