@@ -18,13 +18,13 @@ Release 1.0 is commit 6ec66d7 (tag v1.0), without clock gating: 82.1 mW at the w
 
 ## Targets and results
 
-Figures from the record run of release 1.1 (`runs/14-closing-and-release.rst`, commit
+Figures from the closing run of release 1.1 (`runs/15-closing-run.rst`, commit
 0b02221), unless another run is named; release 1.0's in the last column.
 
 | target | specification | release 1.1 | release 1.0 |
 |---|---|---|---|
-| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +10.3 (det_ready to the skid, func and func_swoff) ps | +13.8 ps |
-| hold at FF and SS | 8 ps uncertainty | met, worst slack +2.6 (det_ready to the skid write pointer, FF) ps | +6.1 ps |
+| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +10.3 ps (det_ready to the skid, func and func_swoff) | +13.8 ps |
+| hold at FF and SS | 8 ps uncertainty | met, worst slack +2.6 ps (det_ready to the skid write pointer, FF) | +6.1 ps |
 | clock gates' enables (setup at SS, hold at FF) | met in every mode | within sign-off's slack; in the router's timing +70.0 ps setup and +65.5 ps hold (`make gate-timing`) | no inferred gates |
 | throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) | 288 |
 | reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 |
@@ -42,7 +42,7 @@ Figures from the record run of release 1.1 (`runs/14-closing-and-release.rst`, c
 | bench, coverage, mutants | pass, 90% lines and branches | pass, 99.1% lines, 98.6% branches, mutants 28 of 30 and 20 of 20 | 99.4%, 98.7%, 28 of 30 and 19 of 20 |
 | hand-off views | Liberty by mode and corner, SDC, IR maps | 9 views, each within its tolerance of the router's timing (largest 3.6 ps, `det_data[0]` late fall, within 1%); hand-off folder from the closing run's build | 9 views within 0.92 ps |
 
-IR maps of the record run (static drop at the workload's power; circles are the bumps):
+IR maps of the closing run (static drop at the workload's power; circles are the bumps):
 
 | VDD_SW | VDD_AON | VSS |
 |---|---|---|
