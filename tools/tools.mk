@@ -6,6 +6,9 @@ SYNTH = gatesyn tools/synth.tcl
 # Called as $(PNR) SCRIPT; the script keeps to OpenROAD's commands.
 PNR = laypnr -exit
 
+# The router's own settings for the ECO stage, which flow/eco.tcl sources.
+ECO_TOOL_SETTINGS = tools/eco_settings.tcl
+
 # SIMULATION
 # Called as $(SIM) FILES.. +PLUSARGS; four-state, exits 1 on an error.
 SIM = poppy sim --top $(BENCH_TOP) --seed $(SEED) --threads 4
