@@ -28,11 +28,11 @@ route: $(BUILD)/route/route.odb
 # names their folder; with nothing failing it keeps the routed database.
 PARASITICS ?=
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/domains.tcl $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) $(wildcard $(PARASITICS)/*.spef) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/domains.tcl $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) $(ECO_TOOL_SETTINGS) $(wildcard $(PARASITICS)/*.spef) FORCE
 	$(stamp)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
-	BUILD=$(BUILD) PARASITICS=$(PARASITICS) $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+	BUILD=$(BUILD) PARASITICS=$(PARASITICS) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
 
 eco: $(BUILD)/eco/eco.odb
 

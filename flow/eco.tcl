@@ -23,6 +23,13 @@ set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
+# ROUTER SETTINGS
+# The router's own settings for this stage stand with the tools (ECO_TOOL_SETTINGS).
+if {![info exists ::env(ECO_TOOL_SETTINGS)] || ![file exists $::env(ECO_TOOL_SETTINGS)]} {
+    error "eco: ECO_TOOL_SETTINGS names no file"
+}
+source $::env(ECO_TOOL_SETTINGS)
+
 # PARASITICS
 # Sign-off's own extraction when its folder is given (PARASITICS), else a fresh one.
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
@@ -84,7 +91,7 @@ puts "ECO [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports 
 report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
 report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
 
-if {$setup_slack >= $setup_margin && $hold_slack >= 0 && $electrical eq "" && $bare_ports eq ""} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && $electrical eq "" && $bare_ports eq ""} {
     puts "ECO nothing fails: the routed database is kept as it is"
     write_db [file join $stage_dir eco.odb]
     write_def [file join $stage_dir eco.def]
@@ -113,7 +120,7 @@ foreach bterm $bare_ports {
 unset_case_analysis [get_ports $held_ports]
 repair_design -slew_margin $slew_margin -case_ports
 set_case_analysis 0 [get_ports $held_ports]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells
 

@@ -24,6 +24,13 @@ set rcx_rules [file join $platform_dir rcx_patterns.rules]
 # delay, and ended 1 to 3 ps short after routing with no margin.
 set setup_margin 5
 set hold_margin 5
+
+# The ECO stage aims setup on extracted wires at 15 ps, so that det_ready's paths into the
+# skid get back to release 1.0's +13.8 ps at sign-off, which read 3 to 5 ps better than the
+# router on them (runs/15, runs/17). It reached +9.3 ps in the router and +12.3 ps at
+# sign-off (runs/17, attempt 4). On global routes the same margin only had the repair taken
+# back by its own full timing (runs/17, attempt 1), so routing keeps 5 ps.
+set eco_setup_margin 15
 set slew_margin 10
 
 # FILL
