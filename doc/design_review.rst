@@ -315,3 +315,16 @@ the trial layouts of runs/12.
      - Figures restated. The floor of four bits rests on area, where a
        gate equals four multiplexers.
      - sign-off power
+   * - C8
+     - Setup from ``det_ready`` into the detector skid fell from +13.8 ps
+       (release 1.0) to +10.3 ps at SS, and hold at FF from +6.1 to +2.6 ps.
+       The gated registers, which set the mean arrival that the port budgets
+       count from, pass an RVT ICGx1 whose delay grows 2.06 times from FF to
+       SS, the skid's clock buffers 1.70 times, so the skid moved from 10 to
+       24 ps after the mean at FF, and hold repair's buffers then cost setup
+       at SS.
+     - high
+     - Open. Four attempts (runs/17); the fourth, a 15 ps setup aim in the
+       ECO stage at a higher price of period in area, gave +12.3 ps and is
+       in the flow. Listed in ``signoff/pending``.
+     - sign-off slack in every mode; ``make gate-timing``

@@ -490,6 +490,15 @@ returning tag.
   registers', so these keep their multiplexers. ``est_valid`` (360 ps)
   reaches the enables of four gates of the input writer, each through one
   logic gate, and these meet their setup by about 140 ps at SS.
+- The ungated skid and port registers stand behind clock buffers only, and
+  the gated registers, which set the mean arrival that the port budgets
+  count from, behind an RVT ICGx1 as well. The gate's delay grows 2.06
+  times from FF to SS and the LVT clock buffers' 1.70 times (kit Liberty),
+  so the skid registers stand about 22 ps before the mean at SS and 24 ps
+  after it at FF (release 1.0: 25 and 10). ``det_ready``'s paths into the
+  skid thus have a narrower window between setup at SS and hold at FF than
+  in release 1.0. The ECO stage aims their setup at 15 ps; the result and
+  the attempts are in runs/17, and the path is open in ``signoff/pending``.
 - The clock tree treats each gate as a sink of its parent tree and balances
   the gated branches against the others. Gates are placed by their
   registers and are not copied: copies split a group into gates of one to

@@ -146,10 +146,28 @@ placed cells and macros over the core.
      - 53.3%
    * - 15 closing run of 1.1
      - 0b02221
-     - sign-off PASS (record written); release run not made
+     - sign-off PASS (record written); its release run is runs/16
      - +10.3 ps
      - 0
      - +2.6 ps
      - 6 edges by 6 tracks
      - 0 (sign-off)
      - 53.3%
+   * - 16 release run of e75c095
+     - e75c095
+     - sign-off PASS with the release bars, 29 checks; figures equal runs/15
+     - +10.3 ps
+     - 0
+     - +2.6 ps
+     - 6 edges by 6 tracks
+     - 0 (sign-off)
+     - 53.3%
+   * - 17 det_ready attempts (best: 4)
+     - e75c095 with changes
+     - sign-off timing only (attempts 2 and 4); router (1 and 3)
+     - +12.3 ps (attempt 4)
+     - 0
+     - +3.6 ps (attempt 4)
+     - 
+     - 
+     - 
