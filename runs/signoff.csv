@@ -1,17 +1,17 @@
 name,figure,value
 vercelli_sqrd,bench_lanes,4
 vercelli_sqrd,bench_matrix_cycles,72
-vercelli_sqrd,cell_area_um2,16675.2
+vercelli_sqrd,cell_area_um2,16675.1
 vercelli_sqrd,core_area_um2,39892.6
 vercelli_sqrd,die_area_um2,40777.9
 vercelli_sqrd,excepted_endpoints,756
 vercelli_sqrd,exceptions,13
-vercelli_sqrd,hold_slack_ns,0.002631
+vercelli_sqrd,hold_slack_ns,0.003556
 vercelli_sqrd,lane_cycles_per_matrix,288
 vercelli_sqrd,max_delays_ns,10.889
 vercelli_sqrd,period_ns,0.889
-vercelli_sqrd,power_mw,55.1827
-vercelli_sqrd,setup_slack_ns,0.010259
+vercelli_sqrd,power_mw,55.1843
+vercelli_sqrd,setup_slack_ns,0.012263
 vercelli_sqrd,synth_cells,96093
 vercelli_sqrd,timed_endpoints,111429
-vercelli_sqrd,wire_length_um,626099
+vercelli_sqrd,wire_length_um,626122
