@@ -12,7 +12,9 @@ specified in the interface document, the behaviour in the specification.
 Figures that rest on the SRAMs' typical-only views or on the bump map are
 marked as estimates. Pin positions, power, drop, bump currents and clock
 figures are those of the layout of release 1.1 from its closing run (runs/15,
-commit 0b02221).
+commit 0b02221); its second closing run (runs/18, commit d9b9917), which
+changed only the ECO stage's timing repair, gave the same pins, power, drop and
+clock figures.
 
 
 Outline and pins

@@ -642,8 +642,8 @@ Liberty area at the slow corner. ``scripts/unit_size.py`` prints it from a netli
   17,863 of them registers, in 15,618 um^2. The sign-off runs before the last RTL change
   (commit 9fdcf8c, RTL frozen at a1716f1) synthesized |CELLS| cells, and that change in
   the register slave (see RTL freeze) adds 7 cells to the always-on part.
-- Release 1.1 is the closing run's synthesis (runs/15, commit 0b02221, RTL frozen at
-  48fd1dd): 96,093 cells, 17,875 of them registers, and 779 clock gates added by
+- Release 1.1 is the closing runs' synthesis (runs/15 and runs/18, commits 0b02221 and
+  d9b9917, RTL frozen at 48fd1dd): 96,093 cells, 17,875 of them registers, and 779 clock gates added by
   synthesis, in 14,399 um^2.
 
 The netlist is flat below ``u_aon`` and ``u_core``. Registers and clock gates keep their

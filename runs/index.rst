@@ -171,3 +171,12 @@ placed cells and macros over the core.
      - 
      - 
      - 
+   * - 18 second closing run of 1.1
+     - d9b9917
+     - sign-off PASS (record written)
+     - +12.3 ps
+     - 0
+     - +3.6 ps
+     - 6 edges by 6 tracks
+     - 0 (sign-off)
+     - 53.3%
