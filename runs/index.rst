@@ -180,3 +180,12 @@ placed cells and macros over the core.
      - 6 edges by 6 tracks
      - 0 (sign-off)
      - 53.3%
+   * - 19 release run of 1.1
+     - 5d60e9c
+     - sign-off PASS with the release bars, 29 checks; figures equal runs/18
+     - +12.3 ps
+     - 0
+     - +3.6 ps
+     - 6 edges by 6 tracks
+     - 0 (sign-off)
+     - 53.3%
