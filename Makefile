@@ -56,7 +56,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
 pdn: $(BUILD)/pdn/pdn.odb
 
 # PLACEMENT
-$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan.tcl flow/settings/scan.tcl flow/domains.tcl flow/settings/place.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan.tcl flow/settings/scan.tcl flow/spares.tcl flow/settings/spares.tcl flow/domains.tcl flow/settings/place.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
@@ -75,6 +75,7 @@ early: $(BUILD)/place/place.odb
 
 check: $(BUILD)/place/place.odb
 	DEF=$(BUILD)/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(BUILD)/place/place.def openroad -exit -no_init scripts/check_spares.tcl
 
 # SUPPLY FEED POINTS
 # The bump map's feed points on the grid, for the drop analysis of sign-off.

@@ -3,7 +3,7 @@ ROUTE_SETTINGS := flow/settings/route.tcl
 FINAL := $(BUILD)/final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks gate-timing gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares gate-timing gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -67,6 +67,13 @@ CHECK_SPEF ?= $(basename $(CHECK_DEF)).spef
 NETLIST ?= $(FINAL)/$(TOP).v
 GATE := $(BUILD)/gate
 
+# Spare cells: counts by kind and domain, reach, ties and supplies. SPARES_USED is the number
+# that an ECO has put to use.
+SPARES_USED ?= 0
+
+check-spares:
+	DEF=$(CHECK_DEF) SPARES_USED=$(SPARES_USED) openroad -exit -no_init scripts/check_spares.tcl
+
 check-slvt:
 	DEF=$(CHECK_DEF) NETLIST=$(NETLIST) openroad -exit -no_init scripts/check_slvt.tcl
 
@@ -118,7 +125,7 @@ gate-iso: $(GATE)/cells.v $(GATE)/iso_nets.svh
 gate-mbist: $(GATE)/cells.v
 	$(call GATE_SIM,mbist_tb,$(call gate_files,mbist_tb))
 
-checks: check-slvt check-utilization check-clocks gate-scan gate-reset gate-iso gate-mbist
+checks: check-slvt check-utilization check-clocks check-spares gate-scan gate-reset gate-iso gate-mbist
 
 # HAND-OFF
 # Every view that chip integration takes, in one folder, from the final database and its

@@ -23,6 +23,7 @@ UNITS = [
     ("switched BIST", "#8cd17d"),
     ("clock tree", "#000000"),
     ("other switched", "#c8c8c8"),
+    ("spare cells", "#ff00ff"),
 ]
 CORE_UNITS = {
     "u_loader": "loader", "u_lane0": "lane 0", "u_lane1": "lane 1", "u_lane2": "lane 2",
@@ -33,6 +34,7 @@ CORE_UNITS = {
 MACRO_FILL = "#404040"
 FENCE_COLOUR = "#000000"
 BOX_COLOUR = "#0040ff"
+SPARE_MARGIN = 0.8
 
 # Nets with more pins than this (clocks, resets, scan enable) carry no unit.
 UNIT_NET_PINS = 40
@@ -40,6 +42,8 @@ UNIT_NET_PINS = 40
 
 def named_unit(name):
     parts = name.split("/")
+    if len(parts) == 2 and parts[1].startswith("spare_"):
+        return "spare cells"
     if parts[0] == "u_aon":
         return "clamps" if len(parts) > 2 and parts[1] == "u_iso" else "always-on logic"
     if parts[0] == "u_core" and len(parts) > 2:
@@ -101,10 +105,16 @@ def main():
     text_layer = drawing.add_layer(view, layout, 6, "legend", fill="#000000")
 
     # PLACEMENT
+    # Spare cells are drawn last, each with a margin of SPARE_MARGIN, so the clusters show.
     for component in design["components"]:
         unit = cells.get(component["name"])
-        if unit:
+        if unit and unit != "spare cells":
             top.shapes(layers[unit]).insert(drawing.box(*component["box"]))
+    for component in design["components"]:
+        if cells.get(component["name"]) == "spare cells":
+            x0, y0, x1, y1 = component["box"]
+            top.shapes(layers["spare cells"]).insert(
+                drawing.box(x0 - SPARE_MARGIN, y0 - SPARE_MARGIN, x1 + SPARE_MARGIN, y1 + SPARE_MARGIN))
     for macro in macros:
         top.shapes(macro_layer).insert(drawing.box(*macro["box"]))
         x0, y0, x1, y1 = macro["box"]

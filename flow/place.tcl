@@ -2,6 +2,7 @@ source flow/settings/common.tcl
 source flow/settings/place.tcl
 source flow/domains.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set stage_dir [file join $build_dir place]
 file mkdir $stage_dir
 
@@ -46,6 +47,11 @@ if {[string trim $text] ne ""} {
     puts $text
     error "constraints: check_setup finds unconstrained or unclocked logic"
 }
+
+# SPARE CELLS
+# After the chains, so no spare flop joins one, and before the port buffers and the second
+# placement, which place around the fixed clusters.
+place_spares
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at the pin, scan outputs included.
