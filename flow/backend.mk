@@ -50,21 +50,24 @@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).def 
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+gds_merge = klayout -zz -r flow/gds_merge.py -rd def_file=$(1) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty="fakeram* fakeregfile*" -rd output=$(2)
+
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty="fakeram* fakeregfile*" \
-		-rd output=$@ > $(FINAL)/gds.log 2>&1 || (tail -20 $(FINAL)/gds.log; exit 1)
+	$(call gds_merge,$<,$@) > $(FINAL)/gds.log 2>&1 || (tail -20 $(FINAL)/gds.log; exit 1)
 
 gds: $(FINAL)/$(TOP).gds
 finish: $(FINAL)/$(TOP).def gds image
 
 # OWN CHECKS
-# Layout checks read CHECK_DEF, with the parasitics of the SPEF of the same name where there
-# is one; netlist simulations run on NETLIST. Both are the final views unless others are
-# named, such as the synthesized netlist.
-CHECK_DEF ?= $(FINAL)/$(TOP).def
+# LAYOUT names the folder of the views that the checks and the hand-off read: the final
+# stage's, or an ECO's. Layout checks read CHECK_DEF, with the parasitics of the SPEF of the
+# same name where there is one; netlist simulations run on NETLIST. Both are LAYOUT's views
+# unless others are named, such as the synthesized netlist.
+LAYOUT ?= $(FINAL)
+CHECK_DEF ?= $(LAYOUT)/$(TOP).def
 CHECK_SPEF ?= $(basename $(CHECK_DEF)).spef
-NETLIST ?= $(FINAL)/$(TOP).v
+NETLIST ?= $(LAYOUT)/$(TOP).v
 GATE := $(BUILD)/gate
 
 # Spare cells: counts by kind and domain, reach, ties and supplies. SPARES_USED is the number
@@ -149,7 +152,7 @@ $(HANDOFF_WORK)/%.sdc: constraints/%.sdc constraints/common.sdc
 	sed -e '\|^source constraints/common.sdc|{r constraints/common.sdc' -e 'd}' $< | sed -e '/^set_driving_cell/d' > $@
 	@if grep -E 'set_driving_cell|^source constraints/' $@; then rm $@; echo "$@: driving cells or a sourced file left"; exit 1; fi
 
-$(HANDOFF_WORK)/mode-%.sha256: $(HANDOFF_WORK)/%.sdc $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef flow/handoff.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
+$(HANDOFF_WORK)/mode-%.sha256: $(HANDOFF_WORK)/%.sdc $(LAYOUT)/$(TOP).odb $(LAYOUT)/$(TOP).spef flow/handoff.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
 	$(stamp)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/$(mode).sdc $(HANDOFF_WORK)/mode-$(mode).sha256)
@@ -158,10 +161,10 @@ $(HANDOFF_WORK)/mode-%.sha256: $(HANDOFF_WORK)/%.sdc $(FINAL)/$(TOP).odb $(FINAL
 define handoff_view
 $(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/mode-$(1).sha256
 	@mkdir -p $(HANDOFF)
-	BUILD=$(BUILD) HANDOFF_STEP=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; exit 1)
+	BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT) HANDOFF_STEP=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; exit 1)
 
 $(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF)/$(TOP)_$(1)_$(2).lib scripts/compare_views.tcl
-	BUILD=$(BUILD) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) VIEW=$(HANDOFF)/$(TOP)_$(1)_$(2).lib $(PNR) scripts/compare_views.tcl > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (tail -40 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
+	BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) VIEW=$(HANDOFF)/$(TOP)_$(1)_$(2).lib $(PNR) scripts/compare_views.tcl > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (tail -40 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
 	sed -n '/^VIEW /,/^COMPARE /p' $(HANDOFF_WORK)/compare_$(1)_$(2).log > $(HANDOFF_WORK)/compare_$(1)_$(2).txt
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
@@ -175,15 +178,15 @@ $(HANDOFF)/view_comparison.txt: $(COMPARISONS)
 # Port constraints of each mode, as the chip applies them around the block.
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/mode-%.sha256
 	@mkdir -p $(HANDOFF)
-	BUILD=$(BUILD) HANDOFF_STEP=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+	BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT) HANDOFF_STEP=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 
 # Netlist with each instance's supplies, and the abstract with the grid's M9 pins.
-$(HANDOFF_WORK)/physical.sha256: $(FINAL)/$(TOP).odb flow/handoff.tcl flow/domains.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
+$(HANDOFF_WORK)/physical.sha256: $(LAYOUT)/$(TOP).odb flow/handoff.tcl flow/domains.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(HANDOFF)/$(TOP)_supplies.v: $(HANDOFF_WORK)/physical.sha256
 	@mkdir -p $(HANDOFF)
-	BUILD=$(BUILD) HANDOFF_STEP=physical $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 || (tail -20 $(HANDOFF_WORK)/physical.log; exit 1)
+	BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT) HANDOFF_STEP=physical $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 || (tail -20 $(HANDOFF_WORK)/physical.log; exit 1)
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_supplies.v ;
 
@@ -194,7 +197,7 @@ $(HANDOFF_WORK)/supplies.txt: $(HANDOFF)/$(TOP)_supplies.v scripts/check_supplie
 # Views that the final stage writes, and the power intent.
 HANDOFF_COPIES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).spef $(TOP).v)
 
-$(HANDOFF_COPIES): $(HANDOFF)/%: $(FINAL)/%
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(LAYOUT)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

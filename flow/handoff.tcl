@@ -3,8 +3,9 @@ source flow/settings/handoff.tcl
 set handoff_dir [file join $build_dir handoff]
 set work_dir [file join $build_dir handoff-work]
 file mkdir $handoff_dir $work_dir
-set source_db [file join $build_dir final $top.odb]
-set spef [file join $build_dir final $top.spef]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : [file join $build_dir final]}]
+set source_db [file join $layout_dir $top.odb]
+set spef [file join $layout_dir $top.spef]
 set step $::env(HANDOFF_STEP)
 set_thread_count $handoff_thread_count
 

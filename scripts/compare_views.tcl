@@ -155,11 +155,12 @@ proc router_value {port check} {
 foreach lib [concat [corner_libs [dict get $view_kit_corners $corner]] $macro_libs] {
     read_liberty $lib
 }
-read_db [file join $build_dir final $top.odb]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : [file join $build_dir final]}]
+read_db [file join $layout_dir $top.odb]
 set ::clock_tree_built 1
 read_sdc [file join $work_dir $mode.sdc]
 set_propagated_clock [all_clocks]
-read_spef [file join $build_dir final $top.spef]
+read_spef [file join $layout_dir $top.spef]
 
 # COMPARISON
 # The views hold the OCV derate in their setup and hold values, but not in their clock-to-output
