@@ -16,7 +16,7 @@ CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 SETTINGS := flow/settings/common.tcl
 SDC := constraints/func.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place bumps bench sim equiv early check ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place bumps bench sim equiv early check ci signoff signoff-base clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -122,12 +122,14 @@ sim:
 # the longest part and starts as soon as placement is done. Equivalence and the floorplan
 # check also wait for sign-off's checks of the sources, so that at most eight threads run at
 # once (the flow and equivalence take four each, sign-off's checks of the sources three, the
-# bench one and early sign-off five).
+# bench one and early sign-off five). The ECO's checks of its patched sources follow those of
+# the frozen design, with three threads.
 CI_DIR := build/ci
 CI_SIGNOFF_JOBS ?= 3
 CI_BENCH_JOBS ?= 1
-CI_PARTS := sources bench place early equiv check
+CI_PARTS := sources bench place early equiv check eco
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
+ECO_SOURCE_CHECKS := lock,design,bench
 .PHONY: $(addprefix ci-,$(CI_PARTS))
 
 # Runs one part with its output in its own log, and notes the result and the seconds taken.
@@ -176,18 +178,29 @@ ci-equiv: ci-place ci-sources
 ci-check: ci-place ci-sources
 	$(call ci_part,check,$(placed) && $(after_place) check)
 
+# The tones-lost ECO's patch on a copy of the tree, and sign-off's checks of its sources and
+# bench, after the frozen design's own checks of its sources.
+ci-eco: ci-sources
+	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-tree && signoff run signoff/$(TOP)_eco1.toml -j $(CI_SIGNOFF_JOBS) --only $(ECO_SOURCE_CHECKS) --out build/signoff-ci-eco1)
+
 # SIGN-OFF
-# The whole flow to GDS, the project's own checks on the final views, every check of the
-# sign-off command, then the hand-off folder, whose IR maps come from that run.
+# The release: the frozen design's flow to GDS, the tones-lost ECO on it, the project's own
+# checks on the ECO's views, every check of the sign-off command on its configuration, then
+# the hand-off folder from the ECO's views, whose IR maps come from that run.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, or --release.
 # Six jobs keep the run within the machine's memory at this size.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: finish
+signoff: finish eco1
+	$(MAKE) checks LAYOUT=$(ECO_LAYOUT) SPARES_USED=$(ECO_SPARES)
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff LAYOUT=$(ECO_LAYOUT) IR_DIR=build/signoff/$(TOP)_eco1/ir IR_DEF=$(ECO_LAYOUT)/$(TOP).def
+
+# The frozen design alone: its own checks and sign-off run, as made once for its record.
+signoff-base: finish
 	$(MAKE) checks
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)
@@ -196,3 +209,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/pictures.mk
+include eco/eco.mk
