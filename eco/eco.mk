@@ -13,7 +13,7 @@ ECO_RTL := $(addprefix $(ECO_TREE)/,$(RTL))
 # Spare cells that the ECO puts to use, from its plan
 ECO_SPARES := 12
 
-.PHONY: eco1 eco1-tree eco1-synth eco1-equiv eco1-bench
+.PHONY: eco1 eco1-tree eco1-synth eco1-equiv eco1-bench eco1-picture
 
 # PATCHED TREE
 $(ECO_DIR)/tree.sha256: $(ECO_PATCH) $(RTL) $(BENCH_FILES) design.json scripts/patched_design.py FORCE
@@ -57,10 +57,11 @@ $(ECO_LAYOUT)/$(TOP).gds: $(ECO_LAYOUT)/$(TOP).def flow/gds_merge.py
 
 # The ECO's region with the rewired spares and the rerouted nets, for the run records
 $(ECO_LAYOUT)/region.png: $(ECO_LAYOUT)/$(TOP).def eco/region.py flow/drawing.py
-	klayout -zz -r eco/region.py -rd def_file=$< -rd start_def=$(FINAL)/$(TOP).def -rd nets=$(ECO_LAYOUT)/changed_nets.txt \
+	klayout -zz -r eco/region.py -rd def_file=$< -rd nets=$(ECO_LAYOUT)/changed_nets.txt \
 		-rd lefs="$(PICTURE_LEFS)" -rd output=$@ -rd width=900 > $(ECO_LAYOUT)/region.log 2>&1 || (tail -20 $(ECO_LAYOUT)/region.log; exit 1)
 
 eco1: $(ECO_LAYOUT)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
+eco1-picture: $(ECO_LAYOUT)/region.png
 
 # OWN CHECKS OF THE ECO
 # Equivalence of the ECO's netlist with the patched RTL, and the patched bench on that RTL.

@@ -43,6 +43,26 @@ def read_wires(path, names):
     return wires
 
 
+def read_members(path, names):
+    members = {}
+    lines = open(path).read().split("\n")
+    body, _ = drawing.section(lines, 0, "NETS")
+    current = None
+    for line in body:
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            current = drawing.plain(stripped.split()[1])
+            stripped = stripped.split(None, 2)[2] if len(stripped.split()) > 2 else ""
+        if current in names:
+            head, plus, _ = stripped.partition("+")
+            members.setdefault(current, set()).update(
+                drawing.plain(component) for component, _ in re.findall(r"\( (\S+) (\S+) \)", head)
+                if component != "PIN")
+            if plus:
+                current = None
+    return members
+
+
 def main():
     names = {line.strip() for line in open(drawing.setting("nets")) if line.strip()}
     sizes = drawing.read_sizes(drawing.setting("lefs").split())
@@ -51,13 +71,11 @@ def main():
     if not wires:
         raise drawing.DrawingError("no wiring found for the changed nets")
 
-    # Spares in use are on nets that the start layout does not have
+    # Spares in use are on a changed net other than their cluster's tie net
     used = set()
-    start = drawing.read_def(drawing.setting("start_def"), sizes, connections=True)
-    start_nets = {tuple(sorted(members)) for members in start["nets"]}
-    for members in design["nets"]:
-        if tuple(sorted(members)) not in start_nets:
-            used.update(name for name in members if "/spare_" in name)
+    for name, members in read_members(drawing.setting("def_file"), names).items():
+        if not name.endswith("_tielo"):
+            used.update(member for member in members if "/spare_" in member)
 
     xs = [point[0] for wire in wires for point in wire[1:]]
     ys = [point[1] for wire in wires for point in wire[1:]]
