@@ -324,7 +324,77 @@ the trial layouts of runs/12.
        24 ps after the mean at FF, and hold repair's buffers then cost setup
        at SS.
      - high
-     - Open. Four attempts (runs/17); the fourth, a 15 ps setup aim in the
+     - Four attempts (runs/17); the fourth, a 15 ps setup aim in the
        ECO stage at a higher price of period in area, gave +12.3 ps and is
-       in the flow. Listed in ``signoff/pending``.
+       in the flow. Closed in release 1.2: the frozen layout with spare
+       cells meets the paths by +21.2 ps (runs/20).
      - sign-off slack in every mode; ``make gate-timing``
+
+Spare cells and the tones-lost ECO (release 1.2)
+------------------------------------------------
+
+The spare-cell and ECO plan (specification, Spare cells and Tones-lost ECO) was reviewed the
+same way, against the requirements and release 1.2's change, before the layout work. The
+reviewer placed the planned grid on release 1.1's placement and evaluated the mapping on its
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All four pocket grid points fall on the input SRAMs, so their clusters move into the
+       channel between them, and 178 always-on cells in the band above the SRAMs (the west
+       port buffers among them) are 20.1 to 26.5 um from any always-on cluster.
+     - high
+     - Cells that the grid leaves beyond 17 um of their domain's clusters after the first
+       placement get a cluster of their own at the nearest free rows (two in the pocket's
+       top band).
+     - ``scripts/check_spares.tcl`` reach on the placed layout in CI and on the final layout
+       in ``make checks``; it failed on the grid alone
+   * - S2
+     - The placement step connects supplies after the spares are marked dont_touch, and stops
+       with ODB-0369; the ECO's reconnection would stop the same way.
+     - high
+     - Spares take their supplies when they are made. The ECO lifts dont_touch on the gates and
+       tie nets that it rewires and sets it again.
+     - the placement stage; the ECO stage
+   * - S3
+     - The detailed router also reroutes neighbouring nets and clock trunks after an ECO, so
+       nothing holds the rerouted nets to the plan's count.
+     - high
+     - The ECO destroys the wires of the planned nets alone, and the count of changed nets is
+       measured against the frozen layout. The router still moved one neighbour (runs/22), so
+       every other net is held as fixed shapes while the changed nets are routed.
+     - sign-off ``frozen`` (nets_rerouted) of the ECO's configuration
+   * - S4
+     - A cluster has 20 cells, not 21, so 80 clusters are 1,600 cells.
+     - low
+     - Counts restated in the specification.
+     - ``scripts/check_spares.tcl`` counts by kind and domain
+   * - S5
+     - The layout restructures the read-data logic: hrdata[6] comes from a port buffer and the
+       AOI21's not-read input from a repair buffer, so names of synthesis would tap wrong
+       cells.
+     - low
+     - The script finds each tap in the frozen database by function (port buffer, AOI21,
+       drained's term, the count's flops) and stops where one differs.
+     - equivalence of the ECO's netlist with the patched RTL (sign-off equiv and rtl)
+   * - S6
+     - A flop ECO that hangs a spare flop on a leaf of the clock tree adds a sink, which a
+       [frozen] clock_tree forbids.
+     - low
+     - The integration notes say such an ECO lists the flop under ``except`` with its reason
+       and times the leaf. This ECO uses no flop.
+     - none for this ECO
+   * - S7
+     - If the skid's own clock gate had its test enable tied low, the skid and port registers
+       would get no clock in shift while the stream is idle.
+     - low
+     - The gate is the ``cg_icg`` wrapper with ``scan_en`` as its test enable.
+     - scan shift through every chain (``make checks``)

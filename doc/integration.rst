@@ -373,6 +373,54 @@ finished its bank and the loader has emptied both, and holds ``est_ready`` low
 until it ends.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 carries 83 clusters of spare cells, each of 20 RVT cells in three rows of
+2.75 um, fixed in place (specification, Spare cells):
+
+=========  ========  ==================================================  =====
+domain     clusters  where                                               cells
+=========  ========  ==================================================  =====
+VDD_SW     66        on a grid of 24.46 x 22.53 um over the switched      1,320
+                     region
+VDD_AON    10        along the middle of the always-on strip, one every   200
+                     24.46 um
+VDD_AON    7         in the pocket: four between the input SRAMs, three   140
+                     in its top band and corner
+=========  ========  ==================================================  =====
+
+Each cluster holds one each of TIELOx1, TIEHIx1, BUFx2, BUFx4, NAND2x1, NOR2x1, NAND3x1,
+NOR3x1, AND2x2, OR2x2, AND3x1, OR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and
+DFFHQNx1, and two INVx1: 83 of each, 166 INVx1, 1,660 cells and 180 um^2 in all. Every
+placed cell has a cluster of its own domain within 20 um. The names give domain and place
+(``u_core/spare_<column>_<line>_<cell>_0``, ``u_aon/spare_s<column>_...`` in the strip,
+``u_aon/spare_p<column>_<line>_...`` in the pocket), so a script finds them with a pattern
+and their locations. Every input of a cluster, the flop's clock and data included, is on the
+cluster's TIELO net ``<cluster>_tielo``; outputs and the TIEHI's output are open. The spare
+flop is in no scan chain.
+
+A change in the metal layers alone is made on the frozen final database, as the tones-lost
+ECO of release 1.2 is (``eco/tones_lost.tcl``):
+
+#. Map the change onto spare kinds by hand from the synthesized patched RTL, and find the
+   nets to tap in the frozen database by function, not by the names of synthesis.
+#. Take the nearest unused spares of the right domain by query. Lift dont_touch on them and
+   on their tie net, disconnect the inputs that the change needs from the tie net, connect
+   them and the outputs, and set dont_touch again. Unused inputs stay on the tie, or move to
+   the TIEHI where the gate needs a 1.
+#. Remove the wires of every net that changed, and of no other, and route those nets. No
+   cell is placed, moved or resized, and the fill stays.
+#. Check the netlist by equivalence with the patched RTL, and the layout by a sign-off
+   configuration with a [frozen] table (ports, pins, pin order, outline, base layers, clock
+   tree) and goals of zero cells added, removed, moved or resized.
+
+A change that needs a spare flop connects its clock to the nearest leaf net of its clock's
+tree. That adds a sink to the tree, so its configuration lists the flop under the [frozen]
+table's ``except`` with the reason, and the leaf's skew is checked. The spare flop takes no
+scan; its bit is then not covered by the chains.
+
+
 Estimates
 ---------
 

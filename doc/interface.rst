@@ -271,9 +271,19 @@ bits     STATUS field       meaning
                             while isolated
 [5]      drained            the last sleep entry ended with the core's
                             drain acknowledge, 0 after a timeout or rst_n
+[6]      tones lost         DROP_COUNT is not zero (release 1.2)
 =======  =================  ================================================
 
-STATUS reads 0x0000_0002 during and right after ``rst_n``.
+STATUS reads 0x0000_0002 during and right after ``rst_n`` while DROP_COUNT is
+zero, and 0x0000_0042 while it is not, because ``rst_n`` leaves DROP_COUNT as it is.
+
+Tones lost follows DROP_COUNT in every state, so software learns from the one
+STATUS read after a wake-up whether a sleep timeout discarded tones. It is 0
+after ``hresetn``. A write-back of DROP_COUNT that clears every set bit clears
+it, and one that leaves a count keeps it set. A STATUS read whose address phase
+is in the data phase of the clearing write sees the new value, as for every
+register. Release 1.2 adds the bit by a metal-only ECO on the frozen layout
+(specification, Tones-lost ECO).
 
 =======  =================  ================================================
 bits     BIST_STATUS field  meaning
@@ -317,7 +327,7 @@ A port never accepts a transfer while the logic behind it is in reset:
 ``hresetn`` alone:
 
 - CTRL (run enabled), SLEEP_TIMEOUT and DROP_COUNT return to their reset
-  values, and the bus state machine restarts.
+  values, so STATUS tones lost reads 0, and the bus state machine restarts.
 - BIST_STATUS, the PERF registers and the BIST and snapshot handshakes are
   reset by ``rst_n`` like their far ends, so ``hresetn`` never cuts a
   handshake in half and keeps these results.
@@ -335,7 +345,7 @@ A port never accepts a transfer while the logic behind it is in reset:
   Tones in flight and output not yet taken are lost and not counted.
 - BIST_STATUS, the PERF registers and STATUS drained are cleared. AHB
   transfers complete as usual, and CTRL, SLEEP_TIMEOUT and DROP_COUNT keep
-  their values.
+  their values, and STATUS tones lost with DROP_COUNT.
 - After the release, with ``pwr_sleep_req`` low, the sequencer wakes the
   datapath, lowering ``pwr_sleep_ack`` first. With ``pwr_sleep_req`` high it
   stays off with the ack high.

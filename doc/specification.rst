@@ -498,7 +498,11 @@ returning tag.
   after it at FF (release 1.0: 25 and 10). ``det_ready``'s paths into the
   skid thus have a narrower window between setup at SS and hold at FF than
   in release 1.0. The ECO stage aims their setup at 15 ps; the result and
-  the attempts are in runs/17, and the path is open in ``signoff/pending``.
+  the attempts are in runs/17. Release 1.1 closed at +12.3 ps, 1.5 ps short
+  of release 1.0. The frozen layout of release 1.2, whose placement differs
+  by the spare cells, meets these paths by +21.2 ps at SS and +5.4 ps of
+  hold at FF in sign-off (runs/20), so the release 1.0 figure holds again
+  and the item is closed.
 - The clock tree treats each gate as a sink of its parent tree and balances
   the gated branches against the others. Gates are placed by their
   registers and are not copied: copies split a group into gates of one to
@@ -813,6 +817,113 @@ whole sites and five mesh pitches, so the ground straps of both grids line up
 at its east edge.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries spare cells, so that a change found after the base layers are fixed can
+be made in the metal layers alone. They change no function.
+
+A cluster holds 20 RVT cells, the flavour of the flops and of 60% of the cells, in three
+rows of 2.75 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - for
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the cluster's tie levels
+   * - INVx1
+     - 2
+     - polarity
+   * - BUFx2, BUFx4
+     - 1 each
+     - drive
+   * - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+     - 1 each
+     - conditions and decodes
+   * - AND2x2, OR2x2
+     - 1 each
+     - a register field or a read multiplexer bit
+   * - AND3x1, OR3x1
+     - 1 each
+     - enables
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - multiplexer bits and enable terms
+   * - XOR2x2
+     - 1
+     - a counter bit
+   * - DFFHQNx1
+     - 1
+     - a register or counter bit
+
+The kinds follow the late changes that a block of this kind meets (a register field or a
+read multiplexer bit, an enable or a condition in control logic, a counter bit) and the
+cells that the design itself uses most: INVx1, the AO and OA families, AND2 and OR2, XOR2,
+NAND2 and NOR2. None is on the don't-use list. The flop is the plain DFFHQNx1 that the scan
+step swaps to SDFHx1 everywhere else. It is not swapped, so it stays out of every chain, and
+an ECO that uses it gives up scan of that bit.
+
+- Every input of a cluster, the flop's clock and data included, is tied low by the
+  cluster's TIELO, on the net ``<cluster>_tielo``. With its clock held low the flop takes
+  no clock power and is no sink of the tree builder; an ECO that uses it connects its
+  clock to a leaf net of the tree next to it. Its data is held low so that no input floats.
+  The TIEHI's output is open. It is there for a gate that an ECO uses with fewer inputs.
+  Outputs are open.
+- Cells and tie nets of a cluster are marked dont_touch, so no repair resizes, buffers or
+  removes them. The flop is not marked, because the tree builder stops on a dont_touch flop.
+- Names give domain, place and kind: ``u_core/spare_<column>_<line>_<cell>_<n>`` in the
+  switched region, ``u_aon/spare_p<column>_<line>_...`` in the pocket and
+  ``u_aon/spare_s<column>_...`` in the strip. Scripts find them by these names.
+
+The clusters stand on a grid. Its columns divide the core's width and its lines the core
+above the strip, each at a pitch of at most 24.5 um: 10 columns of 24.46 um and 7 lines of
+22.53 um. A point in the pocket takes an always-on cluster and every other point a switched
+one, and each column has one more always-on cluster along the middle of the strip. A point
+that falls on a macro, its halo, the detector port box or the other domain moves to the
+nearest free rows within 14 um (at most 10.2 um in the layout). After the grid, a cell that
+the first placement leaves more than 17 um from every cluster of its own domain gets a
+cluster of its own at the nearest free rows, at most four a domain. That left the band
+between the input SRAMs' tops and the pocket's edge, where the west port buffers sit, 20 to
+27 um from the clusters between the SRAMs (review S1), and added three there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clusters
+     - where
+   * - VDD_SW
+     - 66
+     - switched region, on the grid
+   * - VDD_AON
+     - 10
+     - always-on strip, one a column
+   * - VDD_AON
+     - 7
+     - pocket: four between the input SRAMs, three in its top band
+
+83 clusters of 20 cells are 1,660 cells and 180 um^2, 1.07% of the standard-cell area at
+the end of the flow. On an open grid a point is at most half a diagonal, about 17 um, from
+its nearest cluster. In the frozen layout every placed cell has a cluster of its own domain
+within 16.6 um (switched) and 15.4 um (always-on); the check allows 20. The count by kind,
+the reach, the ties, the supplies and that no spare is a scan flop or in use are checked on
+the placed layout in CI and on the final layout by ``make checks``
+(``scripts/check_spares.tcl``).
+
+The clusters are placed right after the first global placement and the scan stitch, and
+fixed. Port buffering, the second placement, repair, the clock tree, routing and fill then
+place around them. Always-on clusters join the PD_AON group and take VDD_AON, switched
+ones take VDD_SW, as the hand-off netlist with supplies shows.
+
+The spares add 0.45 points of utilization, so the frozen layout is at 52.2% after placement
+and 53.7% at the end of the flow, inside the 53 to 54% at the end, and the outline stays as
+derived above.
+
+
 Power and bumps
 ---------------
 
@@ -920,6 +1031,114 @@ landings over the switched region lie within 1.2 mV of the supply, so the strap 
 landing down to the strip adds about 0.2% there. The strip's own worst point, 5.8 mV at its
 west end, is fed from the pocket. VDD_SW dropped 1.89% and VSS 1.53% in the same run, both
 within the 2.4% that sign-off holds.
+
+Tones-lost ECO
+--------------
+
+Release 1.2 adds STATUS bit 6, tones lost, which reads 1 while DROP_COUNT is not zero
+(interface, Registers). It comes as a metal-only ECO on the frozen design of release 1.2:
+its layout is not changed, and the change reconnects spare cells and reroutes only the nets
+that change.
+
+The RTL and bench parts are ``eco/tones_lost.patch``. make applies it to a copy of the tree
+in the build folder (``make eco1-tree``), whose RTL is synthesized for the equivalence checks
+only (``make eco1-synth``). ``rtl/`` and ``tb/`` stay the frozen design's.
+
+Mapping
+~~~~~~~
+
+``hrdata`` is combinational from the registered address phase and the registers. In the
+frozen layout, ``hrdata[6]`` leaves a port buffer driven by an AOI21 whose output is
+``!(X & Y | not_read)``, where X and Y are active-low sums of the other registers' bit 6
+and ``not_read`` is low for a read in its data phase. STATUS bits 0 to 5 share an active-low
+select, ``not_status``, which is low when the registered address is STATUS's; it is the net
+paired with ``drained``'s QN in the term that reads bit 5. The flops of DROP_COUNT have only
+a QN output, so their nets carry ``!drop_count[i]``.
+
+The change replaces Y with ``Y & (not_status | all_zero)``, where ``all_zero`` is
+DROP_COUNT = 0, the AND of the sixteen QN nets. A STATUS read with a count then returns 1
+in bit 6, and every other read is unchanged, since ``not_status`` is 1 for other addresses.
+The mapping was derived by hand from the synthesized netlist of the patched RTL and checked
+on the frozen final netlist by random evaluation in the plan's review; the ECO's netlist is
+proved equal to the patched RTL by sign-off (equiv and rtl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - inputs
+     - output
+   * - NAND3, near cluster
+     - QN of bits 0, 1, 2
+     - ``eco1_zero_0``
+   * - NAND2, near
+     - bits 3, 4
+     - ``eco1_zero_1``
+   * - AOI21, near, B on the tie
+     - bits 5, 6
+     - ``eco1_zero_2``
+   * - NOR3, near
+     - the three above
+     - ``eco1_zero_low``: bits 0 to 6 zero
+   * - NAND3, far cluster
+     - bits 7, 8, 9
+     - ``eco1_zero_3``
+   * - NAND2, far
+     - bits 10, 11
+     - ``eco1_zero_4``
+   * - AOI21, far, B on the tie
+     - bits 12, 13
+     - ``eco1_zero_5``
+   * - NOR3, far
+     - the three above
+     - ``eco1_zero_high``: bits 7 to 13 zero
+   * - AND3, near
+     - bits 14, 15, ``eco1_zero_low``
+     - ``eco1_zero_top``
+   * - AND2, near
+     - ``eco1_zero_high``, ``eco1_zero_top``
+     - ``eco1_all_zero``
+   * - OR2, near
+     - ``not_status``, ``eco1_all_zero``
+     - ``eco1_keep``
+   * - AND2, far
+     - Y, ``eco1_keep``
+     - ``eco1_term``, to the AOI21 in place of Y
+
+The near and far clusters are the two clusters of the always-on strip nearest the AOI21,
+found by query on ``u_aon/spare_s*``: ``u_aon/spare_s1`` at 13.4 um and ``u_aon/spare_s0``
+at 16.1 um.
+
+Nets and routing
+~~~~~~~~~~~~~~~~
+
+32 nets change: the 12 new nets, the 16 QN nets of DROP_COUNT, ``not_status``, Y and the two
+clusters' tie nets, which lose the inputs now in use. No cell is added, removed, moved or
+resized, and the fill stays. The detailed router also moves wires of neighbouring nets when
+it routes an ECO (runs/22, first attempt: one neighbour, 33 nets), so ``eco/tones_lost.tcl``
+writes the patched layout, then holds every other net with wires as a special net of fixed
+shapes, and routes the 32 nets alone. ``eco/splice_nets.py`` puts their wiring into the
+patched layout, and ``eco/tones_lost_finish.tcl`` writes database, DEF, netlist, parasitics
+and SDC from it; the GDS is merged as for the frozen design.
+
+The new paths are on hclk (2.5 ns), from the address, count and register flops through at
+most eight gates to ``hrdata[6]``, whose output budget is 1.25 ns. In the router's timing of
+the ECO's layout the worst setup path through them, ``data_addr[0]`` to ``hrdata[6]``, has
++574 ps at SS, and the worst hold path, ``refused_busy`` to ``hrdata[6]``, +101 ps.
+
+Sign-off
+~~~~~~~~
+
+``signoff/vercelli_sqrd_eco1.toml`` takes the same locked limits and the common part of the
+configuration, the patched copy's design file (so its RTL and bench), the ECO's netlist, DEF
+and GDS, and a [frozen] table that starts from the frozen design's final DEF and keeps ports,
+pins, pin order, outline, base layers and clock tree. Its goals are none added, removed,
+moved or resized, at most the 32 nets rerouted, and release 1.1's goals. ``make signoff``
+builds the frozen design, applies the patch, runs the ECO, ``make checks`` on the ECO's views
+(with the 12 spares in use) and the whole sign-off run of this configuration, and writes the
+hand-off folder from the ECO's views. ``make signoff-base`` runs the frozen design's own
+checks and sign-off run.
+
 
 RTL freeze
 ----------

@@ -211,6 +211,10 @@ the data phase. Each time:
      - tones 40, cycles 3,247 to 3,253 (taken)
      - unchanged
 
+With the release 1.2 bench of the tones-lost patch (below), which reads STATUS and DROP_COUNT
+a few more times ahead of this case, the gap-0 snapshot pending while asleep reads cycles 2,575;
+gaps 1 to 5 are unchanged.
+
 On commit 0199e3d the sleep run fails. Built as the sign-off command builds the bench, without
 the checker, it ends with::
 
@@ -340,3 +344,52 @@ The command draws its mutants anew from the changed RTL. Two survive:
 
 No survivor forces a clock gate's enable on. Such a mutant would change power and no
 function, and would be listed here with that reason.
+
+
+Tones lost (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds STATUS bit 6 by an ECO (specification, Tones-lost ECO). The bench of the
+frozen design stays as it is; the bench part of the change is in ``eco/tones_lost.patch``,
+which make applies with the RTL part to a copy of the tree. The sleep run is the one run with
+timeouts that drop tones, so it carries the checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where in the sleep run
+     - expected
+   * - 0 after hresetn with no count
+     - every run's start (existing check)
+     - STATUS 0x2
+   * - 1 once a timeout has dropped tones
+     - the STATUS read after the timeout's ack, and the first read after its wake-up
+     - bit 6 set
+   * - kept in and right after rst_n
+     - the existing read in rst_n (now 0x42), and a read in the first hclk cycle after the
+       release
+     - 0x42
+   * - after the wake-up that follows rst_n
+     - new read
+     - 0x41
+   * - a partial write-back keeps it
+     - DROP_COUNT written with the count less its lowest bit, STATUS read in the next transfer
+       (address phase in the write's data phase)
+     - 0x41, DROP_COUNT 4
+   * - a whole write-back clears it, seen at once
+     - DROP_COUNT written with its value, STATUS read in the next transfer
+     - 0x01
+   * - it follows the count during traffic
+     - the six PERF cases, at the busy read
+     - 0 at gap 0 (count 0), 1 at gaps 1 to 5
+   * - hresetn with a count clears it
+     - a last phase
+     - 0x41 before, 0x01 and DROP_COUNT 0 after
+
+Only the existing "STATUS in rst_n" check changed its expected value (0x2 to 0x42), since it
+is the only STATUS check made with a count. The new checks were seen to fail on bad copies of
+the patched tree: with the RTL change left out, 12 errors in the sleep run; with the bit stuck
+at 1, every run fails at its start; with the bit registered one cycle late, the read right
+after the whole write-back fails; with the bit also cleared by rst_n, the read in rst_n fails.
+
