@@ -30,16 +30,25 @@ proc fail {text} {
 # PARASITICS
 # Extracted ones where a SPEF is given, else estimates from the placement. A SPEF whose
 # names do not match the layout leaves the wires out without an error, so the clock nets'
-# drivers must all be annotated.
+# drivers must all be annotated. Input ports and open outputs (the spare cells') have no
+# wire to annotate.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     foreach corner $corners {
         read_spef -corner $corner $::env(SPEF)
     }
+    set open_outputs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr open_outputs
+            }
+        }
+    }
     with_output_to_variable annotation {report_parasitic_annotation}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         fail "no count of unannotated drivers"
-    } elseif {$unannotated > [llength [get_ports *]]} {
-        fail "$unannotated drivers without parasitics from $::env(SPEF)"
+    } elseif {$unannotated > [llength [get_ports *]] + $open_outputs} {
+        fail "$unannotated drivers without parasitics from $::env(SPEF), $open_outputs of them open outputs"
     }
     puts "CHECK parasitics from $::env(SPEF)"
 } else {
@@ -53,16 +62,17 @@ proc plain {name} {
 
 # LATENCIES
 # Each flop's latency is the midpoint of its early and late arrival of the rising edge.
-# Clock gates and macros are no sinks of the tree and are left out.
+# Clock gates and macros are no sinks of the tree and are left out, as are the spare flops,
+# whose clock is tied low.
 set latency [dict create]
 set group_of [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [$pin instance]
     set cell [get_property $inst ref_name]
-    if {[string match ICG* $cell] || [string match fake* $cell]} {
+    set name [plain [get_full_name $inst]]
+    if {[string match ICG* $cell] || [string match fake* $cell] || [string match */spare_* $name]} {
         continue
     }
-    set name [plain [get_full_name $inst]]
     foreach corner $corners {
         with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
