@@ -189,3 +189,30 @@ placed cells and macros over the core.
      - 6 edges by 6 tracks
      - 0 (sign-off)
      - 53.3%
+   * - 20 spare-cell base (dev build)
+     - 508d426 to e16d9cf
+     - final layout; sign-off timing only
+     - +21.2 ps
+     - 0
+     - +5.4 ps
+     - 12 edges by 12 tracks
+     - 0 (router)
+     - 53.7%
+   * - 21 skid behind its own gate
+     - 7bd7faf with changes
+     - final layout; sign-off timing only
+     - +2.0 ps
+     - 0
+     - +9.4 ps
+     - not read
+     - 0 (router)
+     - 53.2%
+   * - 22 tones-lost ECO, two attempts
+     - 949ae98 to e16d9cf
+     - ECO layout; sign-off frozen, equiv, structure, layout checks
+     - +12.7 ps (router)
+     - 0
+     - +1.2 ps (router)
+     - 12 edges by 12 tracks (base)
+     - 0 (router)
+     - 53.7%
