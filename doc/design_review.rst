@@ -396,5 +396,6 @@ final netlist.
      - If the skid's own clock gate had its test enable tied low, the skid and port registers
        would get no clock in shift while the stream is idle.
      - low
-     - The gate is the ``cg_icg`` wrapper with ``scan_en`` as its test enable.
-     - scan shift through every chain (``make checks``)
+     - The attempt used the ``cg_icg`` wrapper with ``scan_en`` as its test enable. It was
+       not taken (runs/21), so release 1.2 has no such gate.
+     - scan shift through every chain (``make checks``) had the gate been taken

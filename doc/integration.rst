@@ -14,7 +14,9 @@ marked as estimates. Pin positions, power, drop, bump currents and clock
 figures are those of the layout of release 1.1 from its closing run (runs/15,
 commit 0b02221); its second closing run (runs/18, commit d9b9917), which
 changed only the ECO stage's timing repair, gave the same pins, power, drop and
-clock figures.
+clock figures. Release 1.2 keeps the outline and every pin (the ECO's frozen
+check), and its record runs (runs/23 and runs/24) gave the same power to
+0.1 mW and drops within 0.1 points of these; the README has its figures.
 
 
 Outline and pins

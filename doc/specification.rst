@@ -1036,9 +1036,9 @@ Tones-lost ECO
 --------------
 
 Release 1.2 adds STATUS bit 6, tones lost, which reads 1 while DROP_COUNT is not zero
-(interface, Registers). It comes as a metal-only ECO on the frozen design of release 1.2:
-its layout is not changed, and the change reconnects spare cells and reroutes only the nets
-that change.
+(interface, Registers). It comes as a metal-only ECO on the frozen design of release 1.2,
+commit e16d9cf: its layout is not changed, and the change reconnects spare cells and
+reroutes only the nets that change.
 
 The RTL and bench parts are ``eco/tones_lost.patch``. make applies it to a copy of the tree
 in the build folder (``make eco1-tree``), whose RTL is synthesized for the equivalence checks
@@ -1161,3 +1161,9 @@ stream load only while their valid is set. Each held value was checked against i
 none of which reads it while its valid is low, so no port sees a change. The testbench,
 locked at release 1.0, passes every run on the changed RTL. The RTL is frozen again at
 48fd1dd.
+
+Release 1.2 freezes the design at commit e16d9cf: release 1.1's RTL, bench and constraints
+with spare cells in the layout (Spare cells, above). Its RTL, bench, constraints and flow
+scripts do not change after that commit, and ``make finish`` rebuilds its database. STATUS
+bit 6 comes by the tones-lost ECO on that database (Tones-lost ECO, above), whose RTL and
+bench changes stand in ``eco/tones_lost.patch``.
