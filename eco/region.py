@@ -16,66 +16,57 @@ WIRE_WIDTH = 0.08
 MARGIN = 4.0
 
 
-# Wiring of the named nets, as segments by layer; vias and patches are left out.
-def read_wires(path, names):
+# Wiring of the named nets, as segments by layer (vias and patches left out), and the
+# components on each of them.
+def read_changed(path, names):
     wires = []
+    members = {}
     lines = open(path).read().split("\n")
     body, _ = drawing.section(lines, 0, "NETS")
     current = None
+    connections = False
     for line in body:
         stripped = line.strip()
         if stripped.startswith("- "):
-            current = drawing.plain(stripped.split()[1])
+            words = stripped.split(None, 2)
+            current = drawing.plain(words[1])
+            stripped = words[2] if len(words) > 2 else ""
+            connections = True
         if current not in names:
             continue
+        if connections:
+            head, plus, _ = stripped.partition("+")
+            members.setdefault(current, set()).update(
+                drawing.plain(component) for component, _ in re.findall(r"\( (\S+) (\S+) \)", head)
+                if component != "PIN")
+            connections = not plus
         found = re.search(r"(?:ROUTED|NEW) (M\d+) (.*)", stripped)
         if not found:
             continue
         layer, rest = found.groups()
-        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest)
         last = None
-        for x, y in points:
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest):
             x = last[0] if x == "*" else float(x) / 1000.0
             y = last[1] if y == "*" else float(y) / 1000.0
             if last is not None:
                 wires.append((layer, last, (x, y)))
             last = (x, y)
-    return wires
-
-
-def read_members(path, names):
-    members = {}
-    lines = open(path).read().split("\n")
-    body, _ = drawing.section(lines, 0, "NETS")
-    current = None
-    for line in body:
-        stripped = line.strip()
-        if stripped.startswith("- "):
-            current = drawing.plain(stripped.split()[1])
-            stripped = stripped.split(None, 2)[2] if len(stripped.split()) > 2 else ""
-        if current in names:
-            head, plus, _ = stripped.partition("+")
-            members.setdefault(current, set()).update(
-                drawing.plain(component) for component, _ in re.findall(r"\( (\S+) (\S+) \)", head)
-                if component != "PIN")
-            if plus:
-                current = None
-    return members
+    return wires, members
 
 
 def main():
     names = {line.strip() for line in open(drawing.setting("nets")) if line.strip()}
     sizes = drawing.read_sizes(drawing.setting("lefs").split())
     design = drawing.read_def(drawing.setting("def_file"), sizes, connections=True)
-    wires = read_wires(drawing.setting("def_file"), names)
+    wires, members = read_changed(drawing.setting("def_file"), names)
     if not wires:
         raise drawing.DrawingError("no wiring found for the changed nets")
 
     # Spares in use are on a changed net other than their cluster's tie net
     used = set()
-    for name, members in read_members(drawing.setting("def_file"), names).items():
+    for name, components in members.items():
         if not name.endswith("_tielo"):
-            used.update(member for member in members if "/spare_" in member)
+            used.update(component for component in components if "/spare_" in component)
 
     xs = [point[0] for wire in wires for point in wire[1:]]
     ys = [point[1] for wire in wires for point in wire[1:]]
