@@ -36,12 +36,13 @@ foreach corner $corners {
 }
 
 # NEW LOGIC
-# Worst paths through the new logic at each corner, and the design's worst slack.
+# Worst paths through the new logic, setup at the slow corner and hold at the fast one, and
+# the design's worst slack.
 set report [file join $stage_dir new_logic.rpt]
-report_checks -path_delay max -through [get_nets eco1_term] -format full_clock_expanded > $report
-report_checks -path_delay min -through [get_nets eco1_term] -format full_clock_expanded >> $report
-report_checks -path_delay max -through [get_nets eco1_keep] -format full_clock_expanded >> $report
-report_checks -path_delay min -through [get_nets eco1_all_zero] -format full_clock_expanded >> $report
+report_checks -path_delay max -corner slow -through [get_nets eco1_term] -format full_clock_expanded > $report
+report_checks -path_delay min -corner fast -through [get_nets eco1_term] -format full_clock_expanded >> $report
+report_checks -path_delay max -corner slow -through [get_nets eco1_keep] -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -through [get_nets eco1_all_zero] -format full_clock_expanded >> $report
 puts [format "ECO worst slack: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # SAVE
