@@ -216,3 +216,30 @@ placed cells and macros over the core.
      - 12 edges by 12 tracks (base)
      - 0 (router)
      - 53.7%
+   * - 23 record run of the frozen design
+     - e16d9cf
+     - sign-off PASS (record written), 28 checks
+     - +21.2 ps
+     - 0
+     - +5.4 ps
+     - 12 edges by 12 tracks
+     - 0 (sign-off)
+     - 53.7%
+   * - 24 record run of the tones-lost ECO
+     - e16d9cf, ECO of eco/
+     - sign-off PASS of the ECO's configuration (record written), 29 checks
+     - +21.2 ps
+     - 0
+     - +5.4 ps
+     - 12 edges by 12 tracks (base)
+     - 0 (sign-off)
+     - 53.7%
+   * - 25 release run of 1.2
+     - fd8ab88
+     - sign-off PASS of the ECO's configuration with the release bars, 30 checks; figures equal runs/24
+     - +21.2 ps
+     - 0
+     - +5.4 ps
+     - 12 edges by 12 tracks (base)
+     - 0 (sign-off)
+     - 53.7%
