@@ -11,47 +11,54 @@ idle pipeline stages take no clock: 779 clock gates replace the hold multiplexer
 
 ![Layout](doc/layout.png)
 
-**Status: release 1.1, signed off (tag v1.1).** The second closing run on commit d9b9917 (a clean clone, the whole flow from an empty build folder, `make checks`, then the whole sign-off run with `--record`) gave SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed (`runs/18-second-closing-run.rst`). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 5d60e9c, which holds that record, on an empty build folder, gave SIGNOFF PASS with 29 checks passed and the same figures (`runs/19-release-run.rst`). The first closing run (runs/15) and its release run (runs/16) passed as well, 2.0 ps of setup lower. One own target is open in `signoff/pending`: `det_ready` into the detector skid has +12.3 ps of setup against release 1.0's +13.8 ps (met, 1.5 ps short of the release 1.0 figure; cause and four attempts in `runs/17-det-ready-attempts.rst`). RTL freeze: commit 48fd1dd (the idle-stage enables of release 1.1; see the specification).
+**Status: release 1.2, signed off (tag v1.2).** Release 1.2 is release 1.1 with 83 clusters of spare cells in its layout, frozen at commit e16d9cf (the frozen design: its RTL and flow scripts have not changed since, and `make` rebuilds its database), and the tones-lost status bit (STATUS bit 6, interface document) made as a metal-only ECO on that frozen database: `eco/` patches a copy of the RTL and bench in the build folder, and its layout script rewires 12 spare cells of the always-on strip and reroutes 32 nets, with no cell added, removed, moved or resized. The hand-off views are the ECO's. Runs: the record run of the frozen design (`runs/23-base-record-run.rst`) gave SIGNOFF PASS with 28 checks of `signoff/vercelli_sqrd.toml`; the record run of the ECO (`runs/24-eco-record-run.rst`) gave SIGNOFF PASS with 29 checks of `signoff/vercelli_sqrd_eco1.toml`, its frozen check 0 changes in ports, pins, pin order, outline, base layers and clock tree; the release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit fd8ab88, which holds both records, on an empty build folder, gave SIGNOFF PASS with 30 checks passed, the frozen check and the release bars included, with every recorded figure equal to the record (`runs/25-release-run.rst`). Every own check passes on the frozen design's views and on the ECO's. `det_ready` into the detector skid, open since release 1.1, has +21.2 ps of setup (release 1.0: +13.8 ps), and `signoff/pending` is empty.
 
-Release 1.0 is commit 6ec66d7 (tag v1.0), without clock gating: 82.1 mW at the workload and
-111,574 cells. `make signoff` on that commit rebuilds it.
+Release 1.1 is commit 7bd7faf (tag v1.1): the same design without spare cells or the status bit. `make signoff` on that commit rebuilds it. Release 1.0 is commit 6ec66d7 (tag v1.0), without clock gating: 82.1 mW at the workload and 111,574 cells.
 
 ## Targets and results
 
-Figures from the second closing run of release 1.1 (`runs/18-second-closing-run.rst`,
-commit d9b9917), which the release run (runs/19) gave again, unless another run is named;
-release 1.0's in the last column.
+Figures from the record runs of release 1.2 (runs/23 for the frozen design, runs/24 for the
+ECO, the same where both are given), which the release run (runs/25) gave again, unless another
+run is named; release 1.1's (runs/18 and 19) in the last column.
 
-| target | specification | release 1.1 | release 1.0 |
+| target | specification | release 1.2 | release 1.1 |
 |---|---|---|---|
-| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +12.3 ps (det_ready to the skid counter, func and func_swoff) | +13.8 ps |
-| hold at FF and SS | 8 ps uncertainty | met, worst slack +3.6 ps (det_ready to the skid write pointer, FF) | +6.1 ps |
-| clock gates' enables (setup at SS, hold at FF) | met in every mode | within sign-off's slack; in the router's timing +70.0 ps setup and +65.5 ps hold (`make gate-timing`) | no inferred gates |
+| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +21.2 ps (det_ready to the skid counter, func and func_swoff); shift +7.617 ns | +12.3 ps |
+| hold at FF and SS | 8 ps uncertainty | met, worst slack +5.4 ps at FF (det_ready to the skid's first entry, every mode), +17.3 ps at SS | +3.6 ps |
+| the ECO's new logic (hclk, STATUS bit 6 to `hrdata[6]`) | timed at SS and FF in every mode | within sign-off's slacks above; in the router's timing +573.3 ps setup at SS and +100.0 ps hold at FF | no such logic |
+| clock gates' enables (setup at SS, hold at FF) | met in every mode | within sign-off's slack; in the router's timing of the frozen layout, 788 enables, worst +91.0 ps setup and +59.8 ps hold (`make gate-timing`, after runs/25) | +70.0 ps and +65.5 ps (router) |
 | throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) | 288 |
 | reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 |
 | detector outputs | 311 ps from flop to pin | met in the slack above | met |
-| det_ready into the skid registers | not worse than release 1.0 | +12.3 ps at SS (sign-off), +9.3 ps in the router's timing (`make gate-timing`): not held (1.5 ps short), open in `signoff/pending`; cause and four attempts in runs/17 | +13.8 ps (sign-off), +10.9 ps (router) |
+| det_ready into the skid registers | not worse than release 1.0 (+13.8 ps) | +21.2 ps at SS (sign-off), +15.2 ps in the router's timing (`make gate-timing`): met, row closed | +12.3 ps, open |
 | port registers of one clock | within 30 ps of their mean | 746 port registers, none outside; the 2 detector clamp enables clocked about 52 ps ahead on purpose, listed as clocked apart (own clock check, sign-off clocks) | none outside |
-| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.89%, VDD_AON 1.46%, VSS 1.53%, fed at 24 bumps, every VDD_AON bump on its own M9 landing | 1.97%, 1.20%, 1.75% |
-| power at the workload (TT) | at most 70 mW (release 1.1 goal) | 55.2 (VDD_SW 48.1, VDD_AON 7.1); SRAMs 28.9 mW; func_swoff about 7.4 mW and shift 10 to 34 mW, estimates (integration notes) mW | 82.1 mW |
-| synthesized cells | at most 105,195 (release 1.1 goal) | 96,093, with 779 clock gates | 111,574 |
-| SLVT share | at most 35% of cells | 10.9% (own check) | 5.9% |
-| outline | 1.5:1, 54% utilization of the placed design | core 244.62 x 163.08 um, die 246.78 x 165.24 um = 40,778 um2 (goal at most 42,500); 51.8% placed, 53.3% at the end | 42,396 um2, 52.9% and 53.6% |
+| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.80%, VDD_AON 1.46%, VSS 1.58%, fed at 24 bumps | 1.89%, 1.46%, 1.53% |
+| power at the workload (TT) | at most 70 mW (release 1.1 goal) | 55.2 mW (SRAMs 28.9 mW, clock network 7.3 mW, leakage 1.4 mW); func_swoff about 7.4 mW and shift 10 to 34 mW, estimates (integration notes) | 55.2 mW |
+| synthesized cells | at most 105,195 (release 1.1 goal) | 96,093 (frozen design), with 779 clock gates; the patched RTL synthesizes to 95,986, a figure for the ECO's equivalence only | 96,093 |
+| spare cells | about 1% of the cell area, a cluster of the cell's own domain within about 20 um | 83 clusters of 20 RVT cells (1,660 cells, 180.3 um2, 1.07%): 66 on VDD_SW, 10 along the always-on strip and 7 in the input buffer pocket on VDD_AON; farthest cell 16.6 um (VDD_SW) and 15.4 um (VDD_AON) from its cluster; 12 in use after the ECO (own spare check) | none |
+| the ECO | no cell added, removed, moved or resized; base layers, clock tree, ports kept | frozen check 0 changes each; 32 nets rerouted (the plan's 32); equivalent to the patched RTL | none |
+| SLVT share | at most 35% of cells | 7.9% of 107,108 cells after the flow (own check) | 10.9% |
+| outline | 1.5:1, 54% utilization of the placed design | core 244.62 x 163.08 um, die 246.78 x 165.24 um = 40,778 um2 (goal at most 42,500); 52.2% placed, 53.7% at the end | 51.8%, 53.3% |
 | signal layers | M7 and below, M8 and M9 power | met (routing check) | met |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | clean |
-| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`) | pass |
-| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.1% lines, 98.6% branches, mutants 28 of 30 and 20 of 20 | 99.4%, 98.7%, 28 of 30 and 19 of 20 |
-| hand-off views | Liberty by mode and corner, SDC, IR maps | 9 views, each within its tolerance of the router's timing (largest 3.6 ps, `det_data[0]` late fall, within 1%); hand-off folder from the release run's build | 9 views within 0.92 ps |
+| DRC, LVS, antennas | clean | DRC and LVS clean, the ECO's too; the kit has no antenna rules | clean |
+| isolation, reset, scan, memory BIST on the final netlist | pass | pass on the frozen design's and the ECO's netlists (`make checks`) | pass |
+| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.1% lines, 98.6% branches, mutants 28 of 30 and 20 of 20, on the frozen and on the patched RTL | 99.1%, 98.6%, 28 of 30 and 20 of 20 |
+| hand-off views | Liberty by mode and corner, SDC, IR maps | from the ECO's views: 9 views, each written with its corner's libraries alone and within its tolerance of the router's timing (largest 3.85 ps, `det_data[0]` late fall, func at the typical corner), every instance on its supply in the netlist with supplies; hand-off folder of the release run (runs/25) | 9 views, largest difference 3.6 ps |
 
-IR maps of the second closing run (static drop at the workload's power; circles are the bumps):
+Placement reaches 52.2%, under the 54% that the outline is drawn for, because the outline
+counts the clock trees and hold buffers that come after placement (1.5 points here) and keeps
+a little margin (specification, Floorplan).
+
+IR maps of the ECO's record run (static drop at the workload's power; circles are the bumps):
 
 | VDD_SW | VDD_AON | VSS |
 |---|---|---|
 | ![VDD_SW](doc/ir_vdd_sw.png) | ![VDD_AON](doc/ir_vdd_aon.png) | ![VSS](doc/ir_vss.png) |
 
-The layout picture colours the placed cells by unit; most combinational cells of the
-datapath have no unit in their name after synthesis, and take the unit of most of their
-neighbours.
+The layout picture colours the placed cells by unit, and the spare-cell clusters in magenta;
+most combinational cells of the datapath have no unit in their name after synthesis, and take
+the unit of most of their neighbours. The ECO's region, with the spares in use and the
+rerouted nets: `doc/eco_region.png`.
 
 ## Using the repository
 
@@ -65,16 +72,17 @@ neighbours.
 | `make checks` | the project's own checks on the final views: SLVT share, utilization, clock skew and insertion delay, and netlist simulations of scan shift, reset, isolation and memory BIST |
 | `make gate-timing` | slack of the clock gates' enables and of `det_ready` into the detector skid on the final layout |
 | `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, Liberty and SDC for each mode at each corner, IR maps of each rail from the last whole sign-off run, the views' comparison with the router's timing, and a listing with sizes and the commit |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and the hand-off folder; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make eco1` | the tones-lost ECO: the patch of `eco/` on a copy of `rtl/` and `tb/` in `build/flow/eco1/tree/`, that copy's synthesis (for equivalence only), and the ECO's layout script on the frozen database, with its views in `build/flow/eco1/layout/` |
+| `make eco1-equiv`, `make eco1-bench`, `make eco1-picture` | equivalence of the ECO's netlist with the patched RTL, the patched bench, the picture of the ECO's region |
+| `make checks LAYOUT=build/flow/eco1/layout SPARES_USED=12` | the own checks on the ECO's views, with the spares that it uses |
+| `make signoff` | release 1.2 from a clean checkout: the frozen design's flow, the ECO, `make checks` on the ECO's views, the whole sign-off run of `signoff/vercelli_sqrd_eco1.toml` and the hand-off folder from the ECO's views; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff-base` | the frozen design alone: its flow, `make checks` and the whole sign-off run of `signoff/vercelli_sqrd.toml`, as made once for its record |
 | `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
-to a folder elsewhere. In the second closing run of release 1.1 (runs/18) the whole flow took
-14 minutes, `make checks` 1, the sign-off run 41 minutes at twelve jobs (`SIGNOFF_JOBS=12` on
-the command line; the default stays at six) and `make handoff` 8, 65 minutes in all; the
-release run (runs/19) took 11, 1, 51 and 11 minutes for the same steps. The CI run of commit e75c095, from a clean clone
-on this machine with nothing else running, took 14.7 minutes (880 s); earlier `make ci` runs
-took 18.6 and 21.3 minutes while other runs loaded the machine.
+to a folder elsewhere. In the release run of release 1.2 (runs/25) the frozen design's flow to GDS took 14 minutes, the ECO 4, `make checks` on the ECO's views 5, the sign-off run 45 minutes at twelve jobs and `make handoff` 12, 80 minutes in all with nothing else running. The sign-off
+run takes `SIGNOFF_JOBS=12` on the command line there; the default stays at six. The CI run of commit c06f818, from a clean clone on this machine while other runs loaded it,
+took 19.8 minutes (1,190 s), over the 15 minutes aimed at.
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
@@ -93,6 +101,7 @@ platform is taken from the installed flow (`$FLOW_HOME`).
 | `constraints/`, `power/` | SDC by mode, UPF |
 | `flow/` | one Tcl script per stage and its settings |
 | `scripts/` | the project's own checks, the bump map, and the power, size and gate timing reports |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
+| `signoff/` | sign-off configuration of the frozen design and of the ECO, the parts they share, locked limits, feed points, pending items |
+| `eco/` | the tones-lost ECO: the RTL and bench patch, the layout script on the frozen database and its helpers |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
