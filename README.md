@@ -81,8 +81,11 @@ rerouted nets: `doc/eco_region.png`.
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
 to a folder elsewhere. In the release run of release 1.2 (runs/25) the frozen design's flow to GDS took 14 minutes, the ECO 4, `make checks` on the ECO's views 5, the sign-off run 45 minutes at twelve jobs and `make handoff` 12, 80 minutes in all with nothing else running. The sign-off
-run takes `SIGNOFF_JOBS=12` on the command line there; the default stays at six. The CI run of commit c06f818, from a clean clone on this machine while other runs loaded it,
-took 19.8 minutes (1,190 s), over the 15 minutes aimed at.
+run takes `SIGNOFF_JOBS=12` on the command line there; the default stays at six. The CI run of commit fbc22d4, from a clean clone on this machine with nothing else running,
+took 19.9 minutes (1,191 s), over the 15 minutes aimed at: its longest part is sign-off's
+early run on the placed design (855 s, after placement's 320 s), which audits the shift
+mode's constraints only after those of the two functional modes; with six jobs in place of
+five it kept that order, so CI stays at five.
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
