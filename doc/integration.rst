@@ -403,7 +403,7 @@ cluster's TIELO net ``<cluster>_tielo``; outputs and the TIEHI's output are open
 flop is in no scan chain.
 
 A change in the metal layers alone is made on the frozen final database, as the tones-lost
-ECO of release 1.2 is (``eco/tones_lost.tcl``):
+ECO of release 1.2 was (commit c39c6da):
 
 #. Map the change onto spare kinds by hand from the synthesized patched RTL, and find the
    nets to tap in the frozen database by function, not by the names of synthesis.
@@ -418,8 +418,12 @@ ECO of release 1.2 is (``eco/tones_lost.tcl``):
    tree) and goals of zero cells added, removed, moved or resized.
 
 A change that needs a spare flop connects its clock to the nearest leaf net of its clock's
-tree. That adds a sink to the tree, so its configuration lists the flop under the [frozen]
-table's ``except`` with the reason, and the leaf's skew is checked. The spare flop takes no
+tree. The sign-off command's frozen check counts the cells, places and sinks of the clock
+tree, so that added sink is a change. Such an ECO is configured with a [frozen] table that
+still keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and ``base_layers``, and keeps
+``clock_tree`` with the spare flop listed under ``except`` by the name that the failure
+prints (with its leaf net too, if the failure prints it so), and a reason. Every other sink
+and cell of the tree stays held, and the leaf's skew is checked. The spare flop takes no
 scan; its bit is then not covered by the chains.
 
 

@@ -271,7 +271,7 @@ bits     STATUS field       meaning
                             while isolated
 [5]      drained            the last sleep entry ended with the core's
                             drain acknowledge, 0 after a timeout or rst_n
-[6]      tones lost         DROP_COUNT is not zero (release 1.2)
+[6]      tones lost         DROP_COUNT is not zero (from release 1.2)
 =======  =================  ================================================
 
 STATUS reads 0x0000_0002 during and right after ``rst_n`` while DROP_COUNT is
@@ -282,8 +282,8 @@ STATUS read after a wake-up whether a sleep timeout discarded tones. It is 0
 after ``hresetn``. A write-back of DROP_COUNT that clears every set bit clears
 it, and one that leaves a count keeps it set. A STATUS read whose address phase
 is in the data phase of the clearing write sees the new value, as for every
-register. Release 1.2 adds the bit by a metal-only ECO on the frozen layout
-(specification, Tones-lost ECO).
+register. The bit is in the register slave's RTL from release 2.0, and release
+1.2 made it by an ECO (specification, Tones lost).
 
 =======  =================  ================================================
 bits     BIST_STATUS field  meaning

@@ -211,9 +211,9 @@ the data phase. Each time:
      - tones 40, cycles 3,247 to 3,253 (taken)
      - unchanged
 
-With the release 1.2 bench of the tones-lost patch (below), which reads STATUS and DROP_COUNT
-a few more times ahead of this case, the gap-0 snapshot pending while asleep reads cycles 2,575;
-gaps 1 to 5 are unchanged.
+With the tones-lost checks (below), which read STATUS and DROP_COUNT a few more times ahead
+of this case, the gap-0 snapshot pending while asleep read cycles 2,575 in release 1.2's
+patched bench; gaps 1 to 5 were unchanged.
 
 On commit 0199e3d the sleep run fails. Built as the sign-off command builds the bench, without
 the checker, it ends with::
@@ -346,12 +346,12 @@ No survivor forces a clock gate's enable on. Such a mutant would change power an
 function, and would be listed here with that reason.
 
 
-Tones lost (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Tones lost (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds STATUS bit 6 by an ECO (specification, Tones-lost ECO). The bench of the
-frozen design stays as it is; the bench part of the change is in ``eco/tones_lost.patch``,
-which make applies with the RTL part to a copy of the tree. The sleep run is the one run with
+Release 1.2 added STATUS bit 6 by an ECO, whose bench part was a patch that make applied to a
+copy of the tree (specification, Tones lost). From release 2.0 those checks, release 1.2's
+patched bench, are in ``tb/vercelli_sqrd_tb.sv`` itself. The sleep run is the one run with
 timeouts that drop tones, so it carries the checks:
 
 .. list-table::
@@ -388,8 +388,9 @@ timeouts that drop tones, so it carries the checks:
      - 0x41 before, 0x01 and DROP_COUNT 0 after
 
 Only the existing "STATUS in rst_n" check changed its expected value (0x2 to 0x42), since it
-is the only STATUS check made with a count. The new checks were seen to fail on bad copies of
-the patched tree: with the RTL change left out, 12 errors in the sleep run; with the bit stuck
-at 1, every run fails at its start; with the bit registered one cycle late, the read right
-after the whole write-back fails; with the bit also cleared by rst_n, the read in rst_n fails.
+is the only STATUS check made with a count. The new checks were seen to fail on bad copies
+of release 1.2's patched tree: with the RTL change left out, 12 errors in the sleep run; with
+the bit stuck at 1, every run fails at its start; with the bit registered one cycle late, the
+read right after the whole write-back fails; with the bit also cleared by rst_n, the read in
+rst_n fails.
 

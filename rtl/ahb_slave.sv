@@ -210,6 +210,7 @@ module ahb_slave #(
   // READ DATA
   logic [31:0] status_value;
   logic [31:0] bist_value;
+  logic        tones_lost;
   logic        aon_busy;
   logic        sw_busy;
 
@@ -218,7 +219,8 @@ module ahb_slave #(
   assign aon_busy = aon_bist_req || aon_bist_ack;
   assign sw_busy  = sw_bist_req || sw_bist_ack;
 
-  assign status_value = {26'd0, drained, busy, bank_full, sleep_ack, power_on};
+  assign tones_lost   = (drop_count != 16'd0);
+  assign status_value = {25'd0, tones_lost, drained, busy, bank_full, sleep_ack, power_on};
   assign bist_value   = {6'd0, sw_fail_map, aon_fail_map, 8'd0, refused_off, refused_busy,
                          sw_fail, sw_done, sw_busy, aon_fail, aon_done, aon_busy};
 
