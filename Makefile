@@ -14,10 +14,20 @@ RUNS := $(call design,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 SETTINGS := flow/settings/common.tcl
-SDC := constraints/func.sdc constraints/common.sdc
+SDC := constraints/func_1200.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place bumps bench sim equiv early check ci signoff signoff-base clean FORCE
+.PHONY: all synth floorplan pdn place bumps bench sim equiv early early-1200 check ci signoff clean FORCE
 all: place
+
+# 1.2 GHZ GRADE
+# The grade's sign-off takes design.json with the faster core clock, so that its bench runs,
+# and gives the activity for power, at that clock.
+GRADE_DESIGN := $(BUILD)/design_1200.json
+GRADE_PERIOD := 0.833
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json $(GRADE_PERIOD) $@
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changes: each stamp holds the
@@ -33,7 +43,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL) tools/synth.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	$(SYNTH) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTH) $(BUILD)/synth constraints/func_1200.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 
 synth: $(BUILD)/synth/$(TOP).v
 
@@ -68,10 +78,13 @@ place: $(BUILD)/place/place.odb
 equiv: $(BUILD)/place/place.odb
 	$(EQUIV) $(BUILD)/place/$(TOP).v $(BUILD)/equiv $(RTL)
 
-EARLY_JOBS ?= 5
+EARLY_JOBS ?= 4
 
 early: $(BUILD)/place/place.odb
-	signoff run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(BUILD)/place/place.def
+	signoff run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(BUILD)/place/place.def --out build/signoff-early
+
+early-1200: $(BUILD)/place/place.odb $(GRADE_DESIGN)
+	signoff run signoff/$(TOP)_1200.toml -j $(EARLY_JOBS) --early $(BUILD)/place/place.def --out build/signoff-early-1200
 
 check: $(BUILD)/place/place.odb
 	DEF=$(BUILD)/place/place.def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -118,18 +131,17 @@ sim:
 # CONTINUOUS INTEGRATION
 # The parts run side by side, each with its output in build/ci/PART.log, and make ci fails
 # when any of them fails, after printing the end of that part's log. Sign-off's checks of the
-# sources and the bench share nothing with the flow, so they start with it. Early sign-off is
-# the longest part and starts as soon as placement is done. Equivalence and the floorplan
-# check also wait for sign-off's checks of the sources, so that at most eight threads run at
-# once (the flow and equivalence take four each, sign-off's checks of the sources three, the
-# bench one and early sign-off five). The ECO's checks of its patched sources follow those of
-# the frozen design, with three threads.
+# sources and the bench share nothing with the flow, so they start with it: the 1.125 GHz
+# grade's with coverage and mutants, the 1.2 GHz grade's with its bench at that clock. Early
+# sign-off of each grade is the longest part; both start as soon as placement is done and run
+# side by side. Equivalence and the floorplan check also wait for sign-off's checks of the
+# sources.
 CI_DIR := build/ci
 CI_SIGNOFF_JOBS ?= 3
 CI_BENCH_JOBS ?= 1
-CI_PARTS := sources bench place early equiv check eco
+CI_PARTS := sources sources-1200 bench place early early-1200 equiv check
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
-ECO_SOURCE_CHECKS := lock,design,bench
+GRADE_SOURCE_CHECKS := lock,design,bench
 .PHONY: $(addprefix ci-,$(CI_PARTS))
 
 # Runs one part with its output in its own log, and notes the result and the seconds taken.
@@ -172,35 +184,33 @@ ci-place:
 ci-early: ci-place
 	$(call ci_part,early,$(placed) && $(after_place) early)
 
+ci-sources-1200:
+	$(call ci_part,sources-1200,$(MAKE) --no-print-directory $(GRADE_DESIGN) && signoff run signoff/$(TOP)_1200.toml -j $(CI_SIGNOFF_JOBS) --only $(GRADE_SOURCE_CHECKS) --out build/signoff-ci-1200)
+
+ci-early-1200: ci-place
+	$(call ci_part,early-1200,$(placed) && $(after_place) early-1200)
+
 ci-equiv: ci-place ci-sources
 	$(call ci_part,equiv,$(placed) && $(after_place) equiv)
 
 ci-check: ci-place ci-sources
 	$(call ci_part,check,$(placed) && $(after_place) check)
 
-# The tones-lost ECO's patch on a copy of the tree, and sign-off's checks of its sources and
-# bench, after the frozen design's own checks of its sources.
-ci-eco: ci-sources
-	$(call ci_part,eco,$(MAKE) --no-print-directory eco1-tree && signoff run signoff/$(TOP)_eco1.toml -j $(CI_SIGNOFF_JOBS) --only $(ECO_SOURCE_CHECKS) --out build/signoff-ci-eco1)
-
 # SIGN-OFF
-# The release: the frozen design's flow to GDS, the tones-lost ECO on it, the project's own
-# checks on the ECO's views, every check of the sign-off command on its configuration, then
-# the hand-off folder from the ECO's views, whose IR maps come from that run.
+# The release: the flow to GDS, the project's own checks on the final views, every check of
+# the sign-off command at each grade on the same layout files, then the hand-off folder, whose
+# IR maps come from the 1.2 GHz grade's run. One sign-off run at a time keeps the machine's
+# memory.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, or --release.
 # Six jobs keep the run within the machine's memory at this size.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: finish eco1
-	$(MAKE) checks LAYOUT=$(ECO_LAYOUT) SPARES_USED=$(ECO_SPARES)
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff LAYOUT=$(ECO_LAYOUT) IR_DIR=build/signoff/$(TOP)_eco1/ir IR_DEF=$(ECO_LAYOUT)/$(TOP).def
-
-# The frozen design alone: its own checks and sign-off run, as made once for its record.
-signoff-base: finish
+signoff: finish $(GRADE_DESIGN)
 	$(MAKE) checks
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff IR_DIR=build/signoff/$(TOP)_1200/ir
 
 clean:
 	rm -rf $(BUILD)
@@ -209,4 +219,3 @@ FORCE:
 
 include flow/backend.mk
 include flow/pictures.mk
-include eco/eco.mk

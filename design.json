@@ -94,7 +94,7 @@
   "flow": {
     "config": "flow/settings/common.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1200.sdc"
     ]
   },
   "goal": {

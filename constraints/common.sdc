@@ -30,9 +30,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports est_ready]
 # DETECTOR (clk)
 # The detector uses data, valid and ready unregistered, so 65% of the period is outside.
 set detector_outputs [get_ports {det_valid det_last det_eos det_data* det_order*}]
-set_output_delay {*}$core_clock -max 578 $detector_outputs
+set_output_delay {*}$core_clock -max $detector_budget $detector_outputs
 set_output_delay {*}$core_clock -min 0 $detector_outputs
-set_input_delay {*}$core_clock -max 578 [get_ports det_ready]
+set_input_delay {*}$core_clock -max $detector_budget [get_ports det_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports det_ready]
 
 # AHB (hclk)

@@ -1,5 +1,6 @@
 # CLOCKS
 set core_period 889
+set detector_budget 578
 set fabric_period 2500
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]

@@ -1,6 +1,7 @@
 # CLOCKS
 set core_period 10000
 set fabric_period 10000
+set detector_budget 578
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]
 

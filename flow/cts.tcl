@@ -13,7 +13,7 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db [file join $build_dir place place.odb]
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -166,10 +166,10 @@ detailed_placement
 # The reference pins of the budgets are chosen from the arrivals at the time the constraints
 # are read, so they are read again once the tree's wires are estimated.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # DETECTOR CLAMP ENABLES

@@ -15,7 +15,7 @@ foreach lib $fast_libs {
 }
 read_db [file join $build_dir route route.odb]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
@@ -54,7 +54,7 @@ foreach corner $corners {
 # Port budgets count from reference pins at the mean arrival, chosen when the constraints are
 # read, so they are read again with these parasitics, and the parasitics after them, since
 # the constraints set the port loads.
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach corner $corners {
     read_spef -corner $corner $spef_file($corner)
 }
@@ -175,7 +175,7 @@ write_spef [file join $stage_dir after.spef]
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir after.spef]
 }
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir after.spef]
 }

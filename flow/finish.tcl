@@ -16,7 +16,7 @@ foreach lib $fast_libs {
 }
 read_db $source_db
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -25,7 +25,7 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach corner $corners {
     read_spef -corner $corner $spef
 }

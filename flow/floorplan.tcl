@@ -13,7 +13,7 @@ foreach lib $slow_libs {
 }
 read_verilog [file join $build_dir synth $top.v]
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 source $rc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,7 +15,7 @@ foreach lib $fast_libs {
 }
 read_db [file join $build_dir cts cts.odb]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
@@ -34,7 +34,7 @@ global_route -congestion_report_file [file join $stage_dir congestion.rpt]
 # Port budgets count from reference pins at the mean arrival, chosen when the constraints are
 # read, so they are read again with the global routes' wires.
 estimate_parasitics -global_routing
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -79,7 +79,7 @@ write_spef [file join $stage_dir route.spef]
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir route.spef]
 }
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach corner $corners {
     read_spef -corner $corner [file join $stage_dir route.spef]
 }

@@ -14,7 +14,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(DEF)
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer

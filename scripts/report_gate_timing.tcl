@@ -11,7 +11,7 @@ foreach lib $fast_libs {
 }
 read_db [file join $final $top.odb]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 # The budgets' reference pins are chosen when the constraints are read, so they are read
@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $final $top.spef]
 }
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $final $top.spef]
 }

@@ -1,16 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "func_swoff"
-sdc = ["constraints/func_swoff.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # PORTS BEYOND THE LIMITS
 # Test ports take a fifth of the period; clocks and the reset get the same driver as the
 # other inputs; in shift every port keeps at least the estimator's budget.

@@ -2,6 +2,10 @@
 set top vercelli_sqrd
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 
+# CONSTRAINTS
+# The layout is built for the 1.2 GHz grade; the 1.125 GHz grade is timed on it as it is.
+set flow_sdc constraints/func_1200.sdc
+
 # KIT
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir [file join $platform_dir lib NLDM]
