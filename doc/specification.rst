@@ -869,15 +869,23 @@ an ECO that uses it gives up scan of that bit.
 
 - Every input of a cluster, the flop's clock and data included, is tied low by the
   cluster's TIELO, on the net ``<cluster>_tielo``. With its clock held low the flop takes
-  no clock power and is no sink of the tree builder; an ECO that uses it connects its
-  clock to a leaf net of the tree next to it. Its data is held low so that no input floats.
-  The TIEHI's output is open. It is there for a gate that an ECO uses with fewer inputs.
-  Outputs are open.
+  no clock power and is no sink of the tree builder. Its data is held low so that no input
+  floats. The TIEHI's output is open. It is there for a gate that an ECO uses with fewer
+  inputs. Outputs are open.
 - Cells and tie nets of a cluster are marked dont_touch, so no repair resizes, buffers or
   removes them. The flop is not marked, because the tree builder stops on a dont_touch flop.
 - Names give domain, place and kind: ``u_core/spare_<column>_<line>_<cell>_<n>`` in the
   switched region, ``u_aon/spare_p<column>_<line>_...`` in the pocket and
   ``u_aon/spare_s<column>_...`` in the strip. Scripts find them by these names.
+
+An ECO that uses the spare flop connects its clock to the leaf net of the tree next to it,
+which adds a sink to the clock tree. The sign-off command's frozen check counts the cells,
+places and sinks of the clock tree, and an added sink is a change, so a metal-only ECO whose
+[frozen] table keeps ``clock_tree`` with no exception would fail on that sink. Such an ECO is
+configured with a [frozen] table that still keeps ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``base_layers``, and keeps ``clock_tree`` with the spare flop listed under
+``except`` by the name that the failure prints (with its leaf net too, if the failure prints
+it so), and a reason. Every other sink and cell of the tree stays held.
 
 The clusters stand on a grid. Its columns divide the core's width and its lines the core
 above the strip, each at a pitch of at most 24.5 um: 10 columns of 24.46 um and 7 lines of
@@ -908,7 +916,7 @@ between the input SRAMs' tops and the pocket's edge, where the west port buffers
 
 83 clusters of 20 cells are 1,660 cells and 180 um^2, 1.07% of the standard-cell area at
 the end of the flow. On an open grid a point is at most half a diagonal, about 17 um, from
-its nearest cluster. In the frozen layout every placed cell has a cluster of its own domain
+its nearest cluster. In release 1.2's layout every placed cell has a cluster of its own domain
 within 16.6 um (switched) and 15.4 um (always-on); the check allows 20. The count by kind,
 the reach, the ties, the supplies and that no spare is a scan flop or in use are checked on
 the placed layout in CI and on the final layout by ``make checks``
@@ -919,7 +927,7 @@ fixed. Port buffering, the second placement, repair, the clock tree, routing and
 place around them. Always-on clusters join the PD_AON group and take VDD_AON, switched
 ones take VDD_SW, as the hand-off netlist with supplies shows.
 
-The spares add 0.45 points of utilization, so the frozen layout is at 52.2% after placement
+The spares add 0.45 points of utilization, so release 1.2's layout is at 52.2% after placement
 and 53.7% at the end of the flow, inside the 53 to 54% at the end, and the outline stays as
 derived above.
 
@@ -1032,112 +1040,19 @@ landing down to the strip adds about 0.2% there. The strip's own worst point, 5.
 west end, is fed from the pocket. VDD_SW dropped 1.89% and VSS 1.53% in the same run, both
 within the 2.4% that sign-off holds.
 
-Tones-lost ECO
---------------
+Tones lost
+----------
 
-Release 1.2 adds STATUS bit 6, tones lost, which reads 1 while DROP_COUNT is not zero
-(interface, Registers). It comes as a metal-only ECO on the frozen design of release 1.2,
-commit e16d9cf: its layout is not changed, and the change reconnects spare cells and
-reroutes only the nets that change.
+From release 2.0 STATUS bit 6, tones lost, is part of the register slave's RTL. It reads 1
+while DROP_COUNT is not zero (interface, Registers). The register slave forms it in the
+STATUS read data as the OR of the sixteen count bits, with no register of its own. It
+therefore follows the count register without delay, rising once a sleep timeout has counted
+tones and falling with the write-back or the ``hresetn`` that clears the count. ``rst_n``
+leaves the count, and so the bit, as it is.
 
-The RTL and bench parts are ``eco/tones_lost.patch``. make applies it to a copy of the tree
-in the build folder (``make eco1-tree``), whose RTL is synthesized for the equivalence checks
-only (``make eco1-synth``). ``rtl/`` and ``tb/`` stay the frozen design's.
-
-Mapping
-~~~~~~~
-
-``hrdata`` is combinational from the registered address phase and the registers. In the
-frozen layout, ``hrdata[6]`` leaves a port buffer driven by an AOI21 whose output is
-``!(X & Y | not_read)``, where X and Y are active-low sums of the other registers' bit 6
-and ``not_read`` is low for a read in its data phase. STATUS bits 0 to 5 share an active-low
-select, ``not_status``, which is low when the registered address is STATUS's; it is the net
-paired with ``drained``'s QN in the term that reads bit 5. The flops of DROP_COUNT have only
-a QN output, so their nets carry ``!drop_count[i]``.
-
-The change replaces Y with ``Y & (not_status | all_zero)``, where ``all_zero`` is
-DROP_COUNT = 0, the AND of the sixteen QN nets. A STATUS read with a count then returns 1
-in bit 6, and every other read is unchanged, since ``not_status`` is 1 for other addresses.
-The mapping was derived by hand from the synthesized netlist of the patched RTL and checked
-on the frozen final netlist by random evaluation in the plan's review; the ECO's netlist is
-proved equal to the patched RTL by sign-off (equiv and rtl).
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare cell
-     - inputs
-     - output
-   * - NAND3, near cluster
-     - QN of bits 0, 1, 2
-     - ``eco1_zero_0``
-   * - NAND2, near
-     - bits 3, 4
-     - ``eco1_zero_1``
-   * - AOI21, near, B on the tie
-     - bits 5, 6
-     - ``eco1_zero_2``
-   * - NOR3, near
-     - the three above
-     - ``eco1_zero_low``: bits 0 to 6 zero
-   * - NAND3, far cluster
-     - bits 7, 8, 9
-     - ``eco1_zero_3``
-   * - NAND2, far
-     - bits 10, 11
-     - ``eco1_zero_4``
-   * - AOI21, far, B on the tie
-     - bits 12, 13
-     - ``eco1_zero_5``
-   * - NOR3, far
-     - the three above
-     - ``eco1_zero_high``: bits 7 to 13 zero
-   * - AND3, near
-     - bits 14, 15, ``eco1_zero_low``
-     - ``eco1_zero_top``
-   * - AND2, near
-     - ``eco1_zero_high``, ``eco1_zero_top``
-     - ``eco1_all_zero``
-   * - OR2, near
-     - ``not_status``, ``eco1_all_zero``
-     - ``eco1_keep``
-   * - AND2, far
-     - Y, ``eco1_keep``
-     - ``eco1_term``, to the AOI21 in place of Y
-
-The near and far clusters are the two clusters of the always-on strip nearest the AOI21,
-found by query on ``u_aon/spare_s*``: ``u_aon/spare_s1`` at 13.4 um and ``u_aon/spare_s0``
-at 16.1 um.
-
-Nets and routing
-~~~~~~~~~~~~~~~~
-
-32 nets change: the 12 new nets, the 16 QN nets of DROP_COUNT, ``not_status``, Y and the two
-clusters' tie nets, which lose the inputs now in use. No cell is added, removed, moved or
-resized, and the fill stays. The detailed router also moves wires of neighbouring nets when
-it routes an ECO (runs/22, first attempt: one neighbour, 33 nets), so ``eco/tones_lost.tcl``
-writes the patched layout, then holds every other net with wires as a special net of fixed
-shapes, and routes the 32 nets alone. ``eco/splice_nets.py`` puts their wiring into the
-patched layout, and ``eco/tones_lost_finish.tcl`` writes database, DEF, netlist, parasitics
-and SDC from it; the GDS is merged as for the frozen design.
-
-The new paths are on hclk (2.5 ns), from the address, count and register flops through at
-most eight gates to ``hrdata[6]``, whose output budget is 1.25 ns. In the router's timing of
-the ECO's layout the worst setup path through them, ``data_addr[0]`` to ``hrdata[6]``, has
-+574 ps at SS, and the worst hold path, ``refused_busy`` to ``hrdata[6]``, +101 ps.
-
-Sign-off
-~~~~~~~~
-
-``signoff/vercelli_sqrd_eco1.toml`` takes the same locked limits and the common part of the
-configuration, the patched copy's design file (so its RTL and bench), the ECO's netlist, DEF
-and GDS, and a [frozen] table that starts from the frozen design's final DEF and keeps ports,
-pins, pin order, outline, base layers and clock tree. Its goals are none added, removed,
-moved or resized, at most the 32 nets rerouted, and release 1.1's goals. ``make signoff``
-builds the frozen design, applies the patch, runs the ECO, ``make checks`` on the ECO's views
-(with the 12 spares in use) and the whole sign-off run of this configuration, and writes the
-hand-off folder from the ECO's views. ``make signoff-base`` runs the frozen design's own
-checks and sign-off run.
+Release 1.2 made the bit as a metal-only ECO on the frozen layout of commit e16d9cf, with
+spare cells of the always-on strip, and ``make signoff`` on commit c39c6da rebuilds that
+release.
 
 
 RTL freeze
@@ -1162,8 +1077,21 @@ none of which reads it while its valid is low, so no port sees a change. The tes
 locked at release 1.0, passes every run on the changed RTL. The RTL is frozen again at
 48fd1dd.
 
-Release 1.2 freezes the design at commit e16d9cf: release 1.1's RTL, bench and constraints
+Release 1.2 froze the design at commit e16d9cf: release 1.1's RTL, bench and constraints
 with spare cells in the layout (Spare cells, above). Its RTL, bench, constraints and flow
-scripts do not change after that commit, and ``make finish`` rebuilds its database. STATUS
-bit 6 comes by the tones-lost ECO on that database (Tones-lost ECO, above), whose RTL and
-bench changes stand in ``eco/tones_lost.patch``.
+scripts did not change within that release, and ``make finish`` rebuilt its database. STATUS
+bit 6 came by the tones-lost ECO on that database (Tones lost, above), whose RTL and bench
+changes stood in a patch.
+
+Release 2.0 is a new layout, and its RTL takes two changes. The tones-lost bit is in the
+register slave (Tones lost, above), and its checks, which were release 1.2's patched bench,
+are in the testbench. The detector skid's write enables no longer depend on ``det_ready``.
+That input arrives 65% into the cycle, and through the enables it reached the multiplexers
+of all 318 skid registers, on paths that release 1.1 met by only +12.3 ps at SS (Clock
+gating, above). The output stream now writes every arriving beat into the skid entry at the
+write pointer, pushed or not, so ``det_ready`` reaches only the skid pointers and the port
+registers. The read launch counts every word held, the skid's included, so at most two
+beats wait in the skid while a beat arrives, and that entry is always free. A beat that goes
+straight to the port leaves it uncounted and unread. The skid registers therefore take clock
+gates like other held registers, and only the detector port registers keep their
+multiplexers.

@@ -191,14 +191,18 @@ module out_stream (
     end
   end
 
+  // Every arriving beat is written at the write pointer, pushed or not, so that det_ready
+  // reaches only the pointers and the port registers. The credit keeps at most two beats in
+  // the skid while one arrives, so that entry is always free, and it stays uncounted when the
+  // beat goes straight to the port.
   always_ff @(posedge clk) begin
-    if (push && (skid_write == 2'd0)) begin
+    if (arrive_valid && (skid_write == 2'd0)) begin
       skid_0 <= arrive_beat;
     end
-    if (push && (skid_write == 2'd1)) begin
+    if (arrive_valid && (skid_write == 2'd1)) begin
       skid_1 <= arrive_beat;
     end
-    if (push && (skid_write == 2'd2)) begin
+    if (arrive_valid && (skid_write == 2'd2)) begin
       skid_2 <= arrive_beat;
     end
   end

@@ -58,10 +58,10 @@ set clock_gate_min_bits 4
 # A gate feeds at most one leaf cluster of the clock tree (see clock_sink_cluster_size).
 set clock_gate_max_bits 24
 
-# The skid and port registers of the detector stream load under det_ready, which arrives
-# 578 ps into the cycle. A gate's enable would have to settle before the gate's own clock
-# edge, which is earlier in the tree than the registers', so these keep their multiplexers.
-set clock_gate_except {*u_out_stream*skid_* *u_out_stream*det_*}
+# The port registers of the detector stream load under det_ready, which arrives 65% into
+# the cycle. A gate's enable would have to settle before the gate's own clock edge, which is
+# earlier in the tree than the registers', so these keep their multiplexers.
+set clock_gate_except {*u_out_stream*det_*}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
