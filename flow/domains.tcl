@@ -129,3 +129,136 @@ proc connect_supplies {} {
     }
     puts "DOMAINS supply pins: [join [lmap {name count} $counts {list $name $count}] {, }]"
 }
+
+# DETECTOR CLAMPS
+# Fixes the detector clamps in a block at the east end of the strip, every other row from the
+# bottom, each row filled from the east, in the order of their pins up the east edge. The two
+# registers of the clamps' enable are put at the block's west side, fixed for global
+# placement. Returns the clamps and those registers.
+proc place_detector_clamps {} {
+    global detector_clamp_pitch_sites detector_clamp_edge detector_enable_registers
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set strip ""
+    set core [$block getCoreArea]
+    foreach box [[aon_region] getBoundaries] {
+        if {[$box xMin] > [$core xMin]} {
+            set strip $box
+        }
+    }
+    if {$strip eq ""} {
+        error "place: no strip box in PD_AON"
+    }
+
+    # Clamps in the order of their pins
+    set clamps {}
+    foreach inst [$block getInsts] {
+        if {![string match {u_aon/u_iso/g_det*u_gate} [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set pin_y ""
+        foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+            set pin_y [[$bterm getBBox] yMin]
+        }
+        if {$pin_y eq ""} {
+            error "place: clamp [$inst getName] drives no port"
+        }
+        lappend clamps [list $pin_y $inst]
+    }
+    if {[llength $clamps] < 107} {
+        error "place: only [llength $clamps] detector clamps found"
+    }
+    set clamps [lmap entry [lsort -integer -index 0 $clamps] {lindex $entry 1}]
+
+    # Rows of the strip, every other one
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$strip yMin] && [$box yMax] <= [$strip yMax] && [$box xMax] > [$strip xMin]} {
+            lappend rows [list [$box yMin] $row]
+        }
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+    set used_rows {}
+    for {set index 1} {$index < [llength $rows]} {incr index 2} {
+        lappend used_rows [lindex $rows $index]
+    }
+
+    # Cells already in the strip's rows, such as taps and end caps
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            if {[$box yMax] <= [$strip yMax] && [$box xMax] > [$strip xMin]} {
+                lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set master [[lindex $clamps 0] getMaster]
+    set width [$master getWidth]
+    set site [[[lindex $rows 0] getSite] getWidth]
+    set pitch [expr {$width + $detector_clamp_pitch_sites * $site}]
+    set east [expr {[$strip xMax] - round($detector_clamp_edge * $dbu)}]
+    set per_row [expr {int(ceil([llength $clamps] / double([llength $used_rows])))}]
+    set west $east
+    set next 0
+    foreach row $used_rows {
+        set row_box [$row getBBox]
+        set origin [$row_box xMin]
+        set x [expr {$origin + (($east - $width - $origin) / $site) * $site}]
+        set y [$row_box yMin]
+        set placed 0
+        while {$placed < $per_row && $next < [llength $clamps]} {
+            set free 1
+            foreach box $taken {
+                lassign $box x0 y0 x1 y1
+                if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + [$row_box dy] > $y0} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set inst [lindex $clamps $next]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                lappend taken [list $x $y [expr {$x + $width}] [expr {$y + [$row_box dy]}]]
+                set west [expr {min($west, $x)}]
+                incr next
+                incr placed
+            }
+            set x [expr {$x - (($pitch + $site - 1) / $site) * $site}]
+        }
+    }
+    if {$next < [llength $clamps]} {
+        error "place: [expr {[llength $clamps] - $next}] detector clamps found no place"
+    }
+
+    # Enable registers at the block's west side, mid-strip
+    set registers {}
+    set middle [lindex $rows [expr {[llength $rows] / 2}]]
+    set x [expr {$west - round(2.0 * $dbu)}]
+    foreach pattern $detector_enable_registers {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "place: not one register matches $pattern"
+        }
+        set inst [lindex $found 0]
+        set origin [[$middle getBBox] xMin]
+        set x [expr {$origin + (($x - [[$inst getMaster] getWidth] - $origin) / $site) * $site}]
+        $inst setOrient [$middle getOrient]
+        $inst setLocation $x [[$middle getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend registers $inst
+        set x [expr {$x - round(1.0 * $dbu)}]
+    }
+    puts [format "PLACE %d detector clamps fixed in %d rows from x %.2f to %.2f um" [llength $clamps] \
+        [llength $used_rows] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+    return [list $clamps $registers]
+}

@@ -25,7 +25,7 @@ foreach query $queries {
         return $found
     }]
 }
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 foreach query $queries {
     rename $query {}
     rename loose_$query $query
@@ -34,6 +34,16 @@ source $rc_file
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
+
+# DETECTOR CLAMPS
+# The detector outputs leave the port registers' box through the clamps in the strip below
+# it, and the clamps' enable fans out to all of them, in 291 ps at the 1.2 GHz grade. Left to
+# the placer, the clamps and their output buffers spread 120 um west along the strip and the
+# path missed by 160 ps after the tree. So the clamps are fixed in a block at the strip's
+# east end, beside the pins, and kept as they are; the enable's two registers start at the
+# block's west side and move freely once the cells around them are placed.
+set clamp_block [place_detector_clamps]
+set enable_registers [lindex $clamp_block 1]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -73,7 +83,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 puts "PLACE $kept port nets kept with their buffers"
+
+# The clamps stay as they are through repair, now that their outputs have port buffers.
+foreach inst [lindex $clamp_block 0] {
+    $inst setDoNotTouch 1
+}
 global_placement -timing_driven -routability_driven -density $place_density -incremental
+foreach inst $enable_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement

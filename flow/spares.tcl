@@ -115,8 +115,11 @@ proc spare_fits {x y width aon} {
 }
 
 # Nearest free place to a point, searched outwards over rows and steps of four sites.
-proc spare_place_near {target_x target_y width aon} {
+proc spare_place_near {target_x target_y width aon {search ""}} {
     global spare_search spare_rows
+    if {$search eq ""} {
+        set search $spare_search
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set first_row [lindex [$block getRows] 0]
@@ -124,7 +127,7 @@ proc spare_place_near {target_x target_y width aon} {
     set row_origin [[$first_row getBBox] yMin]
     set site [[$first_row getSite] getWidth]
     set site_origin [[$first_row getBBox] xMin]
-    set reach [expr {round($spare_search * $dbu)}]
+    set reach [expr {round($search * $dbu)}]
     set step [expr {4 * $site}]
 
     set base_x [expr {$site_origin + round(($target_x - $width / 2.0 - $site_origin) / double($site)) * $site}]
@@ -225,7 +228,7 @@ proc spare_cluster {name x y aon} {
 }
 
 # Placed cell of a domain farthest from that domain's clusters, and its distance.
-proc spare_farthest {aon} {
+proc spare_farthest {aon {skip {}}} {
     set block [ord::get_db_block]
     set group [$block findGroup PD_AON]
     set centres {}
@@ -238,7 +241,7 @@ proc spare_farthest {aon} {
     }
     set farthest [list 0 ""]
     foreach inst [$block getInsts] {
-        if {[$inst isFixed] || ![$inst isPlaced] || [string match */spare_* [$inst getName]]} {
+        if {[$inst isFixed] || ![$inst isPlaced] || [string match */spare_* [$inst getName]] || $inst in $skip} {
             continue
         }
         if {([$inst getGroup] eq $group || [string match u_aon/* [$inst getName]]) != $aon} {
@@ -264,7 +267,7 @@ proc spare_farthest {aon} {
 }
 
 proc place_spares {} {
-    global spare_map spare_layout spare_aon_boxes spare_detector_boxes spare_pitch spare_fill_reach spare_fill_limit
+    global spare_map spare_layout spare_aon_boxes spare_detector_boxes spare_pitch spare_fill_reach spare_fill_limit spare_fill_search
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -324,10 +327,13 @@ proc place_spares {} {
 
     # Cells that the grid leaves out of reach, such as those squeezed between a macro and the
     # fence's edge, get a cluster of their own domain at the nearest free rows, the farthest
-    # first. Reach is judged here with a margin, since port and repair buffers come later.
+    # first. Reach is judged here with a margin, since port and repair buffers come later. A
+    # cell with no free rows near it is passed over, and the spare check judges its reach on
+    # the final layout.
     foreach aon {1 0} {
-        for {set added 0} {$added < $spare_fill_limit} {incr added} {
-            lassign [spare_farthest $aon] distance inst
+        set passed {}
+        for {set added 0} {$added < $spare_fill_limit} {} {
+            lassign [spare_farthest $aon $passed] distance inst
             if {$distance <= $spare_fill_reach * $dbu} {
                 break
             }
@@ -341,10 +347,16 @@ proc place_spares {} {
                 }
             }
             set name $name$suffix
-            set place [spare_place_near $target_x $target_y $width $aon]
+            set place [spare_place_near $target_x $target_y $width $aon $spare_fill_search]
             if {$place eq ""} {
-                error "spares: no free rows near [$inst getName], which is out of reach"
+                puts [format "SPARES no free rows near %s, %.1f um from its nearest cluster" [$inst getName] [expr {$distance / $dbu}]]
+                lappend passed $inst
+                if {[llength $passed] > $spare_fill_limit * 10} {
+                    break
+                }
+                continue
             }
+            incr added
             spare_cluster $name {*}$place $aon
             dict incr counts [expr {$aon ? "pocket" : "switched"}]
             incr clusters

@@ -24,3 +24,7 @@ set spare_search 14.0
 # most this many a domain.
 set spare_fill_reach 17.0
 set spare_fill_limit 4
+
+# An added cluster may stand farther from its cell than a grid cluster from its point, since
+# it only has to come nearer than the cell's nearest cluster.
+set spare_fill_search 20.0
