@@ -3,7 +3,7 @@ ROUTE_SETTINGS := flow/settings/route.tcl
 FINAL := $(BUILD)/final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares gate-timing gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares gate-timing endpoint-slack gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -84,6 +84,21 @@ check-slvt:
 # timing of the final layout, for the run records.
 gate-timing:
 	BUILD=$(BUILD) $(PNR) scripts/report_gate_timing.tcl
+
+# Endpoints within WINDOW ps of failing, setup and hold, grouped by unit and register, on a
+# layout's database and parasitics with one grade's constraints, for the run records.
+ENDPOINT_DB ?= $(FINAL)/$(TOP).odb
+ENDPOINT_SPEF ?= $(FINAL)/$(TOP).spef
+ENDPOINT_SDC ?= constraints/func_1200.sdc
+ENDPOINT_DIR ?= $(BUILD)/endpoints
+WINDOW ?= 0
+
+endpoint-slack:
+	@mkdir -p $(ENDPOINT_DIR)
+	ODB=$(ENDPOINT_DB) SPEF=$(ENDPOINT_SPEF) SDC=$(ENDPOINT_SDC) WINDOW=$(WINDOW) OUT=$(ENDPOINT_DIR) BUILD=$(BUILD) $(PNR) scripts/report_endpoints.tcl > $(ENDPOINT_DIR)/endpoints.log 2>&1 || (tail -20 $(ENDPOINT_DIR)/endpoints.log; exit 1)
+	grep -E '^(worst|tns)' $(ENDPOINT_DIR)/endpoints.log
+	python3 scripts/group_endpoints.py $(ENDPOINT_DIR)/setup.txt 8
+	python3 scripts/group_endpoints.py $(ENDPOINT_DIR)/hold.txt 4
 
 check-utilization:
 	DEF=$(CHECK_DEF) openroad -exit -no_init scripts/check_utilization.tcl
