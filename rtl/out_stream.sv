@@ -2,6 +2,7 @@
 module out_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic [1:0]  ob_ready,
   input  logic [11:0] ob_count,
   input  logic [1:0]  ob_eos,
@@ -207,7 +208,25 @@ module out_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // PORT REGISTER CLOCK
+  // det_ready comes too late for a gate's enable, so the port registers' gate opens in every
+  // cycle in which they may load: in reset, or with a beat held or arriving. With the gate
+  // shut they hold anyway, since det_valid is low and no beat is waiting. The gate puts them
+  // at the tree's mean arrival with the other gated registers at every corner; behind clock
+  // buffers alone they stood about 44 ps after it at FF, and det_ready's hold missed.
+  logic port_clock_en;
+  logic port_clk;
+
+  assign port_clock_en = !rst_n || det_valid || (skid_count != 2'd0) || arrive_valid;
+
+  cg_icg u_port_gate (
+    .clk     (clk),
+    .en      (port_clock_en),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
       det_data  <= 96'd0;

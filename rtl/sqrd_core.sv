@@ -821,6 +821,7 @@ module sqrd_core
   out_stream u_out_stream (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (scan_en),
     .ob_ready  (ob_ready),
     .ob_count  (ob_count),
     .ob_eos    (ob_eos),
