@@ -170,7 +170,7 @@ $(HANDOFF_WORK)/%.sdc: constraints/%.sdc constraints/common.sdc
 $(HANDOFF_WORK)/mode-%.sha256: $(HANDOFF_WORK)/%.sdc $(LAYOUT)/$(TOP).odb $(LAYOUT)/$(TOP).spef flow/handoff.tcl $(HANDOFF_SETTINGS) $(SETTINGS) FORCE
 	$(stamp)
 
-.SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/$(mode).sdc $(HANDOFF_WORK)/mode-$(mode).sha256)
+.SECONDARY: $(foreach mode,$(VIEW_MODES) $(addsuffix $(GRADE_SUFFIX),$(VIEW_MODES)),$(HANDOFF_WORK)/$(mode).sdc $(HANDOFF_WORK)/mode-$(mode).sha256)
 
 # One Liberty view a mode and corner, each from a session of its own, then its comparison.
 define handoff_view
@@ -189,6 +189,39 @@ COMPARISONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(H
 
 $(HANDOFF)/view_comparison.txt: $(COMPARISONS)
 	cat $^ > $@
+
+# GRADES
+# The views are written with the 1.125 GHz grade's constraints. The 1.2 GHz grade's views of
+# each mode and corner are written beside them, outside the folder, and must hold the same
+# arcs: a view's arcs come from the layout and its parasitics, and the two grades' constraints
+# differ only in the core period and the detector's port budgets, which no arc holds. The
+# comparison goes into the folder; a difference stops the hand-off.
+GRADE_VIEWS := $(HANDOFF_WORK)/grade
+GRADE_SUFFIX := _1200
+
+define grade_view
+$(GRADE_VIEWS)/$(TOP)_$(1)$(GRADE_SUFFIX)_$(2).lib: $(HANDOFF_WORK)/mode-$(1)$(GRADE_SUFFIX).sha256
+	BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT) HANDOFF_STEP=view HANDOFF_MODE=$(1)$(GRADE_SUFFIX) HANDOFF_CORNER=$(2) HANDOFF_VIEW_DIR=$(GRADE_VIEWS) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1)$(GRADE_SUFFIX)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)$(GRADE_SUFFIX)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_view,$(mode),$(corner)))))
+
+GRADE_COMPARED := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/$(TOP)_$(mode)$(GRADE_SUFFIX)_$(corner).lib))
+
+# Each pair with the library names made equal, so that only arcs and tables are compared.
+$(HANDOFF)/view_grades.txt: $(VIEWS) $(GRADE_COMPARED)
+	@rm -f $@.new
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		grade=$(GRADE_VIEWS)/$(TOP)_$${mode}$(GRADE_SUFFIX)_$$corner.lib; \
+		view=$(HANDOFF)/$(TOP)_$${mode}_$$corner.lib; \
+		if sed -e "s/$(TOP)_$${mode}$(GRADE_SUFFIX)_$$corner/$(TOP)_$${mode}_$$corner/" $$grade | cmp -s - $$view; then \
+			echo "same arcs: $$(basename $$view) and $$(basename $$grade) (1.2 GHz grade)" >> $@.new; \
+		else \
+			echo "DIFFERENT: $$(basename $$view) and $$(basename $$grade)" >> $@.new; \
+		fi; \
+	done; done
+	@cat $@.new
+	@if grep -q '^DIFFERENT' $@.new; then rm $@.new; exit 1; fi
+	@mv $@.new $@
 
 # Port constraints of each mode, as the chip applies them around the block.
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/mode-%.sha256
@@ -223,9 +256,9 @@ $(HANDOFF)/$(TOP).upf: power/$(TOP).upf
 # LISTING
 # Rewritten on every call, so that it names the commit of the last build and whatever the
 # extra targets added.
-HANDOFF_FILES := $(VIEWS) $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+HANDOFF_FILES := $(VIEWS) $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc $(HANDOFF)/$(TOP)_$(mode)$(GRADE_SUFFIX).sdc) \
 	$(HANDOFF)/$(TOP)_supplies.v $(HANDOFF)/$(TOP).lef $(HANDOFF_COPIES) $(HANDOFF)/$(TOP).upf \
-	$(HANDOFF)/view_comparison.txt
+	$(HANDOFF)/view_comparison.txt $(HANDOFF)/view_grades.txt
 
 .SECONDEXPANSION:
 $(HANDOFF)/contents.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/supplies.txt $$(HANDOFF_EXTRA) FORCE

@@ -174,8 +174,9 @@ estimate_parasitics -placement
 
 # DETECTOR CLAMP ENABLES
 # The isolation enable and the reset release of the detector clamps launch into the
-# detector outputs, whose 311 ps count from the port registers' clock, and stand at the far
-# end of the strip, where the always-on branch of the tree is deepest. Each is clocked from
+# detector outputs, whose 291 ps at 1.2 GHz (311 ps at 1.125 GHz) count from the mean clock
+# arrival, and stand at the east end of the strip, where the always-on branch of the tree is
+# deepest. Each is clocked from
 # the net a few buffers nearer the root, always-on buffers only, and leaf buffers left
 # without a load go. Three buffers put a long wire on the clock pin, so its edge slowed the
 # register by 40 ps; two served.

@@ -132,7 +132,8 @@ proc connect_supplies {} {
 
 # DETECTOR CLAMPS
 # Fixes the detector clamps in a block at the east end of the strip, every other row from the
-# bottom, each row filled from the east, in the order of their pins up the east edge. The two
+# bottom, each row filled from the east, in the order of their pins up the east edge, so that
+# the rows between take the port buffers and the enable's buffers. The
 # registers of the clamps' enable are put at the block's west side, fixed for global
 # placement. Returns the clamps and those registers.
 proc place_detector_clamps {} {
@@ -242,7 +243,7 @@ proc place_detector_clamps {} {
     foreach pattern $detector_enable_registers {
         set found {}
         foreach inst [$block getInsts] {
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
                 lappend found $inst
             }
         }

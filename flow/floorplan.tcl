@@ -153,8 +153,9 @@ foreach inst [$block getInsts] {
 puts "FLOORPLAN $aon_count instances in PD_AON"
 
 # DETECTOR PORT REGISTERS
-# The detector path has 311 ps from flop to pin through the clamps at the east end of the
-# strip, so the port registers are held in a box in the south-east corner just above it.
+# The detector path has 291 ps at 1.2 GHz from flop to pin through the clamps at the east
+# end of the strip, so the port registers are held in a box in the south-east corner just
+# above it.
 set detector_region [odb::dbRegion_create $block DETECTOR_PORTS]
 $detector_region setRegionType INCLUSIVE
 odb::dbBox_create $detector_region [microns [expr {$core_right - $detector_box_width}]] \

@@ -24,8 +24,10 @@ if {$step eq "view"} {
     read_sdc [file join $work_dir $mode.sdc]
     set_propagated_clock [all_clocks]
     read_spef $spef
+    set view_dir [expr {[info exists ::env(HANDOFF_VIEW_DIR)] ? $::env(HANDOFF_VIEW_DIR) : $handoff_dir}]
+    file mkdir $view_dir
     write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top \
-        [file join $handoff_dir ${top}_${mode}_$corner.lib]
+        [file join $view_dir ${top}_${mode}_$corner.lib]
     exit
 }
 

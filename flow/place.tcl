@@ -40,7 +40,7 @@ set_dont_use $dont_use_cells
 # it, and the clamps' enable fans out to all of them, in 291 ps at the 1.2 GHz grade. Left to
 # the placer, the clamps and their output buffers spread 120 um west along the strip and the
 # path missed by 160 ps after the tree. So the clamps are fixed in a block at the strip's
-# east end, beside the pins, and kept as they are; the enable's two registers start at the
+# east end, beside the pins, and kept as they are; the enable's registers start at the
 # block's west side and move freely once the cells around them are placed.
 set clamp_block [place_detector_clamps]
 set enable_registers [lindex $clamp_block 1]

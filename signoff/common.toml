@@ -36,14 +36,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # CLOCKED APART
-# The isolation enable and the reset release of the detector clamps stand at the far end of
-# the strip and launch into the detector outputs, whose paths through the clamps take about
-# 275 ps of the 311. The clock tree step clocks them up to a few buffers nearer the root,
-# about 40 ps ahead of the detector port registers, so the window of the port registers does
-# not hold for them.
+# The isolation enable and the reset release of the detector clamps stand at the east end of
+# the strip and launch into the detector outputs, whose paths through the clamps took about
+# 275 ps in release 1.2, against 291 ps at 1.2 GHz and 311 ps at 1.125 GHz. The clock tree
+# step clocks them up to a few buffers nearer the root, about 40 ps ahead of the detector
+# port registers, so the window of the port registers does not hold for them.
 [[timing.offset]]
 name = ["u_aon/iso_q_det$_SDFF_PP1_", "u_aon/u_rst_det/release_q$_DFF_PN0_"]
-reason = "clocked ahead of the tree on purpose, for the detector outputs' 311 ps through the clamps (flow/cts.tcl, detector clamp enables)"
+reason = "clocked ahead of the tree on purpose, for the detector outputs' 291 ps through the clamps at 1.2 GHz (flow/cts.tcl, detector clamp enables)"
 
 # MACROS
 # The kit's models OR their writes and the register file's has other ports, so each macro

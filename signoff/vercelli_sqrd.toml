@@ -1,11 +1,16 @@
 include = ["signoff/vercelli_sqrd.limits.toml", "signoff/bumps.toml", "signoff/common.toml"]
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER names another build of the same flow.
+[vars]
+flow = "build/flow"
+
+# LAYOUT
 # The 1.125 GHz grade, timed on the layout that the flow builds for the 1.2 GHz grade.
 [files]
-synth = "build/flow/synth/vercelli_sqrd.v"
-def = "build/flow/final/vercelli_sqrd.def"
-gds = "build/flow/final/vercelli_sqrd.gds"
+synth = "$flow/synth/vercelli_sqrd.v"
+def = "$flow/final/vercelli_sqrd.def"
+gds = "$flow/final/vercelli_sqrd.gds"
 
 # MODES
 [[mode]]

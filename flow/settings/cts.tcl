@@ -22,10 +22,10 @@ set port_register_window 30
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
 
-# Registers that launch into the detector outputs from the far end of the strip, and how
-# many buffers nearer the root they are clocked. Their path to the pins takes about 275 ps
-# of the 311; two buffers gave about 55 ps, which puts them outside the port register
-# window, so sign-off lists them as clocked apart.
+# Registers that launch into the detector outputs from the east end of the strip, and how
+# many buffers nearer the root they are clocked. Their path to the pins took about 275 ps in
+# release 1.2, against 291 ps at 1.2 GHz; two buffers gave about 55 ps, which puts them
+# outside the port register window, so sign-off lists them as clocked apart.
 set early_clock_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
 set early_clock_levels 2
 

@@ -1,11 +1,11 @@
 # OUTLINE
-# The 54% holds for the placed design at the end of the flow. With clock gating, scan flops,
-# taps and repair buffers add 9.6% to the synthesized cell and macro area by the end of
-# placement, and the clock tree with its leaf buffers behind the gates and the hold buffers
-# another 3.4% (18,846 to 20,660 and 21,292 um2 in the first gated layout, runs/12); half a
-# point more allows for the longer wires of the larger outline.
+# The 54% holds for the placed design at the end of the flow. Built for 1.2 GHz, scan flops,
+# taps, spare cells and repair buffers add 10.6% to the synthesized cell and macro area by
+# the end of placement, and the clock tree with its leaf buffers behind the gates and the
+# hold buffers another 3.2% (19,057 to 21,082 and 21,766 um2, runs/29, which ended at 54.0%);
+# half a point more allows for the longer wires of the larger outline.
 set core_utilization 0.54
-set placed_area_growth 1.14
+set placed_area_growth 1.147
 set core_aspect 1.5
 set core_margin 1.08
 

@@ -9,7 +9,10 @@ set max_buffer_percent 20
 set max_utilization 80
 
 # DETECTOR CLAMPS
-# Two free sites between clamps leave room for the output buffers and the enable's buffers.
+# The empty rows between the clamp rows hold the port buffers and the enable's buffers; two
+# free sites between clamps on a row ease pin access.
 set detector_clamp_pitch_sites 2
 set detector_clamp_edge 1.0
-set detector_enable_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
+# The clamps' reset synchronizer starts beside them with both its flops, so that its second
+# stage has the whole cycle to settle.
+set detector_enable_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q* u_aon/u_rst_det/stage*}

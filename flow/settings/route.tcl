@@ -20,8 +20,8 @@ set route_seed 1
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
 # REPAIR
-# The detector's ready input reaches over 300 skid registers in the 311 ps after its input
-# delay, and ended 1 to 3 ps short after routing with no margin.
+# The detector's ready input reached over 300 skid registers in the 311 ps after its input
+# delay in release 1.1, and ended 1 to 3 ps short after routing with no margin.
 set setup_margin 5
 set hold_margin 5
 
