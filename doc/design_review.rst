@@ -333,7 +333,7 @@ the trial layouts of runs/12.
 Spare cells and the tones-lost ECO (release 1.2)
 ------------------------------------------------
 
-The spare-cell and ECO plan (specification, Spare cells and Tones-lost ECO) was reviewed the
+The spare-cell and ECO plan (specification, Spare cells, and release 1.2's Tones-lost ECO, now Tones lost) was reviewed the
 same way, against the requirements and release 1.2's change, before the layout work. The
 reviewer placed the planned grid on release 1.1's placement and evaluated the mapping on its
 final netlist.
@@ -399,3 +399,71 @@ final netlist.
      - The attempt used the ``cg_icg`` wrapper with ``scan_en`` as its test enable. It was
        not taken (runs/21), so release 1.2 has no such gate.
      - scan shift through every chain (``make checks``) had the gate been taken
+
+
+1.2 GHz grade (release 2.0)
+---------------------------
+
+The plan of the 1.2 GHz grade (specification, 1.2 GHz grade) was reviewed the same way,
+against the requirements and the 1.2 GHz limits, by a reviewer who had no part in it, after
+the skid change was made and before the port registers' gate. The reviewer recomputed the
+budgets, the throughput and the loop, ran a cycle model of the changed skid with every
+12-cycle ``det_ready`` pattern and 20,000 random runs, and read the router's timing of the
+plan's first routed layout (runs/28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan budgets ``det_ready`` for setup only. With 318 loads taken off the input, its
+       shortest path to ``det_last`` is 46 ps at FF, and the port register, behind clock
+       buffers alone, is clocked 44 ps after the mean: hold misses by 11.3 ps, at both
+       grades, since hold does not depend on the period.
+     - high
+     - Both sides of the window in the plan. The port registers take a clock gate of their
+       own whose enable does not wait for ``det_ready``, which puts them at the tree's mean
+       arrival at every corner (runs/29).
+     - sign-off hold at FF and SS of both grades; the bench's backpressure run on the gate's
+       enable
+   * - G2
+     - Cells alone leave ``u_loader/sigma`` to ``sigma_high`` (a 16 x 8 product, outside the
+       loop) at -1.8 ps after the ECO stage, so the 1.2 GHz grade fails as built.
+     - medium
+     - Judged on the next layout (runs/29), which repairs it at placement with the port
+       registers' gate; a split of the product over the cycle before the tone's start is
+       the fallback.
+     - sign-off setup at SS of the 1.2 GHz grade
+   * - G3
+     - The detector budget compared 264 ps net of uncertainty with 311 ps gross of it, and
+       gave 275 ps of 311 and +0.3 ps at 291 for one path, which cannot both hold.
+     - low
+     - Restated: 264 ps against 284 ps, the port register's path (about 286 ps from its
+       clock, 22 ps early) as the critical one, the clamp enables' separately (+41 ps).
+     - sign-off setup of the detector outputs at both grades
+   * - G4
+     - Two free sites between clamps (0.108 um) hold no buffer; the smallest is 0.27 um.
+     - low
+     - The specification and the settings say the empty rows between the clamp rows take
+       the buffers, and the gap eases pin access.
+     - placement check of the layout (sign-off placement, DRC)
+   * - G5
+     - Stale figures: 110 port registers where there are 107 (113 endpoints against 431);
+       311 ps in flow comments and in the reason of the clocked-apart registers; release
+       1.1's outline in the Floorplan section.
+     - low
+     - Restated with the 1.2 GHz grade's figures; the outline from the closing layout.
+     - none; documents
+   * - G6
+     - The clamps' reset synchronizer has its two flops 187 um apart once the release flop
+       starts beside the clamp block, which shortens its settling time.
+     - low
+     - The first stage is placed beside the release flop as well.
+     - the reset runs of the bench and the netlist reset simulation (``make checks``);
+       settling time itself is not analysed
+

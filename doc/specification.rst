@@ -1055,6 +1055,112 @@ spare cells of the always-on strip, and ``make signoff`` on commit c39c6da rebui
 release.
 
 
+1.2 GHz grade
+-------------
+
+Release 2.0 adds a faster grade of the block: the core clock at 1.2 GHz (833 ps) and the
+detector stream at 542 ps (65%) outside the block on ``det_*``, with every other target as
+for 1.125 GHz. One layout serves both grades. The flow builds it with the 1.2 GHz
+constraints (``constraints/*_1200.sdc``), and sign-off times the same layout files with each
+grade's constraints, which differ only in ``core_period`` and ``detector_budget``.
+
+Release 1.2 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's layout with the 1.2 GHz constraints in the router's timer, on its own
+parasitics (runs/26). Setup at SS misses by 43.3 ps at worst on 1,684 endpoints, TNS
+-29.9 ns; hold at FF stays met (+1.2 ps). Synthesis at 833 ps of release 1.2's RTL misses by
+90 ps by its own estimate of the layout. The misses by unit and stage:
+
+=========================================  =========  ===========  ================
+stage                                      endpoints  worst, ps    in the loop
+=========================================  =========  ===========  ================
+lanes: dot products (21 x 10)              197        -43.0        no
+lanes: update products                     220        -43.3        no
+lanes: product sums, accumulate            ~90        -40.2        no
+lanes: new word (difference, saturate)     112        -42.5        no
+lanes: norm squares, norm sum              153        -40.1        yes (S-3..S-1)
+reflector: least-norm select (offset 0)    40         -37.6        yes
+reflector: front multiplier, both stages   ~140       -41.0        yes
+reflector: scale multipliers (v and w)     ~350       -43.0        yes
+reflector: windows and operand registers   ~60        -32.7        yes
+loader: initial norms                      85         -42.5        no
+unloader to the working banks' address     8          -32.0        no
+``det_ready`` into the skid                44         -6.0         no
+detector outputs, flop to pin              0          +0.3         no
+clock gates' enables (788)                 0          +35.0        no
+=========================================  =========  ===========  ================
+
+Every pipeline stage of the datapath misses by 30 to 43 ps, about 5% of the period. Release
+1.2 was repaired to just meet 889 ps, so its slack says little about each stage's depth;
+what it shows is that no stage stands out.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+A register-to-register stage has 833 ps less 27 ps of uncertainty at SS, so 806 ps. Of
+that, the flop's setup takes about 37 ps (SDFHx1, SS), and the 5% derates take about 20 ps
+of the clock paths below the common part of the tree (about 200 ps each side at 400 ps of
+insertion, less the reconvergence credit). About 750 ps remain for clock-to-output and
+logic, against about 800 ps at 889 ps.
+
+- Reflector loop. Its 28 cycles are exactly used (Reflector loop, above): each of the 28
+  stages is one period, and no stage can take a cycle from another without moving the
+  schedule. Each stage must therefore meet 806 ps on its own. In release 1.2 the longest
+  misses by 43.0 ps (the scale multipliers' first stage, offsets 11 to 21), the least-norm
+  select by 37.6 ps and the lanes' norm stages by 40.1 ps.
+- SRAM access at SS. The macros have a typical view only, taken with 10% derate at every
+  corner. A read takes about 240 ps from the macro's clock to its data, and the read data's
+  paths into registers have +151 ps at 833 ps. Into the macros, the address, data and
+  enables need 50 ps of setup and about 100 ps of hold buffers each (50 ps of hold at every
+  corner), and the unloader's read address misses by 32.0 ps.
+- Detector outputs. The path from the port registers and the clamp enables through the
+  clamps to the east pins has 833 - 27 - 542 = 264 ps after the clock's mean arrival, against
+  889 - 27 - 578 = 284 ps at 1.125 GHz, so the grade takes 20 ps from it. In release 1.2 at
+  833 ps the critical path starts at a port register, which is clocked about 22 ps before the
+  mean, and takes about 286 ps from its clock, meeting by +0.3 ps. The clamp enables' paths
+  take about 275 ps, but their registers are clocked about 52 ps early (flow/cts.tcl), so
+  they have about +41 ps.
+- ``det_ready`` into the skid and the port registers. The input arrives 542 ps after the
+  mean. At SS its paths may take up to 833 - 542 - 27 - 37 = 227 ps less the registers'
+  offset from the mean (about 22 ps early for registers behind buffers alone); release 1.2
+  misses by 6.0 ps, because the input fans out to the pointers, the 107 port registers and
+  the write enables of all 318 skid registers, 431 endpoints. At FF the same input has a
+  minimum delay of 0 from the mean, so its shortest path must outlast the capturing
+  register's offset after the mean plus 8 ps of uncertainty and the flop's hold: for
+  registers behind buffers alone, about 24 ps after the mean at FF, that is about 57 ps.
+- Clock gates' enables. A gate's enable must settle before the gate's own clock edge. The
+  788 enables meet by +35.0 ps at SS and +59.8 ps of hold at FF in release 1.2 at 833 ps.
+
+Plan
+~~~~
+
+Since every stage misses by about the same 5%, and the loop's stages cannot take more
+cycles, pipelining outside the loop alone would not close the grade: the loop's stages would
+still miss. A further cycle for each of the lanes' dot and update paths would also move the
+timetable and every residue of it. So the RTL is pipelined nowhere, and the throughput stays
+72 cycles a tone (288 lane cycles a matrix, 16.7 million matrices a second at 1.2 GHz). The
+changes:
+
+- RTL. The skid's write enables no longer depend on ``det_ready`` (RTL freeze, below): the
+  input then reaches 113 endpoints (the 107 port registers and the skid's pointer and count
+  bits), not 431. Function is bit for bit as before. With fewer buffers behind the input,
+  its shortest paths to the port registers became too short for hold at FF (runs/28), so
+  the port registers also take a clock gate of their own whose enable does not wait for
+  ``det_ready`` (Clock gating, above): that puts them at the tree's mean arrival at every
+  corner, which lengthens the hold window at FF and the setup window at SS.
+- Floorplan and placement. The detector clamps are fixed in a block at the east end of the
+  strip, below the port box and beside the pins, on every other row, so that the rows
+  between take the enable's buffers and the port buffers. Placed freely at 833 ps, the clamps and
+  their port buffers spread 120 um west along the strip, and the outputs missed by 160 ps
+  after the tree (runs/27).
+- Cells. Synthesis and every repair run at 833 ps, so that the slow stages take LVT and
+  SLVT cells and larger drives, within the 35% SLVT limit (7.9% in release 1.2). The clock
+  tree keeps its LVT buffers and its 25 ps skew bound.
+
+The margin at 1.125 GHz then comes from the faster layout: every path that meets 833 ps
+meets 889 ps by 56 ps more, except the detector paths, whose budget grows by 20 ps only.
+
 RTL freeze
 ----------
 
