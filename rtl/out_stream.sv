@@ -168,6 +168,25 @@ module out_stream (
   assign push      = arrive_valid && ((skid_count != 2'd0) || !port_free);
   assign next_beat = (skid_count != 2'd0) ? skid_head : arrive_beat;
 
+  // PORT REGISTER CLOCK
+  // det_ready comes too late for a gate's enable, so the gate of the port registers and the
+  // skid's pointers opens in every cycle in which they may load: in reset, or with a beat
+  // held or arriving. With the gate shut they hold anyway, since det_valid is low, the skid
+  // is empty and no beat arrives. The gate puts them at the tree's mean arrival with the
+  // other gated registers at every corner; behind clock buffers alone they stood 44 to 47 ps
+  // after it at FF, and det_ready's hold missed.
+  logic port_clock_en;
+  logic port_clk;
+
+  assign port_clock_en = !rst_n || det_valid || (skid_count != 2'd0) || arrive_valid;
+
+  cg_icg u_port_gate (
+    .clk     (clk),
+    .en      (port_clock_en),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
   always_comb begin
     case (skid_read)
       2'd0:    skid_head = skid_0;
@@ -176,7 +195,7 @@ module out_stream (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_write <= 2'd0;
@@ -207,24 +226,6 @@ module out_stream (
       skid_2 <= arrive_beat;
     end
   end
-
-  // PORT REGISTER CLOCK
-  // det_ready comes too late for a gate's enable, so the port registers' gate opens in every
-  // cycle in which they may load: in reset, or with a beat held or arriving. With the gate
-  // shut they hold anyway, since det_valid is low and no beat is waiting. The gate puts them
-  // at the tree's mean arrival with the other gated registers at every corner; behind clock
-  // buffers alone they stood about 44 ps after it at FF, and det_ready's hold missed.
-  logic port_clock_en;
-  logic port_clk;
-
-  assign port_clock_en = !rst_n || det_valid || (skid_count != 2'd0) || arrive_valid;
-
-  cg_icg u_port_gate (
-    .clk     (clk),
-    .en      (port_clock_en),
-    .test_en (test_en),
-    .gclk    (port_clk)
-  );
 
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin

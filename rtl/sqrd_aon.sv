@@ -418,8 +418,23 @@ module sqrd_aon #(
   logic [7:0]  bist_addr;
   logic [63:0] bist_wdata;
 
-  // Registered, so det_ready, which arrives late, ends at this flop.
-  always_ff @(posedge clk) begin
+  // Registered, so det_ready, which arrives late, ends at this flop. Its gate opens in
+  // reset, while a last beat waits at the port and while the flop is set, so a shut gate
+  // changes nothing; it puts the flop at the tree's mean arrival, where det_ready's hold is
+  // met at FF.
+  logic tone_clock_en;
+  logic tone_clk;
+
+  assign tone_clock_en = !rst_clk_n || (det_valid && det_last) || tone_out;
+
+  cg_icg u_tone_gate (
+    .clk     (clk),
+    .en      (tone_clock_en),
+    .test_en (scan_en),
+    .gclk    (tone_clk)
+  );
+
+  always_ff @(posedge tone_clk) begin
     if (!rst_clk_n) begin
       tone_out <= 1'b0;
     end else begin
