@@ -91,7 +91,7 @@ puts "ECO [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports 
 report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
 report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && $electrical eq "" && $bare_ports eq ""} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical eq "" && $bare_ports eq ""} {
     puts "ECO nothing fails: the routed database is kept as it is"
     write_db [file join $stage_dir eco.odb]
     write_def [file join $stage_dir eco.def]
@@ -121,7 +121,7 @@ unset_case_analysis [get_ports $held_ports]
 repair_design -slew_margin $slew_margin -case_ports
 set_case_analysis 0 [get_ports $held_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 assign_new_cells
 
 # Cells that repair left alone are locked, so that only new and resized cells move.

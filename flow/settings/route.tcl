@@ -31,6 +31,11 @@ set hold_margin 5
 # sign-off (runs/17, attempt 4). On global routes the same margin only had the repair taken
 # back by its own full timing (runs/17, attempt 1), so routing keeps 5 ps.
 set eco_setup_margin 15
+
+# Hold in the ECO stage is aimed at 8 ps: the 1.125 GHz grade keeps release 1.2's +5.4 ps of
+# hold at FF, hold does not depend on the period, and sign-off read det_ready's hold paths
+# 1.5 ps below the router (runs/29).
+set eco_hold_margin 8
 set slew_margin 10
 
 # FILL
