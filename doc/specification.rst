@@ -484,25 +484,26 @@ returning tag.
 - The test enable of every gate is ``scan_en``, so shift opens every gate.
   The scan step joins the gates that synthesis makes to the scan enable of
   their domain.
-- The detector skid and port registers load under ``det_ready``, which
-  arrives 578 ps into the cycle. A gate's enable has to settle before the
-  gate's own clock edge, which comes earlier in the tree than the
-  registers', so these keep their multiplexers. ``est_valid`` (360 ps)
-  reaches the enables of four gates of the input writer, each through one
-  logic gate, and these meet their setup by about 140 ps at SS.
-- The ungated skid and port registers stand behind clock buffers only, and
-  the gated registers, which set the mean arrival that the port budgets
-  count from, behind an RVT ICGx1 as well. The gate's delay grows 2.06
-  times from FF to SS and the LVT clock buffers' 1.70 times (kit Liberty),
-  so the skid registers stand about 22 ps before the mean at SS and 24 ps
-  after it at FF (release 1.0: 25 and 10). ``det_ready``'s paths into the
-  skid thus have a narrower window between setup at SS and hold at FF than
-  in release 1.0. The ECO stage aims their setup at 15 ps; the result and
-  the attempts are in runs/17. Release 1.1 closed at +12.3 ps, 1.5 ps short
-  of release 1.0. The frozen layout of release 1.2, whose placement differs
-  by the spare cells, meets these paths by +21.2 ps at SS and +5.4 ps of
-  hold at FF in sign-off (runs/20), so the release 1.0 figure holds again
-  and the item is closed.
+- The detector port registers load under ``det_ready``, which arrives 65% into
+  the cycle. A gate's enable has to settle before the gate's own clock edge,
+  which comes earlier in the tree than the registers', so their load stays a
+  multiplexer. From release 2.0 they stand behind a gate of their own in the
+  RTL (``u_port_gate`` of the output stream), whose enable opens in reset or
+  while a beat is held or arriving and does not wait for ``det_ready``. The
+  skid's write enables no longer depend on ``det_ready`` either (RTL freeze,
+  below), so the skid takes gates from synthesis like other held registers.
+  ``est_valid`` (360 ps) reaches the enables of four gates of the input
+  writer, each through one logic gate, and these meet their setup by about
+  140 ps at SS.
+- A register behind clock buffers alone stands at a different offset from the
+  mean arrival at each corner, since an RVT ICGx1's delay grows 2.06 times
+  from FF to SS and the LVT clock buffers' 1.70 times (kit Liberty). Releases
+  1.0 to 1.2 kept the skid and port registers so, about 22 ps before the mean
+  at SS and 24 ps after it at FF, which narrowed ``det_ready``'s window
+  (runs/17, runs/20). In release 2.0's first layout at 833 ps the port
+  registers stood 44 ps after the mean at FF and ``det_ready``'s hold missed
+  by 11.3 ps (runs/28); behind their gate they stand at the mean at every
+  corner (runs/29).
 - The clock tree treats each gate as a sink of its parent tree and balances
   the gated branches against the others. Gates are placed by their
   registers and are not copied: copies split a group into gates of one to

@@ -188,17 +188,22 @@ proc clock_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# The always-on registers on the reset and isolation paths of clk are moved the same way, by
+# fewer buffers, into the port register window (settings, window_clock_registers).
+set nearer_root [concat [lmap pattern $early_clock_registers {list $pattern $early_clock_levels}] \
+    [lmap pattern $window_clock_registers {list $pattern $window_clock_levels}]]
 set early_pins [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [string map {\\ {}} [get_full_name [$pin instance]]]
-    foreach pattern $early_clock_registers {
-        if {[string match $pattern $name]} {
-            dict lappend early_pins $pattern $pin
+    foreach entry $nearer_root {
+        if {[string match [lindex $entry 0] $name]} {
+            dict lappend early_pins [lindex $entry 0] $pin
         }
     }
 }
 
-foreach pattern $early_clock_registers {
+foreach entry $nearer_root {
+    lassign $entry pattern wanted_levels
     if {![dict exists $early_pins $pattern] || [llength [dict get $early_pins $pattern]] != 1} {
         error "cts: not one register matches $pattern"
     }
@@ -210,7 +215,7 @@ foreach pattern $early_clock_registers {
 
     set net $leaf
     set levels 0
-    while {$levels < $early_clock_levels} {
+    while {$levels < $wanted_levels} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
