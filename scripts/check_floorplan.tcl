@@ -283,9 +283,12 @@ for {set chain 0} {$chain < $scan_core_chains + 2} {incr chain} {
     if {"$domains $clocks" ne $wanted} {
         fail "chain $chain is on $domains $clocks, not $wanted"
     }
+    # The last flop may stand across the core from its scan_out, with repeaters on the way
+    # (six inverters and the clamp from the detector box in the 1.2 GHz layout), so the
+    # search goes 16 cells deep.
     set reached 0
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && !$reached} {incr depth} {
+    for {set depth 0} {$depth < 16 && !$reached} {incr depth} {
         set following {}
         foreach hop $frontier {
             foreach bterm [$hop getBTerms] {
