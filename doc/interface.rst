@@ -126,6 +126,8 @@ a real non-negative diagonal. Every field saturates rather than wraps.
 
 - ``det_order`` and ``det_eos`` are constant through the eight beats of a
   tone, and ``det_last`` is high on beat 7 only.
+- While ``det_valid`` is low, ``det_data``, ``det_order``, ``det_last`` and
+  ``det_eos`` carry no beat, and the detector ignores them.
 - ``det_eos`` marks every beat of the last tone of a symbol. The end of a
   symbol closes the output bank, so that tone does not wait for the next
   symbol.

@@ -346,6 +346,27 @@ No survivor forces a clock gate's enable on. Such a mutant would change power an
 function, and would be listed here with that reason.
 
 
+Release 2.0
+-----------
+
+The locked bench is release 1.2's patched bench, with the tones-lost checks. Release 2.0's
+RTL adds the tones-lost bit, writes every arriving beat into the skid, and puts the detector
+port registers, the skid's pointers and the tone-out flop behind clock gates of their own
+(specification, RTL freeze and Clock gating). The same sign-off groups of the 1.125 GHz
+grade's configuration on commit def7a4f (``--only lock,design,bench,coverage,mutants``)
+gave 27 of 30 mutants over all modules, 20 of 20 in control logic, and 99.1% of lines and
+98.6% of branches. The 1.2 GHz grade's configuration runs the bench at 833 ps (lock,
+design and bench, every run passing, in CI).
+
+Three mutants survive:
+
+- The two of release 1.2, for the reasons above.
+- ``det_last`` inverted in the port register's hold, that is, in the cycles in which no
+  beat loads (``out_stream``). The register then toggles while ``det_valid`` is low, which
+  the valid and ready handshake leaves free (interface, Detector) and the bench does
+  not check. No test was added, since the bench is locked.
+
+
 Tones lost (from release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

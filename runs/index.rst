@@ -243,3 +243,39 @@ placed cells and macros over the core.
      - 12 edges by 12 tracks (base)
      - 0 (sign-off)
      - 53.7%
+   * - 26 release 1.2 at 833 ps
+     - c39c6da (layout), 3c78e24 (constraints)
+     - router's timing of release 1.2's layout at 1.2 GHz
+     - -43.3 ps
+     - -29.9 ns
+     - +1.2 ps
+     - as runs/25
+     - 0 (as runs/25)
+     - 53.7%
+   * - 27 free placement at 833 ps
+     - 3c78e24
+     - clock tree
+     - -163.7 ps
+     - -105.8 ns
+     -
+     -
+     -
+     - 53.3%
+   * - 28 clamp block and skid enables
+     - 9118b73
+     - GDS; sign-off slack of the 1.2 GHz grade
+     - -1.8 ps (router), met (sign-off)
+     - -1.8 ps
+     - -12.4 ps (sign-off)
+     - 1 edge by 1 track
+     - 0 (router)
+     - 54%
+   * - 29 port registers behind a gate
+     - 791ef6c
+     - GDS; sign-off slack of the 1.2 GHz grade
+     - +5.5 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 1 edge by 1 track
+     - 0 (router)
+     - 54.0%
