@@ -188,22 +188,17 @@ proc clock_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# The always-on registers on the reset and isolation paths of clk are moved the same way, by
-# fewer buffers, into the port register window (settings, window_clock_registers).
-set nearer_root [concat [lmap pattern $early_clock_registers {list $pattern $early_clock_levels}] \
-    [lmap pattern $window_clock_registers {list $pattern $window_clock_levels}]]
 set early_pins [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [string map {\\ {}} [get_full_name [$pin instance]]]
-    foreach entry $nearer_root {
-        if {[string match [lindex $entry 0] $name]} {
-            dict lappend early_pins [lindex $entry 0] $pin
+    foreach pattern $early_clock_registers {
+        if {[string match $pattern $name]} {
+            dict lappend early_pins $pattern $pin
         }
     }
 }
 
-foreach entry $nearer_root {
-    lassign $entry pattern wanted_levels
+foreach pattern $early_clock_registers {
     if {![dict exists $early_pins $pattern] || [llength [dict get $early_pins $pattern]] != 1} {
         error "cts: not one register matches $pattern"
     }
@@ -215,7 +210,7 @@ foreach entry $nearer_root {
 
     set net $leaf
     set levels 0
-    while {$levels < $wanted_levels} {
+    while {$levels < $early_clock_levels} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -163,34 +163,16 @@ odb::dbBox_create $detector_region [microns [expr {$core_right - $detector_box_w
     [microns [expr {$core_y + $aon_strip_height + $detector_box_height}]]
 set detector_group [odb::dbGroup_create $detector_region DETECTOR_PORTS]
 set detector_count 0
-set gate_count 0
-set gate_found [dict create]
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match u_core/u_out_stream/det_* $name]} {
+    if {[string match u_core/u_out_stream/det_* [string map {\\ {}} [$inst getName]]]} {
         $detector_group addInst $inst
         incr detector_count
-    }
-
-    # The gate of the port registers and the skid pointers, and those pointers, join the box,
-    # so that the gate's branch of the tree stays short and near the tree's mean arrival.
-    foreach pattern $detector_gate_cells {
-        if {[string match $pattern $name]} {
-            $detector_group addInst $inst
-            dict incr gate_found $pattern
-            incr gate_count
-        }
     }
 }
 if {$detector_count < 107} {
     error "floorplan: only $detector_count detector port registers found"
 }
-foreach pattern $detector_gate_cells {
-    if {![dict exists $gate_found $pattern]} {
-        error "floorplan: no cell matches $pattern"
-    }
-}
-puts "FLOORPLAN $detector_count detector port registers and $gate_count cells of their gate and the skid pointers in the south-east box"
+puts "FLOORPLAN $detector_count detector port registers in the south-east box"
 
 # ROWS AND TAPS
 # Rows are cut around the macros by the halo, which keeps cells off their edges.

@@ -157,11 +157,15 @@ module out_stream (
   logic [1:0] skid_write;
   logic [1:0] skid_read;
   logic       port_free;
+  logic       skid_pop;
+  logic       push;
 
   assign arrive_beat.data = {rdata_r, rdata_q};
   assign arrive_beat.tag  = arrive_tag;
 
   assign port_free = !det_valid || det_ready;
+  assign skid_pop  = port_free && (skid_count != 2'd0);
+  assign push      = arrive_valid && ((skid_count != 2'd0) || !port_free);
   assign next_beat = (skid_count != 2'd0) ? skid_head : arrive_beat;
 
   // PORT REGISTER CLOCK
@@ -191,41 +195,19 @@ module out_stream (
     endcase
   end
 
-  // SKID POINTERS
-  // The next count and pointers are formed for both outcomes of the port without det_ready,
-  // which then only selects one of them. With the port free, a held beat leaves and an
-  // arriving one is pushed behind it; with the port stalled, nothing leaves and an arriving
-  // beat is pushed.
-  logic       skid_held;
-  logic [1:0] write_next;
-  logic [1:0] read_next;
-  logic [1:0] count_free;
-  logic [1:0] count_stalled;
-  logic [1:0] write_free;
-  logic [1:0] write_stalled;
-  logic [1:0] read_free;
-
-  assign skid_held     = skid_count != 2'd0;
-  assign write_next    = (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
-  assign read_next     = (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
-  assign count_free    = skid_held ? skid_count - 2'd1 + 2'(arrive_valid) : 2'd0;
-  assign count_stalled = skid_count + 2'(arrive_valid);
-  assign write_free    = (arrive_valid && skid_held) ? write_next : skid_write;
-  assign write_stalled = arrive_valid ? write_next : skid_write;
-  assign read_free     = skid_held ? read_next : skid_read;
-
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_write <= 2'd0;
       skid_read  <= 2'd0;
-    end else if (port_free) begin
-      skid_count <= count_free;
-      skid_write <= write_free;
-      skid_read  <= read_free;
     end else begin
-      skid_count <= count_stalled;
-      skid_write <= write_stalled;
+      skid_count <= skid_count + 2'(push) - 2'(skid_pop);
+      if (push) begin
+        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+      end
     end
   end
 

@@ -29,13 +29,6 @@ set clock_routing_layers M4-M7
 set early_clock_registers {u_aon/iso_q_det* u_aon/u_rst_det/release_q*}
 set early_clock_levels 2
 
-# Always-on registers on the reset and isolation paths of clk, at the far ends of the
-# always-on branch, stood 30.2 to 31.0 ps after the mean at SS in the 1.2 GHz layout
-# (runs/30), just outside the port register window; one buffer nearer the root brings them
-# inside it at every corner.
-set window_clock_registers {u_aon/u_rst_clk/stage* u_aon/u_rst_clk/release_q* u_aon/u_rst_det/stage* u_aon/iso_q$*}
-set window_clock_levels 1
-
 # SRAM CLOCK PINS
 # Each pin loads 25 fF, so its buffer is strong enough to keep the edge as sharp as a leaf's.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

@@ -25,9 +25,6 @@ set domain_gap 0.54
 set detector_box_width 16.0
 set detector_box_height 8.0
 
-# The port registers' clock gate and the skid's count and pointers (6 flops) that it clocks
-set detector_gate_cells {u_core/u_out_stream/u_port_gate/* u_core/u_out_stream/skid_count* u_core/u_out_stream/skid_read* u_core/u_out_stream/skid_write*}
-
 # MACROS
 set macro_halo 2.0
 set output_sram_channel 10.0
