@@ -28,7 +28,7 @@ route: $(BUILD)/route/route.odb
 # names their folder; with nothing failing it keeps the routed database.
 PARASITICS ?=
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/domains.tcl $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) $(ECO_TOOL_SETTINGS) $(wildcard $(PARASITICS)/*.spef) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/settings/eco.tcl flow/domains.tcl $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(SETTINGS) $(SDC) $(ECO_TOOL_SETTINGS) $(wildcard $(PARASITICS)/*.spef) FORCE
 	$(stamp)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256

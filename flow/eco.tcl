@@ -1,6 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
 source flow/domains.tcl
 set stage_dir [file join $build_dir eco]
 file mkdir $stage_dir
@@ -72,6 +73,48 @@ set electrical [string trim $electrical]
 puts "ECO electrical violations: [expr {$electrical eq "" ? "none" : [llength [regexp -all -inline {\(VIOLATED\)} $electrical]]}]"
 puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# PORT REGISTER WINDOW
+# The always-on registers on the reset and isolation paths of clk stand at the far ends of
+# the always-on branch of the tree. Each that stands later than window_clock_limit after the
+# mean arrival of clk's flops at SS is clocked from one always-on buffer nearer the root.
+proc rising_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        return ""
+    }
+    return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+set arrivals {}
+set window_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [string map {\\ {}} [get_full_name [$pin instance]]]
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell] || [string match */spare_* $name]} {
+        continue
+    }
+    set found [rising_arrival $pin slow]
+    if {$found eq "" || [lindex $found 0] ne "clk"} {
+        continue
+    }
+    lappend arrivals [lindex $found 1]
+    foreach pattern $window_clock_registers {
+        if {[string match $pattern $name]} {
+            lappend window_pins [list $pin [lindex $found 1]]
+        }
+    }
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set late_pins {}
+foreach entry $window_pins {
+    lassign $entry pin arrival
+    if {$arrival - $clk_mean > $window_clock_limit} {
+        lappend late_pins $pin
+    }
+}
+puts [format "ECO mean arrival of clk at SS %.1f ps; %d of %d listed registers later than %.0f ps after it" \
+    $clk_mean [llength $late_pins] [llength $window_pins] $window_clock_limit]
+
 # PORTS WITHOUT A BUFFER
 # Timing repair can rebuild a port buffer into the gate beside it, which leaves the port on
 # logic. Each such port gets a buffer of its own again.
@@ -91,7 +134,7 @@ puts "ECO [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports 
 report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
 report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical eq "" && $bare_ports eq ""} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical eq "" && $bare_ports eq "" && $late_pins eq ""} {
     puts "ECO nothing fails: the routed database is kept as it is"
     write_db [file join $stage_dir eco.odb]
     write_def [file join $stage_dir eco.def]
@@ -107,6 +150,45 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# The late registers move first, so that the repairs see their new clock. Their old and new
+# clock nets are routed again, and a leaf buffer left without a load goes.
+set moved_nets [dict create]
+foreach pin $late_pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![in_aon_region $driver]} {
+        error "eco: [$inst getName] has no always-on clock buffer above it"
+    }
+    set above [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    dict set moved_nets [$leaf getName] $leaf
+    dict set moved_nets [$above getName] $above
+    puts "ECO [$inst getName] clocked from [$above getName], one buffer nearer the root"
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        puts "ECO [$driver getName] clocks nothing now and goes"
+        dict unset moved_nets [$leaf getName]
+        if {[$leaf getWire] ne "NULL"} {
+            odb::dbWire_destroy [$leaf getWire]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+    }
+}
 foreach bterm $bare_ports {
     set pin [lindex [$bterm getBPins] 0]
     set box [$pin getBBox]
@@ -153,6 +235,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set touched [dict merge $touched $moved_nets]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
