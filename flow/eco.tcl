@@ -74,9 +74,9 @@ puts "ECO electrical violations: [expr {$electrical eq "" ? "none" : [llength [r
 puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # PORT REGISTER WINDOW
-# The always-on registers on the reset and isolation paths of clk stand at the far ends of
-# the always-on branch of the tree. Each that stands later than window_clock_limit after the
-# mean arrival of clk's flops at SS is clocked from one always-on buffer nearer the root.
+# The always-on flops of clk stand at the far ends of the always-on branch of the tree. The
+# leaf cluster of each that stands later than window_clock_limit after the mean arrival of
+# clk's flops at SS is clocked from one always-on buffer nearer the root.
 proc rising_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
@@ -112,7 +112,7 @@ foreach entry $window_pins {
         lappend late_pins $pin
     }
 }
-puts [format "ECO mean arrival of clk at SS %.1f ps; %d of %d listed registers later than %.0f ps after it" \
+puts [format "ECO mean arrival of clk at SS %.1f ps; %d of %d always-on flops later than %.0f ps after it" \
     $clk_mean [llength $late_pins] [llength $window_pins] $window_clock_limit]
 
 # PORTS WITHOUT A BUFFER
@@ -151,42 +151,53 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The late registers move first, so that the repairs see their new clock. Their old and new
-# clock nets are routed again, and a leaf buffer left without a load goes.
+# The leaf buffers of the late registers move first, so that the repairs see their new
+# clock: each takes its input from one always-on buffer nearer the root, with every register
+# of its cluster. Their old and new input nets are routed again, and a buffer left without a
+# load goes.
 set moved_nets [dict create]
+set leaf_buffers [dict create]
 foreach pin $late_pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set driver ""
+    set leaf [[$inst findITerm CLK] getNet]
     foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_buffers [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+dict for {name buffer} $leaf_buffers {
+    set parent [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach iterm [$parent getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![in_aon_region $driver]} {
-        error "eco: [$inst getName] has no always-on clock buffer above it"
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![in_aon_region $driver] || ![in_aon_region $buffer]} {
+        puts "ECO leaf buffer $name has no always-on clock buffer above it and stays"
+        continue
     }
     set above [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $above
-    dict set moved_nets [$leaf getName] $leaf
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    dict set moved_nets [$parent getName] $parent
     dict set moved_nets [$above getName] $above
-    puts "ECO [$inst getName] clocked from [$above getName], one buffer nearer the root"
+    puts "ECO leaf buffer $name clocked from [$above getName], one buffer nearer the root"
     set loads 0
-    foreach iterm [$leaf getITerms] {
+    foreach iterm [$parent getITerms] {
         if {![$iterm isOutputSignal]} {
             incr loads
         }
     }
     if {$loads == 0} {
         puts "ECO [$driver getName] clocks nothing now and goes"
-        dict unset moved_nets [$leaf getName]
-        if {[$leaf getWire] ne "NULL"} {
-            odb::dbWire_destroy [$leaf getWire]
+        dict unset moved_nets [$parent getName]
+        if {[$parent getWire] ne "NULL"} {
+            odb::dbWire_destroy [$parent getWire]
         }
         odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
+        odb::dbNet_destroy $parent
     }
 }
 foreach bterm $bare_ports {
@@ -206,65 +217,96 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 assign_new_cells
 
-# Cells that repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# TOUCHED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# ROUND
+# Legalizing, routing and timing after a round of repair. Cells that repair left alone are
+# locked, so that only new and resized cells move; every net on a new, resized or moved cell,
+# and any net named in extra, loses its wires and is routed again.
+proc legalize_and_route {before extra} {
+    global fill_cells stage_dir min_routing_layer max_routing_layer route_iterations route_seed
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-set touched [dict merge $touched $moved_nets]
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "ECO [dict size $touched] nets routed again"
-global_route -end_incremental
 
-# ROUTE
-filler_placement $fill_cells
-connect_supplies
-detailed_route -output_drc [file join $stage_dir drc.rpt] \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
-check_placement -verbose
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set touched [dict merge $touched $extra]
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO [dict size $touched] nets routed again"
+    global_route -end_incremental
 
-# AFTER
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $stage_dir after.spef]
-foreach corner $corners {
-    read_spef -corner $corner [file join $stage_dir after.spef]
+    filler_placement $fill_cells
+    connect_supplies
+    detailed_route -output_drc [file join $stage_dir drc.rpt] \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+    check_placement -verbose
 }
-read_sdc $flow_sdc
-foreach corner $corners {
-    read_spef -corner $corner [file join $stage_dir after.spef]
+
+proc extract_and_time {name} {
+    global rcx_rules stage_dir corners flow_sdc
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [file join $stage_dir $name.spef]
+    foreach corner $corners {
+        read_spef -corner $corner [file join $stage_dir $name.spef]
+    }
+    read_sdc $flow_sdc
+    foreach corner $corners {
+        read_spef -corner $corner [file join $stage_dir $name.spef]
+    }
+    puts [format "ECO %s: setup %.1f ps, hold %.1f ps" $name [worst_slack -max] [worst_slack -min]]
+    report_checks -path_delay max -group_path_count 10 > [file join $stage_dir $name.rpt]
+    report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir $name.rpt]
 }
-puts [format "ECO after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-report_checks -path_delay max -group_path_count 10 > [file join $stage_dir after.rpt]
-report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir after.rpt]
+
+proc cells_now {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+legalize_and_route $before $moved_nets
+extract_and_time after
+
+# SECOND ROUND
+# The first round's clock moves and routing can leave a path short on the new parasitics;
+# one more round of repair, legalizing and routing then follows.
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    set before [cells_now]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    assign_new_cells
+    legalize_and_route $before [dict create]
+    extract_and_time second
+}
 
 # SAVE
 write_db [file join $stage_dir eco.odb]
