@@ -10,13 +10,14 @@ through a two-wire handshake. The ports, registers and handshakes are
 specified in the interface document, the behaviour in the specification.
 
 Figures that rest on the SRAMs' typical-only views or on the bump map are
-marked as estimates. Pin positions, power, drop, bump currents and clock
-figures are those of the layout of release 1.1 from its closing run (runs/15,
-commit 0b02221); its second closing run (runs/18, commit d9b9917), which
-changed only the ECO stage's timing repair, gave the same pins, power, drop and
-clock figures. Release 1.2 keeps the outline and every pin (the ECO's frozen
-check), and its record runs (runs/23 and runs/24) gave the same power to
-0.1 mW and drops within 0.1 points of these; the README has its figures.
+marked as estimates. Release 2.0 is a new layout, built for 1.2 GHz and signed
+off at 1.2 GHz and at 1.125 GHz (specification, 1.2 GHz grade; runs/30). Its
+outline (|DIE_W| x |DIE_H| um) and its pins follow the same rules as before,
+and the hand-off LEF holds the exact pin shapes; the pins' distances from the
+south edge in the table below, and the power, drop, bump current and clock
+figures of the later sections, are those of release 1.1's layout from its
+closing run (runs/15, commit 0b02221) unless a section names release 2.0. The
+README gives release 2.0's power and drops at both grades.
 
 
 Outline and pins
@@ -245,6 +246,8 @@ interface      clock   ports                                   input       outpu
 =============  ======  ======================================  ==========  ==========
 estimator      clk     ``est_*``                               360 ps      360 ps
 detector       clk     ``det_*``                               578 ps      578 ps
+                                                               (542 ps at  (542 ps at
+                                                               1.2 GHz)    1.2 GHz)
 AHB            hclk    ``h*``                                  1.25 ns     1.25 ns
 power          hclk    ``pwr_sleep_req``, ``pwr_sleep_ack``    1.25 ns     1.25 ns
 test           clk     ``scan_in[8:0]``, ``scan_out[8:0]``,    20% of the  20% of the
@@ -256,8 +259,9 @@ reset          async   ``rst_n``                               one clk
 
 Every minimum delay is 0. Inputs are timed as driven by BUFx2_ASAP7_75t_R
 and outputs with 4 fF. The detector outputs are therefore valid 311 ps after
-the clock edge at the block's registers, and ``det_ready`` may arrive 578 ps
-after it. The Liberty views carry the insertion delay in their arcs, so the
+the clock edge at the block's registers (291 ps at 1.2 GHz), and
+``det_ready`` may arrive 578 ps after it (542 ps at 1.2 GHz). The two grades
+differ only in the core period and these budgets. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
 the block's internal one, about 390 ps after the pin at SS.
@@ -286,8 +290,15 @@ applies them around the block, at its ports. The same folder holds the rest:
 - ``vercelli_sqrd.spef`` and ``vercelli_sqrd.upf``
 - ``ir/``, a static drop map of each rail with its ten worst points, from the
   last whole sign-off run
+- ``vercelli_sqrd_<mode>_1200.sdc``, the constraints of each mode at the
+  1.2 GHz grade
 - ``view_comparison.txt``, the compared arcs of every view against the
   router's timing
+- ``view_grades.txt``, the comparison of each view with the same mode and
+  corner written from the 1.2 GHz grade's constraints: the arcs come from the
+  layout and its parasitics, and the grades differ only in the period and the
+  detector's port budgets, which no arc holds, so one set of views serves
+  both grades, and the hand-off stops if any pair differs
 - ``contents.txt``, every file with its size, checksum and the commit it was
   built from
 

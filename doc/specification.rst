@@ -748,21 +748,22 @@ plus the macros, over the core area. Fillers and decaps are not counted. The
 outline is sized from the synthesized netlist and what the flow adds to it:
 
 - The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
-  Synthesis of release 1.1 gives 96,093 cells of 14,399 um^2, so 18,846 um^2
-  in all.
-- In the first gated layout (runs/12, build 5), scan flops, taps and repair
-  buffers added 9.6% by the end of placement (20,660 um^2), and the clock tree
-  with its leaf buffers behind the gates and the hold buffers another 3.4%
-  (21,292 um^2). We size for 14%, which leaves about a point of margin:
-  21,485 um^2.
-- The core area is that over 0.54, 39,787 um^2. Its height is rounded up to
+  Release 2.0's netlist, synthesized at 833 ps with scan flops swapped in,
+  holds 19,153.5 um^2 of cells and macros at the floorplan.
+- Built for 1.2 GHz (runs/29), scan flops, taps, spare cells and repair
+  buffers added 10.6% by the end of placement, and the clock tree with its
+  leaf buffers behind the gates and the hold buffers another 3.2%. We size
+  for 14.7%, which leaves half a point of margin: 21,969 um^2.
+- The core area is that over 0.54, 40,683 um^2. Its height is rounded up to
   whole 0.27 um rows and its width to whole 0.054 um sites at 1.5:1: the core
   is |CORE_W| x |CORE_H| um.
 - A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
   |DIE_AREA| um^2, within the 42,500 um^2 of the specification's limits.
 
-The closing run of release 1.1 (runs/15) placed the design at 51.8% of that core, and the
-final layout, with clock trees, hold buffers and routing, is at 53.3% (21,267 um^2).
+Release 1.1 and 1.2 sized for 14% from release 1.1's netlist (runs/12) and ended at 53.3%
+and 53.7%. Release 2.0's first layouts at 833 ps ended at 54.0%, outside the band, so the
+growth was measured again on them. The closing layout (runs/30) is placed at 52.2% of its
+core and ends at 53.7% (21,850 um^2).
 The floorplan check in CI fails a placed design above 54% or more than four
 points below it, and the final layout is held to the same band.
 
@@ -794,8 +795,10 @@ Regions and placement:
   within the pocket's 54 um. Detector on the east edge within the lowest
   20 um. Edge pins are on M4 and M6.
 
-The detector path has 889 - 578 = 311 ps from flop to pin, so its port
-registers, their clamps and the pins sit within a few microns of one another.
+The detector path has 833 - 542 = 291 ps from flop to pin at 1.2 GHz (311 ps
+at 1.125 GHz), so its port registers, their clamps and the pins sit within a
+few microns of one another; from release 2.0 the clamps are fixed in a block
+at the east end of the strip (1.2 GHz grade, above).
 Every detector output, ``det_order`` included, leaves a port register. The
 estimator's port registers sit near the clock root and the detector's about
 170 um east behind the switched clock gate. The clock tree is balanced across

@@ -15,19 +15,3 @@ vercelli_sqrd,setup_slack_ns,0.021166
 vercelli_sqrd,synth_cells,96093
 vercelli_sqrd,timed_endpoints,111429
 vercelli_sqrd,wire_length_um,615357
-vercelli_sqrd_eco1,bench_lanes,4
-vercelli_sqrd_eco1,bench_matrix_cycles,72
-vercelli_sqrd_eco1,cell_area_um2,16837.4
-vercelli_sqrd_eco1,core_area_um2,39892.6
-vercelli_sqrd_eco1,die_area_um2,40777.9
-vercelli_sqrd_eco1,excepted_endpoints,756
-vercelli_sqrd_eco1,exceptions,13
-vercelli_sqrd_eco1,hold_slack_ns,0.005415
-vercelli_sqrd_eco1,lane_cycles_per_matrix,288
-vercelli_sqrd_eco1,max_delays_ns,10.889
-vercelli_sqrd_eco1,period_ns,0.889
-vercelli_sqrd_eco1,power_mw,55.1838
-vercelli_sqrd_eco1,setup_slack_ns,0.021166
-vercelli_sqrd_eco1,synth_cells,95986
-vercelli_sqrd_eco1,timed_endpoints,111429
-vercelli_sqrd_eco1,wire_length_um,615611
