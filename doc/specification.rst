@@ -7,7 +7,8 @@ Vercelli-SQRD computes, for every tone of a 4x4 MIMO link, the sorted MMSE QR
 decomposition that the detector needs: an upper-triangular R with a real,
 non-negative diagonal, the conjugate transpose of the top 4x4 block of Q
 (Q1^H), and the layer order. It is one flat block in ASAP7 clocked at
-1.125 GHz (889 ps). The datapath sits on the switched rail VDD_SW, and a small
+1.125 GHz (889 ps), and from release 2.0 at 1.2 GHz (833 ps) as a second grade
+of the same layout. The datapath sits on the switched rail VDD_SW, and a small
 always-on part on VDD_AON keeps the estimator port, the input buffers, the
 register file and the power sequencer alive while VDD_SW is off.
 
