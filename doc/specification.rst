@@ -691,6 +691,29 @@ always-on part             2,549    329     2,396   317     475        17     3,
 total                      111,574  15,618  96,093  14,399  17,875     779    46,800
 =========================  =======  ======  ======  ======  =========  =====  ======
 
+Release 2.0 is synthesized at 833 ps for its 1.2 GHz grade (closing layout, runs/30; the
+record run, runs/31, synthesized the same netlist): 99,777 standard cells besides the ten
+SRAMs, 17,875 registers and 794 gates added by synthesis, in 14,706 um^2
+(``scripts/unit_size.py`` on ``build/flow/synth/vercelli_sqrd.v``). Against release 1.1
+the units change as follows (the cause named is the change in their inputs; the
+mapping itself was not traced); the rest stay within 100 cells.
+
+=========================  =======  ======  ======  ======================================
+unit                       cells    um^2    gates   change from release 1.1
+=========================  =======  ======  ======  ======================================
+``lane``, four             54,129   8,083   432     +2,266 cells: synthesis at 833 ps
+``reflector``              26,963   3,964   203     +991 cells: the same
+``loader``                 4,825    639     12      +300 cells: the same
+``out_stream``             2,393    449     83      -356 cells: the port registers and the
+                                                    skid behind gates, not multiplexers
+``mbist_sw``               852      78      1       +293 cells: the same
+``mbist_aon``              340      33      1       +116 cells: the same
+switched part              97,232   14,382  777     +3,535 cells
+always-on part             2,545    324     17      +149 cells: ``mbist_aon`` above, the
+                                                    tones-lost bit and its gate
+total                      99,777   14,706  794     +3,684 cells (+3.8%), +307 um^2
+=========================  =======  ======  ======  ======================================
+
 The registers are those of release 1.1. Release 1.0 has three fewer in each lane (the dot
 stages' valid is three stages longer in release 1.1), so 9,772 in the lanes and 17,863 in
 all. The gates are those that synthesis adds. The nine gates of the RTL's wrappers (the

@@ -42,6 +42,7 @@ DOMAINS = {
         (r"u_power/", "power_seq"),
         (r"u_mbist/", "mbist_aon"),
         (r"u_clk_gate/", "other always-on logic"),
+        (r"u_tone_gate/", "other always-on logic"),
     ]),
 }
 
