@@ -195,7 +195,8 @@ $(HANDOFF)/view_comparison.txt: $(COMPARISONS)
 # each mode and corner are written beside them, outside the folder, and must hold the same
 # arcs: a view's arcs come from the layout and its parasitics, and the two grades' constraints
 # differ only in the core period and the detector's port budgets, which no arc holds. The
-# comparison goes into the folder; a difference stops the hand-off.
+# comparison goes into the folder, so the folder's views serve both grades; a difference
+# stops the hand-off.
 GRADE_VIEWS := $(HANDOFF_WORK)/grade
 GRADE_SUFFIX := _1200
 
@@ -207,20 +208,17 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call grad
 
 GRADE_COMPARED := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(GRADE_VIEWS)/$(TOP)_$(mode)$(GRADE_SUFFIX)_$(corner).lib))
 
-# Each pair with the library names made equal, so that only arcs and tables are compared.
-$(HANDOFF)/view_grades.txt: $(VIEWS) $(GRADE_COMPARED)
+# Each pair compared by scripts/compare_grades.py: the same text, the library names aside,
+# with numbers at most 1 fs apart, since the timer's arithmetic moves the last digits of the
+# clock's minimum period with the period.
+$(HANDOFF)/view_grades.txt: $(VIEWS) $(GRADE_COMPARED) scripts/compare_grades.py
 	@rm -f $@.new
-	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-		grade=$(GRADE_VIEWS)/$(TOP)_$${mode}$(GRADE_SUFFIX)_$$corner.lib; \
-		view=$(HANDOFF)/$(TOP)_$${mode}_$$corner.lib; \
-		if sed -e "s/$(TOP)_$${mode}$(GRADE_SUFFIX)_$$corner/$(TOP)_$${mode}_$$corner/" $$grade | cmp -s - $$view; then \
-			echo "same arcs: $$(basename $$view) and $$(basename $$grade) (1.2 GHz grade)" >> $@.new; \
-		else \
-			echo "DIFFERENT: $$(basename $$view) and $$(basename $$grade)" >> $@.new; \
-		fi; \
-	done; done
-	@cat $@.new
-	@if grep -q '^DIFFERENT' $@.new; then rm $@.new; exit 1; fi
+	@failed=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		python3 scripts/compare_grades.py $(HANDOFF)/$(TOP)_$${mode}_$$corner.lib \
+			$(GRADE_VIEWS)/$(TOP)_$${mode}$(GRADE_SUFFIX)_$$corner.lib >> $@.new || failed=1; \
+	done; done; \
+	cat $@.new; \
+	if [ $$failed = 1 ]; then rm $@.new; exit 1; fi
 	@mv $@.new $@
 
 # Port constraints of each mode, as the chip applies them around the block.
