@@ -272,6 +272,7 @@ def main():
     table_path = need(os.path.join(args.signoff, "power", "instances.tsv"))
     activity_path = need(os.path.join(args.signoff, "activity", "activity.tcl"))
     report_path = need(os.path.join(args.signoff, "report.json"))
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
     try:
