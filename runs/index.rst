@@ -279,3 +279,21 @@ placed cells and macros over the core.
      - 1 edge by 1 track
      - 0 (router)
      - 54.0%
+   * - 30 closing layout
+     - 7f374d6 to 9f2918a
+     - GDS of eight builds; router's timing at 1.2 GHz after the ECO stage
+     - +0.04 ps (a11, router)
+     - 0
+     - +9.2 ps (a11, router)
+     - 9 edges by 9 tracks, each with free tracks (a11's global route)
+     - 0 (router)
+     - 53.7%
+   * - 31 record run of release 2.0
+     - 6906e8f
+     - both whole sign-off runs with --record, on one layout
+     - +2.9 ps (1.2 GHz), +22.9 ps (1.125 GHz)
+     - 0
+     - +10.0 ps (both grades)
+     - 9 edges by 9 tracks, each with free tracks
+     - 0 (sign-off)
+     - 53.7%

@@ -4,88 +4,89 @@ Vercelli-SQRD is the sorted MMSE QR preprocessor ahead of a 4x4 MIMO detector. F
 tone it takes the channel estimate H (16 complex entries) and the noise scaling sigma, and
 returns an upper-triangular R with a real, non-negative diagonal, the conjugate transpose of
 the top 4x4 block of Q, and the layer order, by sorted Householder reflections on
-[H; sigma I]. It is one flat block in ASAP7 at 1.125 GHz (889 ps), with the datapath on the
-switched supply VDD_SW and an always-on part (AHB-Lite registers, power sequencer, input
-buffers, clamps) on VDD_AON. Four lanes deliver one tone every 72 cycles. Held registers and
-idle pipeline stages take no clock: 779 clock gates replace the hold multiplexers.
+[H; sigma I]. It is one flat block in ASAP7 with two grades of the same layout: 1.2 GHz
+(833 ps) and 1.125 GHz (889 ps). The datapath is on the switched supply VDD_SW and an
+always-on part (AHB-Lite registers, power sequencer, input buffers, clamps) on VDD_AON. Four
+lanes deliver one tone every 72 cycles. Held registers and idle pipeline stages take no
+clock: 794 clock gates replace the hold multiplexers.
 
 ![Layout](doc/layout.png)
 
-**Status: release 1.2, signed off (tag v1.2).** Release 1.2 is release 1.1 with 83 clusters of spare cells in its layout, frozen at commit e16d9cf (the frozen design: its RTL and flow scripts have not changed since, and `make` rebuilds its database), and the tones-lost status bit (STATUS bit 6, interface document) made as a metal-only ECO on that frozen database: `eco/` patches a copy of the RTL and bench in the build folder, and its layout script rewires 12 spare cells of the always-on strip and reroutes 32 nets, with no cell added, removed, moved or resized. The hand-off views are the ECO's. Runs: the record run of the frozen design (`runs/23-base-record-run.rst`) gave SIGNOFF PASS with 28 checks of `signoff/vercelli_sqrd.toml`; the record run of the ECO (`runs/24-eco-record-run.rst`) gave SIGNOFF PASS with 29 checks of `signoff/vercelli_sqrd_eco1.toml`, its frozen check 0 changes in ports, pins, pin order, outline, base layers and clock tree; the release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit fd8ab88, which holds both records, on an empty build folder, gave SIGNOFF PASS with 30 checks passed, the frozen check and the release bars included, with every recorded figure equal to the record (`runs/25-release-run.rst`). Every own check passes on the frozen design's views and on the ECO's. `det_ready` into the detector skid, open since release 1.1, has +21.2 ps of setup (release 1.0: +13.8 ps), and `signoff/pending` is empty.
+**Status: release 2.0, both grades signed off on one layout.** The record run (runs/31: the
+whole flow from an empty build folder, `make checks`, then both whole sign-off runs with
+`--record`) gave SIGNOFF PASS with 28 checks at 1.2 GHz (`signoff/vercelli_sqrd_1200.toml`)
+and at 1.125 GHz (`signoff/vercelli_sqrd.toml`), in all three modes, and every own check
+passes on the final views. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the
+commit that holds the records, is not yet made; runs/32 will record it, and until then the
+release is not tagged. STATUS bit 6 (tones lost), an ECO in release 1.2, is
+RTL function now (interface document), and the testbench checks it. The 1.2 GHz grade is
+decided by `det_ready` into the detector skid, with +2.9 ps of setup at SS; the 1.125 GHz
+grade has +22.9 ps there, against release 1.2's +21.2 ps, and +10.0 ps of hold against
++5.4 ps. `signoff/pending` is empty. What was changed for the grade, and what each change
+gained: specification, section 1.2 GHz grade, and runs/26 to 30.
 
-Release 1.1 is commit 7bd7faf (tag v1.1): the same design without spare cells or the status bit. `make signoff` on that commit rebuilds it. Release 1.0 is commit 6ec66d7 (tag v1.0), without clock gating: 82.1 mW at the workload and 111,574 cells.
+Earlier releases, each rebuilt by `make signoff` on its own commit (tags do not reach every
+clone, so the commits are given):
+
+- Release 1.2 is commit c39c6da: release 1.1's layout with spare cells, frozen at e16d9cf,
+  and STATUS bit 6 (tones lost) as a metal-only ECO on that frozen database; signed off at
+  1.125 GHz with +21.2 ps of setup and +5.4 ps of hold (runs/23 to 25).
+- Release 1.1 is commit 7bd7faf: clock gating, without spare cells or the status bit.
+- Release 1.0 is commit 6ec66d7, without clock gating: 82.1 mW at the workload and 111,574
+  cells.
 
 ## Targets and results
 
-Figures from the record runs of release 1.2 (runs/23 for the frozen design, runs/24 for the
-ECO, the same where both are given), which the release run (runs/25) gave again, unless another
-run is named; release 1.1's (runs/18 and 19) in the last column.
+Figures from the record run of release 2.0 (runs/31: both whole sign-off runs on the same
+layout files, and `make checks`), which the release run (runs/32) gave again, unless another
+run is named; release 1.2's from its record runs (runs/23 and 24) in the last column.
 
-| target | specification | release 1.2 | release 1.1 |
-|---|---|---|---|
-| clock, setup at SS, all three modes | 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +21.2 ps (det_ready to the skid counter, func and func_swoff); shift +7.617 ns | +12.3 ps |
-| hold at FF and SS | 8 ps uncertainty | met, worst slack +5.4 ps at FF (det_ready to the skid's first entry, every mode), +17.3 ps at SS | +3.6 ps |
-| the ECO's new logic (hclk, STATUS bit 6 to `hrdata[6]`) | timed at SS and FF in every mode | within sign-off's slacks above; in the router's timing +573.3 ps setup at SS and +100.0 ps hold at FF | no such logic |
-| clock gates' enables (setup at SS, hold at FF) | met in every mode | within sign-off's slack; in the router's timing of the frozen layout, 788 enables, worst +91.0 ps setup and +59.8 ps hold (`make gate-timing`, after runs/25) | +70.0 ps and +65.5 ps (router) |
-| throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288 (bench run workload) | 288 |
-| reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 |
-| detector outputs | 311 ps from flop to pin | met in the slack above | met |
-| det_ready into the skid registers | not worse than release 1.0 (+13.8 ps) | +21.2 ps at SS (sign-off), +15.2 ps in the router's timing (`make gate-timing`): met, row closed | +12.3 ps, open |
-| port registers of one clock | within 30 ps of their mean | 746 port registers, none outside; the 2 detector clamp enables clocked about 52 ps ahead on purpose, listed as clocked apart (own clock check, sign-off clocks) | none outside |
-| static drop, 2.4% at the workload's power | each of VDD_SW, VDD_AON, VSS | VDD_SW 1.80%, VDD_AON 1.46%, VSS 1.58%, fed at 24 bumps | 1.89%, 1.46%, 1.53% |
-| power at the workload (TT) | at most 70 mW (release 1.1 goal) | 55.2 mW (SRAMs 28.9 mW, clock network 7.3 mW, leakage 1.4 mW); func_swoff about 7.4 mW and shift 10 to 34 mW, estimates (integration notes) | 55.2 mW |
-| synthesized cells | at most 105,195 (release 1.1 goal) | 96,093 (frozen design), with 779 clock gates; the patched RTL synthesizes to 95,986, a figure for the ECO's equivalence only | 96,093 |
-| spare cells | about 1% of the cell area, a cluster of the cell's own domain within about 20 um | 83 clusters of 20 RVT cells (1,660 cells, 180.3 um2, 1.07%): 66 on VDD_SW, 10 along the always-on strip and 7 in the input buffer pocket on VDD_AON; farthest cell 16.6 um (VDD_SW) and 15.4 um (VDD_AON) from its cluster; 12 in use after the ECO (own spare check) | none |
-| the ECO | no cell added, removed, moved or resized; base layers, clock tree, ports kept | frozen check 0 changes each; 32 nets rerouted (the plan's 32); equivalent to the patched RTL | none |
-| SLVT share | at most 35% of cells | 7.9% of 107,108 cells after the flow (own check) | 10.9% |
-| outline | 1.5:1, 54% utilization of the placed design | core 244.62 x 163.08 um, die 246.78 x 165.24 um = 40,778 um2 (goal at most 42,500); 52.2% placed, 53.7% at the end | 51.8%, 53.3% |
-| signal layers | M7 and below, M8 and M9 power | met (routing check) | met |
-| DRC, LVS, antennas | clean | DRC and LVS clean, the ECO's too; the kit has no antenna rules | clean |
-| isolation, reset, scan, memory BIST on the final netlist | pass | pass on the frozen design's and the ECO's netlists (`make checks`) | pass |
-| bench, coverage, mutants | pass, 90% lines and branches | pass, 99.1% lines, 98.6% branches, mutants 28 of 30 and 20 of 20, on the frozen and on the patched RTL | 99.1%, 98.6%, 28 of 30 and 20 of 20 |
-| hand-off views | Liberty by mode and corner, SDC, IR maps | from the ECO's views: 9 views, each written with its corner's libraries alone and within its tolerance of the router's timing (largest 3.85 ps, `det_data[0]` late fall, func at the typical corner), every instance on its supply in the netlist with supplies; hand-off folder of the release run (runs/25) | 9 views, largest difference 3.6 ps |
-
-Placement reaches 52.2%, under the 54% that the outline is drawn for, because the outline
-counts the clock trees and hold buffers that come after placement (1.5 points here) and keeps
-a little margin (specification, Floorplan).
-
-IR maps of the ECO's record run (static drop at the workload's power; circles are the bumps):
-
-| VDD_SW | VDD_AON | VSS |
-|---|---|---|
-| ![VDD_SW](doc/ir_vdd_sw.png) | ![VDD_AON](doc/ir_vdd_aon.png) | ![VSS](doc/ir_vss.png) |
-
-The layout picture colours the placed cells by unit, and the spare-cell clusters in magenta;
-most combinational cells of the datapath have no unit in their name after synthesis, and take
-the unit of most of their neighbours. The ECO's region, with the spares in use and the
-rerouted nets: `doc/eco_region.png`.
+| target | specification | release 2.0, 1.2 GHz grade | release 2.0, 1.125 GHz grade | release 1.2 |
+|---|---|---|---|---|
+| clock, setup at SS, all three modes | 833 ps and 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +2.9 ps (`det_ready` to the skid's count, func and func_swoff); worst register to register +14.7 ps; shift +7.566 ns | met, +22.9 ps (the same path); register to register +70.7 ps; shift +7.566 ns | +21.2 ps (the same path); shift +7.617 ns |
+| hold at FF and SS | 8 ps uncertainty | met, worst +10.0 ps at FF (a scan input in the output stream, every mode), +13.9 ps at SS (`det_ready` to a port register) | the same: hold does not depend on the grade | +5.4 ps at FF, +17.3 ps at SS |
+| 1.125 GHz grade against release 1.2 | at least +21.2 ps setup, +5.4 ps hold | | +22.9 ps and +10.0 ps: met | |
+| detector stream on `det_*` | 542 ps (1.2 GHz), 578 ps (1.125 GHz) outside the block | met; outputs through the clamps +62.4 ps | met; outputs +82.4 ps | met |
+| throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288, 16.7 million matrices a second (bench run workload at 833 ps) | 288, 15.6 million a second | 288 |
+| reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 | 28 |
+| power at the workload (TT) | at most 70 mW | 59.3 mW (SRAMs 30.8 mW, clock tree 8.1 mW, register clock pins 5.3 mW, leakage 1.5 mW); func_swoff and shift: the integration notes' estimates, made on release 1.1's layout and not made again | 55.7 mW (SRAMs 28.9 mW, clock tree 7.6 mW, register clock pins 5.0 mW, leakage 1.5 mW) | 55.2 mW |
+| static drop at the 1.2 GHz grade's power | 2.4% on each of VDD_SW, VDD_AON, VSS | VDD_SW 1.81%, VDD_AON 1.95%, VSS 1.78%, fed at 24 bumps | at its own power: 1.70%, 1.85%, 1.67% | 1.80%, 1.46%, 1.58% |
+| synthesized cells | at most 105,195 | 99,777 at 833 ps, with 794 clock gates (specification, Size as built) | the same netlist | 96,093 |
+| SLVT share | at most 35% of cells | 16.2% of 111,793 cells after the flow (own check) | the same layout | 7.9% |
+| outline | 1.5:1, 54% utilization of the placed design; die at most 42,500 um2 | die 249.21 x 166.86 um = 41,583 um2, core 40,689 um2; 53.7% at the end | the same layout | 40,778 um2, 53.7% |
+| port registers of one clock | within 30 ps of their mean | 429 port registers, none outside; the clamps' isolation and reset registers clocked about 30 ps ahead on purpose (own clock check; sign-off clocks) | the same layout | 746, none outside |
+| spare cells | about 1% of the cell area, a cluster of the cell's own domain within about 20 um | 93 clusters of RVT cells, 202.0 um2, 1.17%: 74 on VDD_SW, 11 along the always-on strip, 8 in the input buffer pocket; farthest cell 16.5 um (VDD_SW) and 15.3 um (VDD_AON) from its cluster (own spare check) | the same layout | 83 clusters, 1.07% |
+| signal layers | M7 and below, M8 and M9 power | met (routing check) | met | met |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | the same layout | clean |
+| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`): 10 chains, 17,869 flops; control outputs known after reset; no port or always-on flop unknown; all ten macros | the same netlist | pass |
+| bench, coverage, mutants | pass, 90% lines and branches | bench passes at 833 ps (its lock, design and bench checks) | pass, 99.1% lines, 98.6% branches, mutants 27 of 30 and 20 of 20 | 99.1%, 98.6%, 28 of 30 and 20 of 20 |
+| hand-off views | SDC by mode and grade, Liberty by mode and corner, IR maps at the 1.2 GHz power | GDS, LEF, UPF, netlists with and without supplies, SPEF; SDC of each mode at each grade (6); Liberty of each mode at each corner (9), each written with its corner's libraries alone and within tolerance of the router's timing (largest 3.93 ps, `det_data[0]` early rise, func at the slow corner); the same nine serve both grades, since each grade's views hold the same arcs to within 0.12 fs (`view_grades.txt`); IR maps of the three rails from this grade's run | | from the ECO's views, 9 views |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command, the bench with the isolation crossing checker, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan and scan check, side by side with a log each in `build/ci/` |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants by the sign-off command at 1.125 GHz, lock, design and bench at 1.2 GHz, the bench with the isolation crossing checker, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed layout side by side, and the floorplan, scan and spare-cell check, with a log each in `build/ci/` |
 | `make bench` | the testbench's twelve runs in Verilator, with the isolation crossing checker bound in |
 | `make sim TEST=workload` | one run in the four-state simulator |
-| `make synth floorplan pdn place` | the flow stage by stage, each saving its database under `build/flow/` |
+| `make synth floorplan pdn place` | the flow stage by stage, each saving its database under `build/flow/`; the flow uses the 1.2 GHz constraints |
 | `make cts route eco finish` | clock trees, routing, the ECO stage and the final layout: DEF, database, GDS, netlist, SPEF and SDC in `build/flow/final/` |
-| `make checks` | the project's own checks on the final views: SLVT share, utilization, clock skew and insertion delay, and netlist simulations of scan shift, reset, isolation and memory BIST |
-| `make gate-timing` | slack of the clock gates' enables and of `det_ready` into the detector skid on the final layout |
-| `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, Liberty and SDC for each mode at each corner, IR maps of each rail from the last whole sign-off run, the views' comparison with the router's timing, and a listing with sizes and the commit |
-| `make eco1` | the tones-lost ECO: the patch of `eco/` on a copy of `rtl/` and `tb/` in `build/flow/eco1/tree/`, that copy's synthesis (for equivalence only), and the ECO's layout script on the frozen database, with its views in `build/flow/eco1/layout/` |
-| `make eco1-equiv`, `make eco1-bench`, `make eco1-picture` | equivalence of the ECO's netlist with the patched RTL, the patched bench, the picture of the ECO's region |
-| `make checks LAYOUT=build/flow/eco1/layout SPARES_USED=12` | the own checks on the ECO's views, with the spares that it uses |
-| `make signoff` | release 1.2 from a clean checkout: the frozen design's flow, the ECO, `make checks` on the ECO's views, the whole sign-off run of `signoff/vercelli_sqrd_eco1.toml` and the hand-off folder from the ECO's views; `SIGNOFF_FLAGS=--release` runs the release bars |
-| `make signoff-base` | the frozen design alone: its flow, `make checks` and the whole sign-off run of `signoff/vercelli_sqrd.toml`, as made once for its record |
+| `make early`, `make early-1200` | sign-off's early run of each grade on the placed layout |
+| `make checks` | the project's own checks on the final views: SLVT share, utilization, clock skew and port registers, spare cells, and netlist simulations of scan shift, reset, isolation and memory BIST |
+| `make gate-timing`, `make endpoint-slack` | slack of the clock gates' enables and of `det_ready` into the detector skid; the worst endpoints grouped by unit and stage, on the final layout at 1.2 GHz |
+| `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, SDC for each mode at each grade, Liberty for each mode at each corner with their comparison across grades and with the router's timing, IR maps of each rail from the 1.2 GHz grade's sign-off run, and a listing with sizes and the commit |
+| `make signoff` | the release from a clean checkout: the flow to GDS, `make checks`, the whole sign-off runs of `signoff/vercelli_sqrd.toml` (1.125 GHz) and `signoff/vercelli_sqrd_1200.toml` (1.2 GHz) on the same layout files, one after the other, and `make handoff`; `SIGNOFF_FLAGS=--record` or `--release` go to both runs |
 | `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
-to a folder elsewhere. In the release run of release 1.2 (runs/25) the frozen design's flow to GDS took 14 minutes, the ECO 4, `make checks` on the ECO's views 5, the sign-off run 45 minutes at twelve jobs and `make handoff` 12, 80 minutes in all with nothing else running. The sign-off
-run takes `SIGNOFF_JOBS=12` on the command line there; the default stays at six. The CI run of commit fbc22d4, from a clean clone on this machine with nothing else running,
-took 19.9 minutes (1,191 s), over the 15 minutes aimed at: its longest part is sign-off's
-early run on the placed design (855 s, after placement's 320 s), which audits the shift
-mode's constraints only after those of the two functional modes; with six jobs in place of
-five it kept that order, so CI stays at five.
+to a folder elsewhere. In the record run of release 2.0 (runs/31) the flow to GDS took 14
+minutes, `make checks` 4, the sign-off runs 59 minutes (1.125 GHz) and 55 minutes (1.2 GHz)
+at eight jobs, and `make handoff` about 16. `SIGNOFF_JOBS` sets the sign-off run's jobs (six
+by default, which keeps the machine's memory). The CI run of commit f8d3e1e, from a clean
+clone with an empty home and a bare environment, took 16.8 minutes (1,008 s) while the
+record run's flow and first sign-off run used the machine too: placement 254 s, then the
+two early runs side by side, 739 s and 743 s. It stays under the 20 minutes asked for; the
+15 minutes aimed at are not reached, since the early runs alone take over 12.
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
@@ -101,10 +102,9 @@ platform is taken from the installed flow (`$FLOW_HOME`).
 | `tb/` | the top-level testbench; `tb/unit/` the units' own benches; `tb/gate/` the netlist simulations |
 | `model/` | bit-exact reference model, double-precision accuracy check, vector generator |
 | `tests/cases/` | vectors generated by `model/make_cases.py` |
-| `constraints/`, `power/` | SDC by mode, UPF |
+| `constraints/`, `power/` | SDC by mode and grade, UPF |
 | `flow/` | one Tcl script per stage and its settings |
-| `scripts/` | the project's own checks, the bump map, and the power, size and gate timing reports |
-| `signoff/` | sign-off configuration of the frozen design and of the ECO, the parts they share, locked limits, feed points, pending items |
-| `eco/` | the tones-lost ECO: the RTL and bench patch, the layout script on the frozen database and its helpers |
+| `scripts/` | the project's own checks, the bump map, the grade's design file, and the power, size, endpoint and gate timing reports |
+| `signoff/` | sign-off configuration of each grade, the parts they share, locked limits, feed points, pending items |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
