@@ -92,10 +92,21 @@ foreach {object name} $renamed {
 sta::with_output_to_variable annotation {report_parasitic_annotation}
 set unannotated 0
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# Outputs without a net (the spare cells' and some adders' unused outputs) count as drivers
+# without parasitics too; they drive nothing, so they are left out of the count.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" && [$iterm isOutputSignal]} {
+            incr unconnected
+        }
+    }
+}
 set nets [llength [get_nets *]]
-puts "POWER parasitics: $unannotated of $nets nets without them"
-if {$unannotated > 0.01 * $nets} {
-    fail "$unannotated nets have no parasitics, so the names still do not match"
+set missing [expr {$unannotated - $unconnected}]
+puts "POWER parasitics: $missing of $nets nets without them ($unannotated drivers, $unconnected of them outputs without a net)"
+if {$missing > 0.01 * $nets} {
+    fail "$missing nets have no parasitics, so the names still do not match"
 }
 
 # INSTANCES
@@ -178,7 +189,8 @@ proc report_rails {mode rails} {
     }
 }
 
-set core_period 889
+# CORE_PERIOD (ps) names the grade's core clock: 889 for 1.125 GHz, 833 for 1.2 GHz.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 889}]
 set fabric_period 2500
 set shift_period 10000
 
@@ -223,13 +235,15 @@ set data_density [density 0.1 $fabric_period]
 
 # Gated clocks are given their activity, since the power analysis crashed when it derived
 # them through the gates of this layout. Switched gates have no supply. The always-on gates
-# are taken as open every cycle of their clock, an upper bound: those of the input writer
-# and the input BIST are on clk, those of the register slave and the sequencer on hclk.
+# are taken as open every cycle of their clock, an upper bound: those of the input writer,
+# the input BIST and the tones-lost bit are on clk, those of the register slave and the
+# sequencer on hclk.
 foreach gate $clock_gates {
     set name [get_full_name $gate]
     if {$gate in $aon_gates || $on_rail($gate) ne "VDD_AON"} {
         set_power_activity -pins [outputs $gate] -density 0
-    } elseif {[string match u_aon/u_writer/* $name] || [string match u_aon/u_mbist/* $name]} {
+    } elseif {[string match u_aon/u_writer/* $name] || [string match u_aon/u_mbist/* $name]
+              || [string match u_aon/u_tone_gate/* $name]} {
         set_power_activity -pins [outputs $gate] -density [density 2 $core_period]
     } elseif {[string match u_aon/u_ahb/* $name] || [string match u_aon/u_power/* $name]} {
         set_power_activity -pins [outputs $gate] -density [density 2 $fabric_period]
