@@ -14,10 +14,11 @@ marked as estimates. Release 2.0 is a new layout, built for 1.2 GHz and signed
 off at 1.2 GHz and at 1.125 GHz (specification, 1.2 GHz grade; runs/30). Its
 outline (|DIE_W| x |DIE_H| um) and its pins follow the same rules as before,
 and the hand-off LEF holds the exact pin shapes; the pins' distances from the
-south edge in the table below, and the power, drop, bump current and clock
-figures of the later sections, are those of release 1.1's layout from its
-closing run (runs/15, commit 0b02221) unless a section names release 2.0. The
-README gives release 2.0's power and drops at both grades.
+south edge in the table below and the clock figures of the later sections are
+those of release 1.1's layout from its closing run (runs/15, commit 0b02221)
+unless a section names release 2.0. The bump currents, the power by rail and
+mode and the static drop below are release 2.0's, from its record run
+(runs/31).
 
 
 Outline and pins
@@ -82,14 +83,15 @@ VDD_AON straps. The other two (x from 98.03 to 110.53 um and from 176.33 to
 to the strip, two under the middle landing and three under the east one. The
 LEF's VDD_AON pins include the landings and these straps.
 
-Mean current a bump, at 0.7 V (estimate):
+Mean current a bump at 0.7 V, release 2.0 at the 1.2 GHz grade's workload
+power (estimate):
 
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      68.7         7.6        9.5
-VDD_AON  3      10.1         3.4        4.2
-VSS      12     78.9         6.6        8.2
+VDD_SW   9      73.8         8.2        10.3
+VDD_AON  3      11.0         3.7        4.6
+VSS      12     84.8         7.1        8.8
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -105,36 +107,39 @@ testbench's workload, back-to-back tones at full rate:
 =======================  ==============  =============  ===============  ==================================
 mode                     VDD_SW          VDD_AON        VSS              source
 =======================  ==============  =============  ===============  ==================================
-func, workload           48.1 mW         7.1 mW         55.2 mW          the record run
-func, 1.25 x workload    60.1 mW         8.9 mW         69.0 mW          the specification's drop condition
-func_swoff, VDD_SW off   0               7.4 mW         7.4 mW           estimate, layout of runs/13
-shift                    9.3 to 32.3 mW  1.1 to 1.2 mW  10.4 to 33.5 mW  estimate, layout of runs/13
+func, workload, 1.2 GHz  51.7 mW         7.7 mW         59.3 mW          record run of release 2.0
+func, workload, 1.125    48.5 mW         7.2 mW         55.7 mW          the same, 1.125 GHz grade
+func, 1.25 x 1.2 GHz     64.6 mW         9.6 mW         74.2 mW          the specification's drop condition
+func_swoff, 1.2 GHz      0               8.0 mW         8.0 mW           estimate, layout of runs/31
+func_swoff, 1.125 GHz    0               7.5 mW         7.5 mW           the same
+shift                    9.8 to 35.1 mW  1.1 mW         10.9 to 36.2 mW  the same, both grades
 =======================  ==============  =============  ===============  ==================================
 
-Of the 55.2 mW, 28.9 mW is in the ten SRAMs, and 6.3 mW of that in the two
-input SRAMs on VDD_AON. The block draws about 1.4 W/mm^2.
+Of the 59.3 mW at 1.2 GHz, 30.8 mW is in the ten SRAMs, and 6.7 mW of that in
+the two input SRAMs on VDD_AON. The block draws about 1.4 W/mm^2.
 
-The func_swoff and shift rows come from the power analysis of the layout of
-runs/13 (``scripts/mode_power.tcl``), whose logic equals that of runs/15 but
-for where 104 buffers of the switched clock tree stand (on VDD_AON in
-runs/13). In func_swoff the switched clock stops at its gate, the always-on
+The func_swoff and shift rows come from the power analysis of release 2.0's
+layout (``BUILD=build/flow CORE_PERIOD=833 openroad -exit -no_init
+scripts/mode_power.tcl``, and 889 for the 1.125 GHz grade). In func_swoff the switched clock stops at its gate, the always-on
 registers and the AHB inputs toggle 0.1 times an hclk cycle, the estimator is
-idle and every always-on clock gate is taken as open, so 6.3 mW of the 7.4 mW
-is the input SRAMs, which stay clocked. In shift both clocks run at 100 MHz
+idle and every always-on clock gate is taken as open, so 6.7 mW of the 8.0 mW
+(6.3 of 7.5 at 1.125 GHz) is the input SRAMs, which stay clocked. In shift both clocks run at 100 MHz
 with every clock gate open and every scan flop toggling 0.5 times a cycle. The
 range runs from logic without glitches up to the analysis's transition
 density, which counts glitches as if every gate input switched apart.
 
-Static drop inside the block at the workload's power, from the record run
-(estimate):
+Static drop inside the block at the 1.2 GHz grade's workload power, from the
+record run of release 2.0 (estimate):
 
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   1.89%      13.2    2.36%           0.64% (4.5 mV)
-VDD_AON  1.46%      10.2    1.82%           1.18% (8.2 mV)
-VSS      1.53%      10.7    1.91%           1.09% (7.6 mV)
+VDD_SW   1.81%      12.7    2.26%           0.74% (5.2 mV)
+VDD_AON  1.95%      13.6    2.43%           0.57% (4.0 mV)
+VSS      1.78%      12.5    2.23%           0.77% (5.4 mV)
 =======  =========  ======  ==============  ==========================
+
+At the 1.125 GHz grade's power the drops are 1.70%, 1.85% and 1.67%.
 
 The specification allows 3% on each rail at 1.25 times the workload's power.
 The drop of the chip's grid, bumps and power switch adds to the block's, so
@@ -454,7 +459,7 @@ Estimates
   a bump rest on it.
 - Currents a bump are rail currents spread evenly.
 - Power in func_swoff and shift rests on assumed activity rather than a
-  simulation, and was taken on the layout of runs/13.
+  simulation.
 
 
 What the chip must check

@@ -356,7 +356,9 @@ port registers, the skid's pointers and the tone-out flop behind clock gates of 
 grade's configuration on commit def7a4f (``--only lock,design,bench,coverage,mutants``)
 gave 27 of 30 mutants over all modules, 20 of 20 in control logic, and 99.1% of lines and
 98.6% of branches. The 1.2 GHz grade's configuration runs the bench at 833 ps (lock,
-design and bench, every run passing, in CI).
+design and bench, every run passing, in CI). In the record run of release 2.0 (runs/31) each
+grade's whole sign-off run gave the same: every bench run passing, 27 of 30 and 20 of 20
+mutants, 99.1% of lines and 98.6% of branches.
 
 Three mutants survive:
 

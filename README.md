@@ -49,7 +49,7 @@ run is named; release 1.2's from its record runs (runs/23 and 24) in the last co
 | detector stream on `det_*` | 542 ps (1.2 GHz), 578 ps (1.125 GHz) outside the block | met; outputs through the clamps +62.4 ps | met; outputs +82.4 ps | met |
 | throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288, 16.7 million matrices a second (bench run workload at 833 ps) | 288, 15.6 million a second | 288 |
 | reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 | 28 |
-| power at the workload (TT) | at most 70 mW | 59.3 mW (SRAMs 30.8 mW, clock tree 8.1 mW, register clock pins 5.3 mW, leakage 1.5 mW); func_swoff and shift: the integration notes' estimates, made on release 1.1's layout and not made again | 55.7 mW (SRAMs 28.9 mW, clock tree 7.6 mW, register clock pins 5.0 mW, leakage 1.5 mW) | 55.2 mW |
+| power at the workload (TT) | at most 70 mW | 59.3 mW (SRAMs 30.8 mW, clock tree 8.1 mW, register clock pins 5.3 mW, leakage 1.5 mW); func_swoff 8.0 mW and shift 10.9 to 36.2 mW, estimates (integration notes) | 55.7 mW (SRAMs 28.9 mW, clock tree 7.6 mW, register clock pins 5.0 mW, leakage 1.5 mW); func_swoff 7.5 mW | 55.2 mW |
 | static drop at the 1.2 GHz grade's power | 2.4% on each of VDD_SW, VDD_AON, VSS | VDD_SW 1.81%, VDD_AON 1.95%, VSS 1.78%, fed at 24 bumps | at its own power: 1.70%, 1.85%, 1.67% | 1.80%, 1.46%, 1.58% |
 | synthesized cells | at most 105,195 | 99,777 at 833 ps, with 794 clock gates (specification, Size as built) | the same netlist | 96,093 |
 | SLVT share | at most 35% of cells | 16.2% of 111,793 cells after the flow (own check) | the same layout | 7.9% |
@@ -61,6 +61,25 @@ run is named; release 1.2's from its record runs (runs/23 and 24) in the last co
 | isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`): 10 chains, 17,869 flops; control outputs known after reset; no port or always-on flop unknown; all ten macros | the same netlist | pass |
 | bench, coverage, mutants | pass, 90% lines and branches | bench passes at 833 ps (its lock, design and bench checks) | pass, 99.1% lines, 98.6% branches, mutants 27 of 30 and 20 of 20 | 99.1%, 98.6%, 28 of 30 and 20 of 20 |
 | hand-off views | SDC by mode and grade, Liberty by mode and corner, IR maps at the 1.2 GHz power | GDS, LEF, UPF, netlists with and without supplies, SPEF; SDC of each mode at each grade (6); Liberty of each mode at each corner (9), each written with its corner's libraries alone and within tolerance of the router's timing (largest 3.93 ps, `det_data[0]` early rise, func at the slow corner); the same nine serve both grades, since each grade's views hold the same arcs to within 0.12 fs (`view_grades.txt`); IR maps of the three rails from this grade's run | | from the ECO's views, 9 views |
+
+## Open items and known weaknesses
+
+- `det_ready` decides the 1.2 GHz grade, and its window is narrow: its paths must take at
+  most 291 ps after the clock's mean at SS and outlast the capturing register's offset
+  plus hold at FF, which left 5 to 9 ps in every build of runs/30. Builds that moved a
+  cell or a buffer there missed by 5 to 11 ps; the flow is repeatable at its fixed thread
+  counts, and the record run rebuilt the closing layout exactly, but a change near the
+  output stream must be timed again at 833 ps.
+- Three mutants survive in both grades' runs (27 of 30): two of release 1.2 and
+  `det_last` inverted while no beat loads, which the handshake leaves free; the bench is
+  locked, so no test was added (verification, Mutants).
+- The `rtl` check rests 3,001 of 54,739 compare points on 20,000 random cycles rather than a
+  full proof (its note in both runs).
+- The clamps' reset synchronizer's settling time is not analysed (design review, G6).
+- Power in func_swoff and shift are estimates on assumed activity (integration notes).
+- The SRAMs have typical-only timing views; every slack through an SRAM pin, their power
+  and the drop rest on them (integration notes, Estimates).
+- CI takes 16.8 minutes, over the 15 aimed at (below).
 
 ## Using the repository
 
