@@ -297,3 +297,12 @@ placed cells and macros over the core.
      - 9 edges by 9 tracks, each with free tracks
      - 0 (sign-off)
      - 53.7%
+   * - 32 release run of release 2.0
+     - c5e0b92
+     - make signoff --release from a clean clone: both grades, hand-off
+     - +2.9 ps (1.2 GHz), +22.9 ps (1.125 GHz), equal to the record
+     - 0
+     - +10.0 ps (both grades)
+     - as runs/31
+     - 0 (sign-off)
+     - 53.7%

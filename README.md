@@ -12,13 +12,14 @@ clock: 794 clock gates replace the hold multiplexers.
 
 ![Layout](doc/layout.png)
 
-**Status: release 2.0, both grades signed off on one layout.** The record run (runs/31: the
+**Status: release 2.0, signed off at 1.2 GHz and at 1.125 GHz on one layout (tag v2.0).** The record run (runs/31: the
 whole flow from an empty build folder, `make checks`, then both whole sign-off runs with
 `--record`) gave SIGNOFF PASS with 28 checks at 1.2 GHz (`signoff/vercelli_sqrd_1200.toml`)
 and at 1.125 GHz (`signoff/vercelli_sqrd.toml`), in all three modes, and every own check
-passes on the final views. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the
-commit that holds the records, is not yet made; runs/32 will record it, and until then the
-release is not tagged. STATUS bit 6 (tones lost), an ECO in release 1.2, is
+passes on the final views. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+c5e0b92, which holds the records, on an empty build folder, gave SIGNOFF PASS again at both
+grades with the release bars, every recorded figure equal to the record (runs/32); tag v2.0.
+STATUS bit 6 (tones lost), an ECO in release 1.2, is
 RTL function now (interface document), and the testbench checks it. The 1.2 GHz grade is
 decided by `det_ready` into the detector skid, with +2.9 ps of setup at SS; the 1.125 GHz
 grade has +22.9 ps there, against release 1.2's +21.2 ps, and +10.0 ps of hold against
@@ -98,10 +99,11 @@ run is named; release 1.2's from its record runs (runs/23 and 24) in the last co
 | `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
-to a folder elsewhere. In the record run of release 2.0 (runs/31) the flow to GDS took 14
-minutes, `make checks` 4, the sign-off runs 59 minutes (1.125 GHz) and 55 minutes (1.2 GHz)
-at eight jobs, and `make handoff` about 16. `SIGNOFF_JOBS` sets the sign-off run's jobs (six
-by default, which keeps the machine's memory). The CI run of commit f8d3e1e, from a clean
+to a folder elsewhere. In the release run of release 2.0 (runs/32), `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` from a clean clone on an empty build folder took 113
+minutes: the flow to GDS 13, `make checks` 3, the sign-off runs 42 minutes (1.125 GHz) and 41
+minutes (1.2 GHz) at twelve jobs, and `make handoff` 14. `SIGNOFF_JOBS` sets the sign-off
+runs' jobs (six by default, which keeps the machine's memory). The CI run of commit f8d3e1e, from a clean
 clone with an empty home and a bare environment, took 16.8 minutes (1,008 s) while the
 record run's flow and first sign-off run used the machine too: placement 254 s, then the
 two early runs side by side, 739 s and 743 s. It stays under the 20 minutes asked for; the
