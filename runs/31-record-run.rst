@@ -1,9 +1,10 @@
 Record run of release 2.0
 =========================
 
-Run: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` at commit 6906e8f, after
-``make finish`` from an empty build folder (the machine's earlier build folders were gone,
-so the whole flow ran again from committed files). Times: the flow to GDS 14 minutes (17:18
+Run: ``make finish`` from an empty build folder at commit cc974f2 (the machine's earlier
+build folders were gone, so the whole flow ran again from committed files), then ``make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` at commit 6906e8f, whose flow inputs are
+those of cc974f2 (the commits between changed CI, a document and a report script only). Times: the flow to GDS 14 minutes (17:18
 to 17:32), ``make checks`` 4, the whole sign-off run of ``signoff/vercelli_sqrd.toml``
 (1.125 GHz) 59 minutes, that of ``signoff/vercelli_sqrd_1200.toml`` (1.2 GHz) 55 minutes, and
 ``make handoff`` about 15 minutes, which then stopped: two of the
