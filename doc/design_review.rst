@@ -464,6 +464,9 @@ plan's first routed layout (runs/28).
        starts beside the clamp block, which shortens its settling time.
      - low
      - The first stage is placed beside the release flop as well.
-     - the reset runs of the bench and the netlist reset simulation (``make checks``);
-       settling time itself is not analysed
-
+     - the reset runs of the bench and the netlist reset simulation (``make checks``).
+       On release 2.0's final layout from runs/31's flow, ``scripts/sync_settling.tcl``
+       (extracted wires, SS, 5% OCV) gives the first stage 629 ps to settle at 833 ps and
+       685 ps at 889 ps, after 110 ps from clock to output, 39 ps to the second stage and
+       18 ps of setup, with the second stage clocked 36 ps earlier. The 27 ps of
+       uncertainty leaves +602 and +658 ps of setup slack.

@@ -223,24 +223,35 @@ the counters of the freshly reset core.
 Clocks and timing views
 -----------------------
 
-==========  ========  ================  ======  ===============================  ========================
-clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS
-==========  ========  ================  ======  ===============================  ========================
-``clk``     west, M4  889 ps            10 ns   estimator port, input writer,    390 ps, 22.8 ps
-                                                isolation, ``clk_sw`` gate
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   387 ps, 32.7 ps
-``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       200 ps, 4.4 ps
-==========  ========  ================  ======  ===============================  ========================
+==========  ========  ================  ======  ===============================  =====================  ======================
+clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS  port registers at SS
+==========  ========  ================  ======  ===============================  =====================  ======================
+``clk``     west, M4  833 ps (889 ps    10 ns   estimator port, input writer,    415 ps, 32.6 ps        within 26.6 ps of the
+                      at 1.125 GHz)             isolation, ``clk_sw`` gate                              mean, with ``clk_sw``
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   394 ps, 20.7 ps        counted with ``clk``
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       158 ps, 11.1 ps        within 8.7 ps
+==========  ========  ================  ======  ===============================  =====================  ======================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. Timing holds with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
 (0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
-from the project's clock check on the final layout. The isolation and
-reset-release registers of the detector clamps are left out of the ``clk``
-figures: they hang two buffers nearer the clock root, about 52 ps ahead of the
-mean, so that their paths fit in the detector's 311 ps, and the sign-off
-configuration lists them as clocked apart.
+from the project's clock check on release 2.0's final layout with its
+extracted parasitics, from the record run (runs/31). The check gives the same
+figures with the constraints of either grade. The isolation and reset-release
+registers of the detector clamps are left out of the ``clk`` figures. They
+hang two buffers nearer the clock root, about 30 ps ahead of the mean at SS
+(15 ps at FF), so that their paths fit in the detector's 291 ps at 1.2 GHz and
+311 ps at 1.125 GHz, and the sign-off configuration lists them as clocked
+apart.
+
+The port registers of each clock stay near its mean arrival. The clock check
+finds all 429 within 30 ps of their clock's mean at SS and FF. The table's
+last column is sign-off's figure from the same run, the largest distance from
+the mean among the port registers in func (218 on ``clk``, ``clk_sw``
+included, and 207 on ``hclk``), and it is the same at both grades. At FF it
+is 11.8 ps and 5.5 ps. Sign-off allows 5% of the period, 41.7 ps at 1.2 GHz
+and 44.5 ps at 1.125 GHz.
 
 Port budgets are the time the chip may use outside the block. They count from
 the clock's mean arrival at the block's port registers, not from the clock
@@ -269,7 +280,7 @@ the clock edge at the block's registers (291 ps at 1.2 GHz), and
 differ only in the core period and these budgets. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
-the block's internal one, about 390 ps after the pin at SS.
+the block's internal one, about 395 ps after the pin at SS.
 
 ``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
 its own constraints and a Liberty view at each corner:
