@@ -470,3 +470,92 @@ plan's first routed layout (runs/28).
        685 ps at 889 ps, after 110 ps from clock to output, 39 ps to the second stage and
        18 ps of setup, with the second stage clocked 36 ps earlier. The 27 ps of
        uncertainty leaves +602 and +658 ps of setup slack.
+
+
+Area recovery (release 2.1)
+---------------------------
+
+The area plan (specification, Area) was reviewed the same way, against the requirements and
+the locked limits, by a reviewer who had no part in it, before any change to the RTL or the
+flow. Only measurements in scratch copies had been made (runs/34). The reviewer recomputed
+the table's sums, the gains against the goal, the outline and the timing headroom of both
+grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The flow items promised 210 to 390 um^2 and the RTL about 900, 1,110 to 1,290 in all,
+       short of the 1,377 um^2 needed. The scan item's lower end of 60 um^2 exceeded the
+       34 um^2 measured, and the spares' share went uncounted.
+     - high
+     - The plan gives the measured lower end, counts the spares at 1%, names the three
+       attempts and states the miss if they and the RTL fall short.
+     - ``make area`` on the closing layout; sign-off's ``cell_area_um2`` at both grades
+   * - A2
+     - A root buffer resized within the 25 ps skew bound can move a detector port register's
+       clock by 3 ps, which takes the 1.125 GHz grade below +21.2 ps (1.7 ps to spare) or
+       FF hold below +5.4 ps (4.6 ps to spare).
+     - high
+     - The roots take one size, BUFx8, whose effect was measured per gate (3 to 7 ps
+       earlier), and the tree stage's setup and hold repair runs after the resize. Each
+       attempt is timed at both grades, port register window included.
+     - timing and clocks checks of both sign-off configurations on each attempt
+   * - A3
+     - Area recovery on func timing alone could remove shift-mode hold buffers and spares, and
+       a setup aim of 15 ps lets paths whose period is the same at both grades (hclk, shift)
+       fall below the 1.125 GHz grade's +21.2 ps.
+     - high
+     - The flow times shift paths with ``scan_en`` free, hold buffers and spares are left
+       alone, and recovery aims at 25 ps of setup.
+     - shift-mode hold and the spare check at both grades; ``make area`` counts before and
+       after
+   * - A4
+     - The derivation gives about 39,900 um^2 of die at 15,880 um^2 of cells, not 39,000,
+       since the macros do not shrink; 39,000 needs about 15,400 um^2.
+     - medium
+     - The plan states the derived die; a second pass sizes the outline from the placed area
+       of the first.
+     - sign-off's ``die_area_um2``; the floorplan check's utilization band
+   * - A5
+     - The grid and bumps were missing. Below about 38,400 um^2 of die at 1.5:1 the six by
+       four bump array loses a row and a column, and the drop must be judged at 59.3 mW.
+     - medium
+     - The plan adds the grid item: straps, bump sources and IR maps redone for the outline,
+       at the 1.2 GHz grade's power.
+     - sign-off's drop per rail in the 1.2 GHz configuration
+   * - A6
+     - The detector outputs have 1.7 ps above the 1.125 GHz floor. A shorter east edge, moved
+       clamps or a change in ``out_stream`` can take it while 1.2 GHz still passes.
+     - medium
+     - Every attempt is judged at both grades, detector outputs named.
+     - timing of both configurations; the detector output paths in the record run
+   * - A7
+     - Merging pipeline stages cannot hold 1.2 GHz with 2.9 ps of setup, and 14% of the
+       registers is implausible from other kinds without a listing.
+     - medium
+     - The RTL item is limited to duplicated, unread and over-long-held registers, each
+       listed with its unit, bits and timetable cycle before it is made.
+     - the locked bench and cases at both grades; equivalence of the netlist with the RTL
+   * - A8
+     - 15,880 um^2 is 7.98% below 17,257.2 um^2.
+     - low
+     - The plan aims at 15,876 um^2.
+     - sign-off's ``cell_area_um2``
+   * - A9
+     - The locked ``cells`` setting of 96,000 lies below the synthesized count.
+     - low
+     - None needed: the size check passes a synthesized netlist up to 1.5 times that setting
+       (specification, Size as built), and 105,195 is the goal for the synthesized count.
+     - sign-off's design check at both grades
+   * - A10
+     - Spares sized before the final area stay at 1.27% of 15,880 um^2.
+     - low
+     - Spares are sized from the outline of the second pass at about 1%.
+     - the spare check; the spare row of ``make area``

@@ -763,6 +763,142 @@ reasons given by unit above. The design is neither reduced nor padded to meet th
 estimate.
 
 
+Area
+----
+
+Release 2.0's standard cells take 17,257 um^2 after the flow (sign-off's
+``cell_area_um2``, taps left out), against 14,706 um^2 synthesized. Release 2.1
+aims at 15,880 um^2 or less on a smaller outline, with both grades and every
+other target held.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/area_breakdown.tcl`` (``make area``) sorts every standard cell of a
+layout database by its origin. A cell that the floorplan's database already
+holds counts at its size there, by kind and unit; the difference to its final
+size counts as resizing. A cell added later counts by its role: the clock tree
+(it drives a clock net), hold buffers by the endpoints that their chain ends on,
+setup and slew repair buffers, logic that setup repair rebuilt, port buffers,
+tie cells and spares. The floorplan's cells are the synthesized netlist with
+the scan flops swapped in, which alone adds about 1,300 um^2 (17,869 flops from
+0.29 to 0.36 um^2).
+
+Release 2.0's final database (runs/31's flow, runs/33):
+
+=====================================  =======  =======  ======
+class                                  cells    um^2     share
+=====================================  =======  =======  ======
+synthesized logic, switched            78,008   9,022.6  52.3%
+synthesized logic, always-on           2,024    178.8    1.0%
+registers (scan flops)                 17,875   6,516.2  37.8%
+clock gates                            805      211.3    1.2%
+tie cells                              456      19.9     0.1%
+resizing, larger and smaller cells     3,497    +36.1    0.2%
+clock tree buffers                     1,436    365.6    2.1%
+hold buffers at scan inputs            1,645    133.6    0.8%
+hold buffers at functional inputs      1,265    103.9    0.6%
+hold buffers at SRAM inputs            209      15.5     0.1%
+setup and slew repair buffers          5,570    390.1    2.3%
+logic rebuilt by setup repair          359      36.8     0.2%
+port buffers                           281      24.2     0.1%
+spare cells                            1,860    202.0    1.2%
+standard cells                         111,793  17,257.2 100%
+taps (not counted above)               4,971    145.0
+=====================================  =======  =======  ======
+
+Everything that the flow adds after the floorplan comes to 1,308 um^2 (7.6%).
+So even a flow that added nothing would leave 15,949 um^2, above the goal: part
+of the gain must come from the netlist itself.
+
+- Hold buffers at SRAM inputs are 209, not the five an input (about 3,500) that
+  the design review table counted. The SRAM clock pins hang on the register tree
+  since release 1.0.
+- Hold buffers at scan inputs sit where a chain steps from one leaf clock net to
+  another. Of the 17,869 scan inputs, 2,494 follow a flop on another leaf net,
+  and 1,119 of those carry 1,599 of the 1,645 buffers. Flops on the same leaf
+  net took 29. The chains are ordered by clock gate at placement, before the
+  tree exists, so the ungated flops and the tree's leaf clusters are not
+  grouped.
+- Of the clock tree's 365.6 um^2, 229.5 um^2 are 715 BUFx16f, each the root of
+  the tree behind one clock gate and driving at most 24 flops. The tree builder
+  gives every clock net's root the root buffer of the main tree.
+- Setup and slew repair buffers are mostly on nets that fan out to many
+  register inputs (synthesis leaves 302 such nets to the layout, up to 140
+  pins). Resizing adds only 36 um^2 net.
+
+Registers by unit (bits; all scan flops at 0.3645 um^2):
+
+==================  ======  ========
+unit                bits    um^2
+==================  ======  ========
+``lane``, four      9,784   3,566.8
+``reflector``       4,468   1,629.0
+``out_stream``      993     362.0
+``scheduler``       914     333.2
+``loader``          547     199.4
+``xbar``            330     120.4
+``unloader``        329     120.0
+``mbist_sw``        28      10.2
+other switched      7       2.6
+always-on part      475     173.3
+==================  ======  ========
+
+Plan
+~~~~
+
+Each item attacks one class at its cause. Expected gains are against release
+2.0's final database and are checked with ``make area`` at the closing layout.
+The aim is 15,876 um^2 (8.0% below 17,257.2), and the die follows from the
+placed area by the derivation of the floorplan: at 15,880 um^2 of cells it is
+about 39,900 um^2, and a die of 39,000 um^2 would need about 15,400 um^2.
+
+- Scan order by leaf clock net. After the tree is built, each chain is
+  restitched so that flops on one leaf net follow each other, with its two ends
+  and its flops kept. At the tree stage this took the steps between leaf nets
+  from 2,571 to 1,444 and the hold buffers at scan inputs from 650 to 236
+  (runs/34), -34 um^2. The 995 buffers that routing added at scan inputs sit
+  on the same steps. Expected: -34 to -90 um^2.
+- Clock gates' root buffers. The 715 BUFx16f behind the gates drive 24 flops
+  or fewer. A smaller root buffer for every tree measured worse (runs/34): the
+  tree builder then split the leaves and added levels, insertion rose by 57 ps
+  and hold buffers by 378. Instead, the roots behind gates that drive one leaf
+  cluster take a BUFx8 once the tree is built. On release 2.0's tree that moved
+  their flops 3 to 7 ps earlier at SS with leaf slews up to 45 ps (BUFx4: 2 to
+  8 ps later, up to 74 ps), before the tree stage's repair, which then sees the
+  new arrivals. Expected: -100 um^2, and less clock power.
+- Area recovery on the routed database. The ECO stage gives cells on paths with
+  slack back to smaller sizes, with hold buffers and spares untouched and a
+  setup aim of 25 ps, so that paths whose clock has the same period at both
+  grades (hclk, shift) keep the 1.125 GHz grade's +21.2 ps. Expected: -50 to
+  -150 um^2.
+- Spares at 1% of the new cell area: about -40 um^2.
+- Registers and logic in the RTL that can go with the function bit for bit:
+  duplicated registers, bits never read, and values held longer than their
+  readers need. Pipeline stages stay, since 1.2 GHz setup has 2.9 ps. Each
+  candidate is listed with its unit, bits and the timetable cycle that shows it
+  unneeded, and is reviewed before it is made.
+- Outline, grid and bumps. The outline is sized again from the new placed
+  area. The bump array stays six by four above about 38,400 um^2 of die; the
+  straps, bump sources and IR maps are redone for it, and the drop is judged at
+  the 1.2 GHz grade's power.
+
+Every item is judged at both grades: setup at SS and hold at FF in all three
+modes, the port register window and the detector outputs, whose 1.125 GHz
+floor of +21.2 ps leaves 1.7 ps below release 2.0's +22.9 ps.
+
+The flow items together promise 220 to 380 um^2. The rest of the goal, about
+1,000 to 1,150 um^2 (some 14% of the registers' area), must come from the RTL.
+The three attempts of different classes are the scan order, the roots behind
+the gates and the area recovery, each run through routing; the RTL items count
+as a fourth where they exist. Where these leave the goal short, the miss is
+listed with its figure and cause.
+
+Settings alone are not the plan. Synthesis at high effort was measured and gave
+6.7 um^2 (runs/34), so it is not used. Hold margins stay as in release 2.0,
+since the hold figures of both grades must be held.
+
+
 Floorplan
 ---------
 

@@ -3,7 +3,7 @@ ROUTE_SETTINGS := flow/settings/route.tcl
 FINAL := $(BUILD)/final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares gate-timing endpoint-slack gate-scan gate-reset gate-iso gate-mbist
+.PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares area gate-timing endpoint-slack gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
@@ -107,6 +107,17 @@ check-utilization:
 # splits, so the clock check runs in the router's own timer.
 check-clocks:
 	DEF=$(CHECK_DEF) SPEF=$(wildcard $(CHECK_SPEF)) $(PNR) scripts/check_clocks.tcl
+
+# Standard-cell area by origin; AREA_DB names another stage's database.
+AREA_DB ?= $(LAYOUT)/$(TOP).odb
+AREA := $(BUILD)/area
+
+area: $(BUILD)/floorplan/floorplan.odb
+	@mkdir -p $(AREA)
+	BASE_DB=$(BUILD)/floorplan/floorplan.odb AREA_BASE_OUT=$(AREA)/floorplan_cells.tsv $(PNR) scripts/area_breakdown.tcl > $(AREA)/area.log 2>&1 || (tail -5 $(AREA)/area.log; exit 1)
+	DB=$(AREA_DB) AREA_BASE=$(AREA)/floorplan_cells.tsv AREA_REPORT=$(AREA)/area.txt AREA_REGISTERS=$(AREA)/registers.tsv \
+		$(PNR) scripts/area_breakdown.tcl >> $(AREA)/area.log 2>&1 || (tail -5 $(AREA)/area.log; exit 1)
+	@cat $(AREA)/area.txt
 
 # Cell models: the kit's, whose only flavour is RVT, are copied at run time under the LVT and
 # SLVT names, without the primitives that the first copy already holds.
