@@ -6,7 +6,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 .PHONY: cts route eco finish views handoff gds checks check-slvt check-utilization check-clocks check-spares area gate-timing endpoint-slack gate-scan gate-reset gate-iso gate-mbist
 
 # CLOCK TREE
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb flow/cts.tcl flow/domains.tcl flow/scan.tcl flow/settings/scan.tcl $(CTS_SETTINGS) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256

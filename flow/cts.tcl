@@ -1,6 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/domains.tcl
+source flow/scan.tcl
 set stage_dir [file join $build_dir cts]
 file mkdir $stage_dir
 
@@ -160,6 +161,9 @@ foreach {iterm net} $macro_clocks {
 }
 assign_new_cells
 detailed_placement
+
+# SCAN ORDER
+scan_restitch
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers.

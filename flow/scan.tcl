@@ -248,3 +248,168 @@ proc scan_stitch {} {
         puts "SCAN chain $chain: [llength $flops] flops"
     }
 }
+
+# RESTITCH BY LEAF CLOCK NET
+# Once the tree is built, flops on one leaf net follow each other in their chain, so that a
+# chain steps between leaf nets, whose arrivals differ, as seldom as it can. Steps between
+# leaf nets took almost every hold buffer at a scan input. Each chain keeps its flops and
+# its two ends; the rest run north through the western leaf groups and back south through
+# the eastern ones, as at the first stitch. Buffers left driving no scan input go.
+proc scan_chain_flops {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set flops {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+                lappend flops $inst
+                lappend todo [[$inst findITerm QN] getNet]
+            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match clk* [$inst getName]]} {
+                lappend ::scan_chain_buffers $inst
+                set out [$inst findITerm Y]
+                if {[$out getNet] ne "NULL"} {
+                    lappend todo [$out getNet]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+proc scan_leaf_order {flops direction} {
+    set groups [dict create]
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 2]
+        }
+        set mean [expr {$sum / [llength $members]}]
+        foreach flop [lsort -integer $direction -index 2 $members] {
+            lappend keyed [list $mean $key [lindex $flop 0]]
+        }
+    }
+    set ordered [lsort -integer $direction -index 0 [lsort -index 1 $keyed]]
+    return [lmap item $ordered {lindex $item 2}]
+}
+
+proc scan_leaf_steps {flops} {
+    set steps 0
+    set previous ""
+    foreach inst $flops {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr steps
+        }
+        set previous $leaf
+    }
+    return $steps
+}
+
+proc scan_restitch {} {
+    global scan_fabric_chain
+    set block [ord::get_db_block]
+    set total_before 0
+    set total_after 0
+    set total_flops 0
+    set ::scan_chain_buffers {}
+    for {set chain 0} {$chain <= $scan_fabric_chain} {incr chain} {
+        set flops [scan_chain_flops "scan_in\[$chain\]"]
+        if {[llength $flops] < 3} {
+            error "scan: chain $chain has [llength $flops] flops after the tree"
+        }
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+        set inner [lrange $flops 1 end-1]
+
+        # Leaf groups go west or east whole, by their mean x against the chain's median.
+        set groups [dict create]
+        foreach inst $inner {
+            lassign [$inst getLocation] x y
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x]
+        }
+        set xs [lsort -integer [lmap inst $inner {lindex [$inst getLocation] 0}]]
+        set median [lindex $xs [expr {[llength $xs] / 2}]]
+        set west {}
+        set east {}
+        dict for {key members} $groups {
+            set sum 0
+            foreach member $members {
+                incr sum [lindex $member 1]
+            }
+            set insts [lmap member $members {lindex $member 0}]
+            if {$sum / [llength $members] < $median} {
+                lappend west {*}$insts
+            } else {
+                lappend east {*}$insts
+            }
+        }
+        set ordered [concat [list $first] [scan_leaf_order $west -increasing] [scan_leaf_order $east -decreasing] [list $last]]
+        if {[llength $ordered] != [llength $flops]} {
+            error "scan: chain $chain restitch lost flops"
+        }
+
+        set previous ""
+        foreach inst $ordered {
+            if {$previous ne ""} {
+                set si [$inst findITerm SI]
+                set net [[$previous findITerm QN] getNet]
+                if {[$si getNet] ne $net} {
+                    $si disconnect
+                    $si connect $net
+                }
+            }
+            set previous $inst
+        }
+        set before [scan_leaf_steps $flops]
+        set after [scan_leaf_steps $ordered]
+        incr total_before $before
+        incr total_after $after
+        incr total_flops [llength $ordered]
+        puts "SCAN chain $chain restitched: [llength $ordered] flops, $before steps between leaf nets before, $after after"
+    }
+
+    # Buffers that fed scan inputs alone now drive nothing.
+    set removed 1
+    set count 0
+    set buffers [lsort -unique $::scan_chain_buffers]
+    set gone [dict create]
+    while {$removed} {
+        set removed 0
+        foreach inst $buffers {
+            if {[dict exists $gone $inst]} {
+                continue
+            }
+            set out [$inst findITerm Y]
+            set net [$out getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {!$loads} {
+                dict set gone $inst 1
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                set removed 1
+                incr count
+            }
+        }
+    }
+    puts "SCAN $total_flops flops restitched: $total_before steps between leaf nets before, $total_after after; $count unloaded buffers removed"
+}
