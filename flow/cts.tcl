@@ -111,6 +111,63 @@ clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters
 assign_new_cells
 release_switched_clock_cells
 
+# ROOTS BEHIND CLOCK GATES
+# The tree builder gives the tree behind each clock gate the main tree's root buffer. Behind
+# a gate it drives one leaf cluster, and a smaller buffer loads the gate less, so its flops
+# see the edge earlier with a slew that still fits (runs/34). A gate with a port register
+# among its flops keeps its root, since the port budgets count from those registers' clock.
+set port_registers [dict create]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|hclk|rst_n|hresetn|scan_in.*|scan_en|test_mode)$} $name]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+}
+puts "CTS [dict size $port_registers] port registers"
+set gate_root_master [[ord::get_db] findMaster $clock_gate_root_buffer]
+set gate_roots 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set sinks 0
+    set registers_only 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr sinks
+        if {![is_register_clock $iterm] || [dict exists $port_registers [$iterm getInst]]} {
+            set registers_only 0
+        }
+    }
+    if {$registers_only && $sinks <= $clock_sink_cluster_size} {
+        $inst swapMaster $gate_root_master
+        incr gate_roots
+    }
+}
+puts "CTS $gate_roots roots behind clock gates take $clock_gate_root_buffer"
+
 # MACRO CLOCK PINS BACK
 # An SRAM clock pin loads as much as fifty flops, so each takes a buffer of its own beside
 # the leaf buffer, among those of its own gated branch, that stands nearest the pin. It

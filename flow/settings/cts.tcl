@@ -10,6 +10,10 @@ set corners {slow fast}
 # short without adding to the SLVT count.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Root of the tree behind a clock gate that drives one leaf cluster. Against BUFx16f, a
+# BUFx8 took the arrival 3 to 7 ps earlier with leaf slews up to 45 ps at SS, and a BUFx4 was
+# 2 to 8 ps later with up to 74 ps.
+set clock_gate_root_buffer BUFx8_ASAP7_75t_L
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 
