@@ -559,3 +559,81 @@ grades.
      - low
      - Spares are sized from the outline of the second pass at about 1%.
      - the spare check; the spare row of ``make area``
+
+
+RTL changes (release 2.1)
+-------------------------
+
+The RTL changes of the area plan (specification, Area) were reviewed the same way before
+they were made in the repository, by reviewers who had no part in them. They traced every
+write and read of each kept register modulo 72 with the scheduler's offsets, ran the unit
+benches, timed the touched paths on release 2.0's layout at 833 ps, and ran both designs side
+by side in the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Without the scheduler's copy of the first v, the path from the reflector's v
+       registers through the wire to the lane and the 21-bit negate arrives at about
+       1,235 ps against 1,185 ps required at 833 ps (-50 ps).
+     - high
+     - That change (C, 143 flops, 25 um^2) is not made; the copy stays a register.
+     - sign-off timing at 1.2 GHz
+   * - B2
+     - If a dot read ever met a step 1 E re-read, the lane's read request would take the
+       re-read without any message, since the bank port assertion sees only one requester.
+     - low
+     - An assertion in the lane fails on a re-read in a dot read's cycle.
+     - every bench run; the timetable check's free-cycle rule
+   * - B3
+     - The reflector's unit bench checks v and w by slot and fails on v and w kept by step.
+     - low
+     - The bench checks them by set.
+     - the reflector unit bench, seen to fail on a set written wrongly
+   * - B4
+     - The output stream's unit bench drives orders that are no permutations, so the fourth
+       pivot formed from the other three differs; the bench also lacked ``test_en``.
+     - low
+     - The bench drives permutations and ties ``test_en``.
+     - the output stream unit bench, seen to fail on a wrong fourth pivot
+   * - B5
+     - In sign-off's line-coverage build of the bench, the update's w set, decoded from the
+       step each cycle, kept its old value in 2,304 cycles where the step changed and m did
+       not, so every coverage run failed (the same bench without coverage passed).
+     - high
+     - The set is registered beside the update's slot (``ahead_upd_set``); the coverage and
+       mutant checks then pass with the ten uncovered points of release 2.0.
+     - sign-off coverage and mutants
+   * - B6
+     - The re-read's path from ``rd_data`` through the 2:1 select to the update outputs is
+       new, and lane 0's read data reaches its buffers only at 805 ps after four buffers.
+     - medium
+     - None in the RTL: the path replaces the buffer's read select and measured 404 ps from a
+       buffer register; its slack is judged after layout.
+     - flow and sign-off timing at 1.2 GHz on the lanes' ``out_re`` and ``out_im``
+   * - B7
+     - The timetable check read only the package constants, so it passed every change
+       unaltered and could not see a broken one.
+     - medium
+     - The check reads the sets, offsets and flags from the RTL and holds norms, v and w
+       sets, dot registers, re-reads and slot ages (verification, Other checks).
+     - the timetable check in CI, seen to fail on each rule
+   * - B8
+     - Rows R3 and D6 of the plan's review rest on v and w held per slot until that slot's
+       next loop; with sets by step, a set is held from its write to the last read of its
+       step.
+     - low
+     - None needed: set 1 serves steps 1 and 3 on residues 11 to 52 and 53 to 10.
+     - the timetable check's set rule
+
+The changes named H (an age of two bits a slot in place of the position counters), I (34
+bits that are always zero) and the registered w set drew no finding. Both designs gave the
+same value on every output port on every clock edge in all twelve bench runs at 0.833 and
+0.889 ns and from a random initial state; a copy with a wrong set failed all twelve.

@@ -213,9 +213,9 @@ unit              domain  clock  function
 ``iso_clamps``    AON     none   one clamp on every net leaving VDD_SW
 ``loader``        SW      clk    reads an input tone, writes 20 words, initial norms
 ``scheduler``     SW      clk    static timetable, four tone slots, output positions
-``lane`` x 4      SW      clk    complex MAC, two column buffers, dot then update
+``lane`` x 4      SW      clk    complex MAC, three column buffers, dot then update
 ``bank_xbar``     SW      clk    crossbar between the working banks and their users
-``reflector``     SW      clk    pivot select, reflector generation, v and w per slot
+``reflector``     SW      clk    pivot select, reflector generation, v and w by step
 ``unloader``      SW      clk    sign fix, output rounding, writes the output banks
 ``out_stream``    SW      clk    order table, detector stream, port registers
 ``mbist_sw``      SW      clk    March C- test of the eight switched SRAMs
@@ -226,8 +226,10 @@ A lane has two complex multipliers, one for dot products and one for updates,
 each built from three real products of 20 x 18 bits, and sums the dot
 product in 40-bit accumulators. Dot products and updates therefore run side
 by side, for different jobs. Each column waits between its dot read and its
-update in a buffer, one for each kind (H or E) and slot parity. Within a step
-the lane runs [H dot][E dot][H update][E update], so one job's dot product
+update in a column buffer, two for H columns by slot parity and one for E
+columns. The E column of step 1 is not kept but read again from its bank for
+the update (Lane work and throughput). Within a step the lane runs
+[H dot][E dot][H update][E update], so one job's dot product
 covers the pipeline of the other. A job for a column that is already
 pivoted, or is the current pivot, is skipped: no read, no write, and the
 lane idles in its reserved cycles.
@@ -238,7 +240,10 @@ Static timetable
 The scheduler runs a fixed, modulo-scheduled timetable. A new tone may start
 every II = |II| cycles (``TONE_CYCLES``), only on a grid of II cycles counted
 from the switched reset, so every two tones in flight are a multiple of II
-apart. Every tone follows the same timeline relative to its start cycle: load,
+apart. The scheduler therefore holds a tone's position as the phase within
+II plus II times the tone's age, a 2-bit count of whole periods since its
+start kept for each slot, and decodes the timetable once for each age. Every
+tone follows the same timeline relative to its start cycle: load,
 loop 0, step-0 jobs, loop 1, and so on to the step-3 jobs, then unload. Tone n
 uses slot n mod 4. A started tone never stalls, so tones leave in the order in
 which they arrived.
@@ -281,6 +286,13 @@ step   loop start S  H dot     E dot     H update     E update
 
 .. [#] Step-0 E dot products are formed from v alone and read nothing.
 
+The step-1 E update is the one job that reads its column twice. The lanes
+keep no buffer for it, so the update issued at 121 reads positions m = 0..3
+again at u+1..u+4 (122..125) and takes each word as it returns. These reads
+fall on residues 50..53, which no other bank read uses. The column is not
+written between its dot read at 100 and these reads, since the update's
+first write, at 125, goes to row 1 while the last read goes to row 4+p_0.
+
 The loader reads the input tone's eight beats at positions 0..7, writes the
 working banks from position 2, takes the tone at 8 and hands the four initial
 norms to the reflector at 11. The unloader reads the R rows from 202 (at +0,
@@ -317,8 +329,8 @@ S+9 .. S+11   conj(tau), normalized abs2(a) and reciprocal table
 S+12 .. S+15  Newton step of the reciprocal, ct conj(a), w_0
 S+16 .. S+18  scalars g and h
 S+19 .. S+23  v and w of positions 1..4
-S+24          v and w of the slot in the reflector's registers, first
-              job of step k
+S+24          v and w in the reflector's set for step k, first job of
+              step k
 ============  ============================================================
 
 The loop is thus exactly 28 cycles, from S-4 to S+24, in steps 1 to 3. The
@@ -329,11 +341,27 @@ from S+10. Two loop starts are at least 11 cycles apart whatever their slots,
 and the reflector carries the slot through its pipeline, so several loops may
 be in flight.
 
-The reflector holds v and w of each slot until that slot's next loop writes
-them, from S+11 on. The lanes read them from those registers at every
-operation, and the timetable issues every update of step k before the loop of
-step k+1 starts, so v and w of a slot are stable while a step uses them. E jobs do not feed the
-loop, so each step's E update runs while the H norms are formed.
+The reflector keeps one set of four column norms, not one for each slot,
+because every loop's norms are written in the cycle before its start: the
+loader's at 11 for the loop at 12, and the lanes' at 71, 124 and 185 for the
+loops at 72, 125 and 186. These writes fall on residues 11, 71, 52 and 41, so
+no other tone's norms arrive between a write and the select that reads it.
+Only the columns still in play are written. The norm of a column already
+pivoted may be left from an earlier step or tone, but that column is no
+candidate.
+
+The reflector keeps v and w in three sets by step: set 0 for step 0, set 2
+for step 2, and set 1 shared by steps 1 and 3. A loop writes the set of its
+step from S+11 on, and the scheduler picks the coefficients of every
+operation from the set of that operation's step. It registers the update's
+set as ``ahead_upd_set`` with the update's slot, and the step-0 E dot
+products take v from set 0. A step uses its set from S+11 to its last
+update, at most 47 cycles, which is less than II, so no two tones in flight
+use one step's set at once. Steps 1 and 3 use theirs at positions 83..124
+and 197..226, on residues 11..52 and 53..10, so they share set 1 without
+meeting. The write at S+11 takes effect a cycle later, so each end has one
+cycle to spare. E jobs do not feed the loop, so each step's E update runs
+while the H norms are formed.
 
 Lane work and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,11 +382,28 @@ total  24          35             22 jobs, 182 cycles
 
 A lane thus does 59 MAC cycles of work a tone, 24 on its dot multiplier and
 35 on its update multiplier. With the two multipliers apart, the update
-cycles bound II from below at 35, and the working banks' read ports at 48:
-per tone they carry the lanes' 24 read cycles, 16 pivot reads and 8 unloader
-read cycles. The write ports carry the lanes' 35 write cycles, the loader's
-20 words and 4 writes of R(k,k). Every position of one port type falls on a
-residue of its own modulo II.
+cycles bound II from below at 35, and the working banks' read ports at 52:
+per tone they carry the lanes' 24 dot read cycles and 4 cycles of the step-1
+E re-read, 16 pivot reads and 8 unloader read cycles. The write ports carry
+the lanes' 35 write cycles, the loader's 20 words and 4 writes of R(k,k).
+Every position of one port type falls on a residue of its own modulo II.
+
+Each lane keeps three column buffers of four 64-bit words, 768 registers: two
+for H columns, one for each slot parity, and one for E columns. An H word
+waits 18 to 26 cycles between its dot read and its update. The H words of
+one tone's step 1 are still waiting when those of the next tone's step 0
+arrive, and likewise for steps 2 and 1, so H needs the two buffers. E words
+of steps 2 and 3 never meet modulo II, step-0 E jobs take their column from
+the identity, and the step-1 E update reads its column again (Static
+timetable), so one E buffer serves every tone. The H columns cannot be read
+again in the same way, because their re-reads would meet the step-3 pivot
+reads, the unloader's R reads or the step-1 E dot reads.
+
+A dot product waits in a dot register, one for each kind, from t+10 to its
+update, which takes it once, in its first cycle (m = 0). Every value is read
+before the next one of its kind is written. Taking it once matters for E:
+the step-1 E dot product is written at residue 38, while the step-2 E update
+runs to residue 39.
 
 The specification requires one matrix per 320/LANES cycles, so II is at most
 80 at four lanes, and matrix_cycles x lanes = 4 |II| must stay at most 320.
@@ -730,7 +775,10 @@ were not searched. The ASAP7 flip-flops have no enable, so in release 1.0 every 
 register, buffers included, also costs a multiplexer. Release 1.1 gates the held registers
 instead. In the lanes 432 gates serve the column buffers and the dot, update and norm
 stages, and a lane comes to 12,943 to 12,993 cells with 2,446 registers, about 2.4 times
-the plan.
+the plan. Release 2.1 keeps three column buffers a lane, 768 registers, because the step-1
+E update reads its column again from its bank in cycles that no other read uses, and keeps
+the dot registers for each kind only, not for each kind and slot parity (Lane work and
+throughput).
 
 Across the design, the 779 gates of release 1.1 serve 15,398 register bits. Counted as in
 runs/11, the cells that feed a register's own value back fall from 9,221 to 863, and 440
@@ -751,7 +799,9 @@ multipliers and the v and w units. It comes to 25,972 cells.
 The loader and scheduler are under twice their estimates. ``out_stream`` is 2.6 times its
 own in release 1.0 and 1.8 times in release 1.1, because it holds the layer order of both
 output banks in 512 registers and a skid of three beats (318) besides its port registers.
-The always-on part is below its estimate.
+Release 2.1 keeps p0..p2 in the table, 384 registers, and forms p3 as p0 xor p1 xor p2 in
+front of the ``det_order`` port register, since the pivots of a tone are a permutation of
+0..3. The always-on part is below its estimate.
 
 The locked limits set ``cells`` = 96,000 and describe it as twice the planned 48,000. The
 sign-off command reads that setting as the planned count, and its size check passes a

@@ -242,12 +242,26 @@ Other checks
   and fails on a model that updates with tau instead of its conjugate
   (``--inject-conj-bug``). ``model/make_cases.py --check`` holds the committed vectors to a
   fresh run.
-- ``tb/unit/core_timetable_check.py`` recomputes the port use of the tone timetable modulo
-  72 cycles from ``rtl/sqrd_pkg.sv`` and fails on a collision. RTL assertions check at most
-  one requester a bank port a cycle, every reflector loop at most 28 cycles, and that v and w
+- ``tb/unit/core_timetable_check.py`` recomputes the port and register use of the tone
+  timetable from ``rtl/sqrd_pkg.sv`` and the set counts, offsets and flags that it reads from
+  ``rtl/lane.sv``, ``rtl/scheduler.sv`` and ``rtl/reflector.sv``, modulo 72 cycles times the
+  number of sets of each resource, and fails on a collision or on a constant that it cannot
+  read. From release 2.1 it also holds the column norms to a write one cycle before each loop,
+  v and w to their set by step, the dot registers to one a kind taken at m = 0, the step 1 E
+  re-reads to free bank cycles, and the slots' age to their position. Each of these rules
+  was seen to fail on a timetable moved to break it. RTL assertions check at most one
+  requester a bank port a cycle, every reflector loop at most 28 cycles, and that v and w
   land on the first job of a step.
 - The units' own benches under ``tb/unit/`` compare the reflector and the switched datapath
-  with the model on thousands of loops and tones.
+  with the model on thousands of loops and tones, and the output stream with its port
+  protocol. They are built from their file lists (``verilator --binary --timing -f
+  tb/unit/NAME.f``) and are not part of CI. For release 2.1 the reflector bench checks v and
+  w by set, and the output stream bench drives orders that are permutations; both were seen
+  to fail on a broken copy of the RTL.
+- Release 2.1's RTL changes were compared with release 2.0's RTL in the locked bench, both
+  designs side by side, every output port on every clock edge after reset, in all twelve runs
+  at 0.833 ns and 0.889 ns and once from a random initial state, with no difference
+  (specification, Area).
 - On the final netlist, in the four-state simulator (``make checks``): a shift through all
   ten scan chains, no control output unknown after reset, every switched net forced unknown
   under isolation with no port or always-on flop going unknown, and memory BIST of all ten

@@ -24,6 +24,8 @@ module lane #(
   input  logic [1:0]              upd_slot,
   input  logic [2:0]              upd_row,
   input  logic                    upd_first_step,  // step 0 E column, taken from the identity
+  input  logic                    dot_keep,        // dot word kept for its update
+  input  logic                    upd_reread,      // step 1 E column, read again from its bank
   input  logic signed [17:0]      upd_coef_a,      // Re w
   input  logic signed [18:0]      upd_coef_ab,     // Re w + Im w
   input  logic signed [18:0]      upd_coef_ba,     // Im w - Re w
@@ -56,18 +58,13 @@ module lane #(
 
   localparam logic [1:0] COLUMN = 2'(INDEX);
 
-  // READ REQUEST
-  assign rd_valid = dot_op && dot_enable;
-  assign rd_slot  = dot_slot;
-  assign rd_col   = {dot_kind, COLUMN};
-  assign rd_row   = dot_row;
-
   // DOT CONTROL PIPELINE
   logic [7:1] dot_live;
   logic [5:1] dot_on;
   logic [7:1] dot_kind_d;
   logic [1:0] dot_m_d [7:1];
   logic [7:1] dot_parity_d;     // slot parity, selects the buffer and dot register set
+  logic [2:1] dot_keep_d;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,6 +79,7 @@ module lane #(
   always_ff @(posedge clk) begin
     dot_kind_d   <= {dot_kind_d[6:1], dot_kind};
     dot_parity_d <= {dot_parity_d[6:1], dot_slot[0]};
+    dot_keep_d   <= {dot_keep_d[1], dot_keep};
     dot_m_d[1]   <= dot_m;
     for (int i = 2; i <= 7; i++) begin
       dot_m_d[i] <= dot_m_d[i - 1];
@@ -89,14 +87,19 @@ module lane #(
   end
 
   // COLUMN BUFFERS
-  // A column waits here from its dot read to its update. The jobs of the next tone can start
-  // in between, so there is a set per slot parity; the timetable keeps tones of equal parity
-  // apart.
-  logic [63:0] column_buffer [2][2][4];
+  // A column waits here from its dot read to its update. The H jobs of the next tone can start
+  // in between, so H columns have a set per slot parity; the timetable keeps tones of equal
+  // parity apart. One E set serves steps 2 and 3, and the step 1 E column is read again.
+  logic [63:0] h_buffer [2][4];
+  logic [63:0] e_buffer [4];
 
   always_ff @(posedge clk) begin
-    if (dot_on[2]) begin
-      column_buffer[dot_kind_d[2]][dot_parity_d[2]][dot_m_d[2]] <= rd_data;
+    if (dot_on[2] && dot_keep_d[2]) begin
+      if (dot_kind_d[2]) begin
+        e_buffer[dot_m_d[2]] <= rd_data;
+      end else begin
+        h_buffer[dot_parity_d[2]][dot_m_d[2]] <= rd_data;
+      end
     end
   end
 
@@ -200,9 +203,9 @@ module lane #(
   endfunction
 
   // Step 0 E dot products are conj(v_j) << 2 without saturation, so they need 21 bits.
-  // Like the column buffers, the dot registers are kept per kind and slot parity.
-  logic signed [20:0] dot_re [2][2];
-  logic signed [20:0] dot_im [2][2];
+  // The dot registers are kept per kind; an update takes its dot product at m = 0.
+  logic signed [20:0] dot_re [2];
+  logic signed [20:0] dot_im [2];
 
   logic dot_done;
 
@@ -210,12 +213,12 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (dot_done) begin
-      dot_re[dot_kind_d[7]][dot_parity_d[7]] <= dot_round(acc_re);
-      dot_im[dot_kind_d[7]][dot_parity_d[7]] <= dot_round(acc_im);
+      dot_re[dot_kind_d[7]] <= dot_round(acc_re);
+      dot_im[dot_kind_d[7]] <= dot_round(acc_im);
     end
     if (first_load) begin
-      dot_re[1][first_slot[0]] <= 21'(first_v_re) <<< 2;
-      dot_im[1][first_slot[0]] <= -(21'(first_v_im) <<< 2);
+      dot_re[1] <= 21'(first_v_re) <<< 2;
+      dot_im[1] <= -(21'(first_v_im) <<< 2);
     end
   end
 
@@ -223,6 +226,7 @@ module lane #(
   logic [6:1] upd_on;
   logic [4:1] upd_kind_d;
   logic [3:1] upd_first_d;
+  logic [3:1] upd_reread_d;
   logic [3:1] upd_parity_d;
   logic [2:0] upd_m_d [6:1];
   logic [1:0] upd_slot_d [6:1];
@@ -239,6 +243,7 @@ module lane #(
   always_ff @(posedge clk) begin
     upd_kind_d   <= {upd_kind_d[3:1], upd_kind};
     upd_first_d  <= {upd_first_d[2:1], upd_first_step};
+    upd_reread_d <= {upd_reread_d[2:1], upd_reread};
     upd_parity_d <= {upd_parity_d[2:1], upd_slot[0]};
     upd_m_d[1]   <= upd_m;
     upd_slot_d[1] <= upd_slot;
@@ -252,6 +257,25 @@ module lane #(
     end
   end
 
+  // READ REQUEST
+  // A step 1 E update reads its column again, in cycles that no other read uses, so that
+  // one E buffer serves the other steps.
+  logic       reread;
+
+  assign reread   = upd_on[1] && upd_reread_d[1] && (upd_m_d[1] != 3'd4);
+  assign rd_valid = (dot_op && dot_enable) || reread;
+  assign rd_slot  = reread ? upd_slot_d[1] : dot_slot;
+  assign rd_col   = reread ? {1'b1, COLUMN} : {dot_kind, COLUMN};
+  assign rd_row   = reread ? upd_row_d[1] : dot_row;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(reread && dot_op && dot_enable)) else $error("lane %0d: E re-read meets a dot read", INDEX);
+    end
+  end
+`endif
+
   // UPDATE OPERANDS
   logic signed [20:0] o_re;
   logic signed [20:0] o_im;
@@ -261,10 +285,12 @@ module lane #(
   logic signed [18:0] o_coef_ba;
 
   always_ff @(posedge clk) begin
+    if (upd_op && upd_enable && (upd_m == 3'd0)) begin
+      o_re      <= dot_re[upd_kind];
+      o_im      <= dot_im[upd_kind];
+      o_sum     <= 22'(dot_re[upd_kind]) + 22'(dot_im[upd_kind]);
+    end
     if (upd_op && upd_enable) begin
-      o_re      <= dot_re[upd_kind][upd_slot[0]];
-      o_im      <= dot_im[upd_kind][upd_slot[0]];
-      o_sum     <= 22'(dot_re[upd_kind][upd_slot[0]]) + 22'(dot_im[upd_kind][upd_slot[0]]);
       o_coef_a  <= upd_coef_a;
       o_coef_ab <= upd_coef_ab;
       o_coef_ba <= upd_coef_ba;
@@ -311,7 +337,13 @@ module lane #(
         column_word = {32'sd1073741824, 32'd0};
       end
     end else if (upd_m_d[3] != 3'd4) begin
-      column_word = column_buffer[upd_kind_d[3]][upd_parity_d[3]][upd_m_d[3][1:0]];
+      if (upd_reread_d[3]) begin
+        column_word = rd_data;
+      end else if (upd_kind_d[3]) begin
+        column_word = e_buffer[upd_m_d[3][1:0]];
+      end else begin
+        column_word = h_buffer[upd_parity_d[3]][upd_m_d[3][1:0]];
+      end
     end
   end
 

@@ -80,6 +80,7 @@ module loader
   // SIGMA SQUARE
   logic [23:0] sigma_low;
   logic [23:0] sigma_high;
+  logic [31:0] square_of_sigma;   // sigma^2, so the low two bits of (2 sigma)^2 are not stored
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -87,8 +88,10 @@ module loader
     end
     sigma_low    <= sigma * sigma[7:0];
     sigma_high   <= sigma * sigma[15:8];
-    sigma_square <= 34'((34'(sigma_high) << 8) + 34'(sigma_low)) << 2;
+    square_of_sigma <= 32'((32'(sigma_high) << 8) + 32'(sigma_low));
   end
+
+  assign sigma_square = {square_of_sigma, 2'b00};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,6 +186,9 @@ module loader
 
   logic norm_clear;
 
+  // An initial norm is below 2^35 + 2^34, so the sums are kept in 36 bits.
+  logic [3:0][35:0] norm_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       norm_clear <= 1'b0;
@@ -194,9 +200,15 @@ module loader
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (norm_clear || (square_valid && (square_odd == c[1]))) begin
-        norm_value[c] <= (norm_clear ? 42'(sigma_square) : norm_value[c])
-                       + ((square_valid && (square_odd == c[1])) ? entry_square[c[0]] : 42'd0);
+        norm_sum[c] <= (norm_clear ? 36'(sigma_square) : norm_sum[c])
+                     + ((square_valid && (square_odd == c[1])) ? 36'(entry_square[c[0]]) : 36'd0);
       end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      norm_value[c] = 42'(norm_sum[c]);
     end
   end
 

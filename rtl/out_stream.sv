@@ -26,11 +26,11 @@ module out_stream (
 );
 
   // ORDER TABLE
-  logic [7:0] order_table [2][32];
+  logic [5:0] order_table [2][32];   // p0..p2, p3 follows
 
   always_ff @(posedge clk) begin
     if (ord_we) begin
-      order_table[ord_bank][ord_pos] <= ord_value;
+      order_table[ord_bank][ord_pos] <= ord_value[5:0];
     end
   end
 
@@ -94,7 +94,7 @@ module out_stream (
 
   // READ LAUNCH
   typedef struct packed {
-    logic [7:0] order;
+    logic [5:0] order;
     logic       last;
     logic       eos;
   } tag_t;
@@ -238,7 +238,8 @@ module out_stream (
       det_valid <= (skid_count != 2'd0) || arrive_valid;
       if ((skid_count != 2'd0) || arrive_valid) begin
         det_data  <= next_beat.data;
-        det_order <= next_beat.tag.order;
+        det_order <= {next_beat.tag.order[5:4] ^ next_beat.tag.order[3:2] ^ next_beat.tag.order[1:0],
+                      next_beat.tag.order};
         det_last  <= next_beat.tag.last;
         det_eos   <= next_beat.tag.eos;
       end

@@ -1,5 +1,7 @@
 // Householder reflector of one step: pivot choice, inverse root, reciprocal, v and w.
-module reflector (
+module reflector
+  import sqrd_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [3:0]            norm_we,
@@ -149,9 +151,10 @@ module reflector (
   logic [1:0] loop_pivot;
   logic       loop_zero;     // offsets 2..12
   logic [1:0] late_slot;     // offsets 12..22
+  logic [1:0] late_set;
 
   // SLOT STATE
-  logic [3:0][3:0][41:0] norm_q;
+  logic [3:0][41:0]      norm_q;        // the next loop's norms only
   logic [3:0][3:0]       pivoted;
   logic [3:0][3:0][1:0]  pivot_q;
   logic [3:0][3:0]       neg_q;
@@ -163,7 +166,7 @@ module reflector (
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
       if (norm_we[column]) begin
-        norm_q[norm_slot][column] <= norm_value[column];
+        norm_q[column] <= norm_value[column];
       end
     end
   end
@@ -182,7 +185,7 @@ module reflector (
   // Ties go to the lowest column.
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      candidate_norm[column]     = norm_q[start_slot][column];
+      candidate_norm[column]     = norm_q[column];
       candidate_exponent[column] = 5'(leading_zeros42(candidate_norm[column]) >> 1);
       candidate[column]          = !pivoted[start_slot][column];
     end
@@ -329,6 +332,7 @@ module reflector (
     end
     if (live[11]) begin
       late_slot <= loop_slot;
+      late_set  <= vw_set(loop_step);
     end
   end
 
@@ -598,21 +602,21 @@ module reflector (
   end
 
   // OFFSET 11: W(0)
-  logic [3:0][4:1][17:0] v_re_q;
-  logic [3:0][4:1][17:0] v_im_q;
-  logic [3:0][4:1][17:0] w_re_q;
-  logic [3:0][4:1][17:0] w_im_q;
-  logic [3:0][17:0]      w_first_re_q;
-  logic [3:0][17:0]      w_first_im_q;
+  logic [2:0][4:1][17:0] v_re_q;
+  logic [2:0][4:1][17:0] v_im_q;
+  logic [2:0][4:1][17:0] w_re_q;
+  logic [2:0][4:1][17:0] w_im_q;
+  logic [2:0][17:0]      w_first_re_q;
+  logic [2:0][17:0]      w_first_im_q;
 
   always_ff @(posedge clk) begin
     if (live[11]) begin
       if (loop_zero) begin
-        w_first_re_q[loop_slot] <= '0;
-        w_first_im_q[loop_slot] <= '0;
+        w_first_re_q[vw_set(loop_step)] <= '0;
+        w_first_im_q[vw_set(loop_step)] <= '0;
       end else begin
-        w_first_re_q[loop_slot] <= saturate18(24'(tau_conj_re));
-        w_first_im_q[loop_slot] <= saturate18(24'(tau_conj_im));
+        w_first_re_q[vw_set(loop_step)] <= saturate18(24'(tau_conj_re));
+        w_first_im_q[vw_set(loop_step)] <= saturate18(24'(tau_conj_im));
       end
     end
   end
@@ -807,6 +811,7 @@ module reflector (
 
   // The entry written at offset 20+i is entry 1+i.
   logic [1:0] write_slot;   // offsets 20..23
+  logic [1:0] write_set;
   logic [2:0] write_entry;
   logic [23:0] v_re_result;   // offsets 20..23
   logic [23:0] v_im_result;
@@ -816,6 +821,7 @@ module reflector (
   always_ff @(posedge clk) begin
     if (live[19]) begin
       write_slot <= late_slot;
+      write_set  <= late_set;
     end
   end
 
@@ -836,20 +842,24 @@ module reflector (
       w_im_result <= w_im_sum[48:25];
     end
     if (live[20] || live[21] || live[22] || live[23]) begin
-      v_re_q[write_slot][write_entry] <= saturate18(v_re_result);
-      v_im_q[write_slot][write_entry] <= saturate18(v_im_result);
-      w_re_q[write_slot][write_entry] <= saturate18(w_re_result);
-      w_im_q[write_slot][write_entry] <= saturate18(w_im_result);
+      v_re_q[write_set][write_entry] <= saturate18(v_re_result);
+      v_im_q[write_set][write_entry] <= saturate18(v_im_result);
+      w_re_q[write_set][write_entry] <= saturate18(w_re_result);
+      w_im_q[write_set][write_entry] <= saturate18(w_im_result);
     end
   end
 
   // Entry 0 of v is one in every case.
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      v_re[slot] = {v_re_q[slot], 18'd65536};
-      v_im[slot] = {v_im_q[slot], 18'd0};
-      w_re[slot] = {w_re_q[slot], w_first_re_q[slot]};
-      w_im[slot] = {w_im_q[slot], w_first_im_q[slot]};
+    v_re = '0;
+    v_im = '0;
+    w_re = '0;
+    w_im = '0;
+    for (int set = 0; set < 3; set++) begin
+      v_re[set] = {v_re_q[set], 18'd65536};
+      v_im[set] = {v_im_q[set], 18'd0};
+      w_re[set] = {w_re_q[set], w_first_re_q[set]};
+      w_im[set] = {w_im_q[set], w_first_im_q[set]};
     end
   end
 

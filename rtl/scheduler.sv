@@ -56,6 +56,8 @@ module scheduler
   output logic [1:0]              upd_slot,
   output logic [2:0]              upd_row,
   output logic                    upd_first_step,
+  output logic                    dot_keep,
+  output logic                    upd_reread,
   output logic signed [17:0]      upd_coef_a,
   output logic signed [18:0]      upd_coef_ab,
   output logic signed [18:0]      upd_coef_ba,
@@ -187,7 +189,7 @@ module scheduler
   assign ob_eos   = bank_eos;
 
   // TONE SLOTS
-  logic [3:0][8:0] position;
+  logic [3:0][1:0] age;   // whole tone periods since the start
   logic [3:0]      slot_bank;
   logic [3:0][4:0] slot_place;
 
@@ -195,19 +197,21 @@ module scheduler
     if (!rst_n) begin
       next_slot   <= 2'd0;
       slot_active <= 4'd0;
-      position    <= '0;
+      age         <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (slot_active[s]) begin
-          position[s] <= position[s] + 9'd1;
-          if (position[s] == 9'(TONE_LENGTH - 1)) begin
+          if (phase == 7'(TONE_CYCLES - 1)) begin
+            age[s] <= age[s] + 2'd1;
+          end
+          if ((age[s] == 2'((TONE_LENGTH - 1) / TONE_CYCLES)) && (phase == 7'((TONE_LENGTH - 1) % TONE_CYCLES))) begin
             slot_active[s] <= 1'b0;
           end
         end
       end
       if (start_now) begin
         slot_active[next_slot] <= 1'b1;
-        position[next_slot]    <= 9'd0;
+        age[next_slot]         <= 2'd0;
         next_slot              <= next_slot + 2'd1;
       end
     end
@@ -223,9 +227,18 @@ module scheduler
   assign load_start = start_now;
   assign load_slot  = next_slot;
 
+  // The low two bits of (2 sigma)^2 are always zero.
+  logic [3:0][31:0] slot_square;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      sigma_square[s] = {slot_square[s], 2'b00};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (square_we) begin
-      sigma_square[square_slot] <= square_value;
+      slot_square[square_slot]  <= square_value[33:2];
       slot_sigma[square_slot]   <= square_sigma;
     end
   end
@@ -290,8 +303,19 @@ module scheduler
   logic [1:0] ahead_loop_slot;
   logic [1:0] ahead_dot_slot;
   logic [1:0] ahead_upd_slot;
+  logic [1:0] ahead_upd_set;
   logic [1:0] ahead_first_slot;
   logic [1:0] ahead_unload_slot;
+
+  // Tones start only at phase TONE_CYCLES - 1, so a tone's position is phase plus
+  // TONE_CYCLES times its age. The events are decoded once for each age and picked by slot.
+  event_t [3:0] age_event;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      age_event[a] = decode(9'(phase) + 9'(TONE_CYCLES * a + 2));
+    end
+  end
 
   always_ff @(posedge clk) begin
     event_t e;
@@ -301,10 +325,11 @@ module scheduler
     ahead_loop_slot   <= 2'd0;
     ahead_dot_slot    <= 2'd0;
     ahead_upd_slot    <= 2'd0;
+    ahead_upd_set     <= 2'd0;
     ahead_first_slot  <= 2'd0;
     ahead_unload_slot <= 2'd0;
     for (int s = 0; s < 4; s++) begin
-      e = slot_active[s] ? decode(position[s] + 9'd2) : '0;
+      e = slot_active[s] ? age_event[age[s]] : '0;
       any = any | e;
       if (e.loop) begin
         ahead_loop_slot <= 2'(s);
@@ -314,6 +339,7 @@ module scheduler
       end
       if (e.upd) begin
         ahead_upd_slot <= 2'(s);
+        ahead_upd_set  <= vw_set(e.upd_step);
       end
       if (e.first) begin
         ahead_first_slot <= 2'(s);
@@ -355,8 +381,8 @@ module scheduler
   logic signed [17:0] w_pick_re;
   logic signed [17:0] w_pick_im;
 
-  assign w_pick_re = $signed(entry(w_re[ahead_upd_slot], ahead.upd_m));
-  assign w_pick_im = $signed(entry(w_im[ahead_upd_slot], ahead.upd_m));
+  assign w_pick_re = $signed(entry(w_re[ahead_upd_set], ahead.upd_m));
+  assign w_pick_im = $signed(entry(w_im[ahead_upd_set], ahead.upd_m));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,14 +421,16 @@ module scheduler
     upd_row        <= step_row(ahead.upd_step, ahead.upd_m, pivot[ahead_upd_slot]);
     upd_enable     <= ahead.upd_kind ? 4'b1111 : active_columns(pivot[ahead_upd_slot], ahead.upd_step);
     upd_first_step <= ahead.upd_kind && (ahead.upd_step == 2'd0);
+    dot_keep       <= !(ahead.dot_kind && (ahead.dot_step == 2'd1));
+    upd_reread     <= ahead.upd_kind && (ahead.upd_step == 2'd1);
     upd_coef_a     <= w_pick_re;
     upd_coef_ab    <= 19'(w_pick_re) + 19'(w_pick_im);
     upd_coef_ba    <= 19'(w_pick_im) - 19'(w_pick_re);
 
     first_slot <= ahead_first_slot;
     for (int j = 0; j < 4; j++) begin
-      first_v_re[j] <= v_re[ahead_first_slot][j];
-      first_v_im[j] <= v_im[ahead_first_slot][j];
+      first_v_re[j] <= v_re[0][j];
+      first_v_im[j] <= v_im[0][j];
     end
 
     unload_slot     <= ahead_unload_slot;
@@ -416,19 +444,22 @@ module scheduler
   // The lane multiplies a dot word three cycles after its read, so v follows the operation.
   logic [1:0] dot_slot_d [1:2];
   logic [1:0] dot_m_d [1:2];
+  logic [1:0] dot_step_d [1:2];
 
   always_ff @(posedge clk) begin
     dot_slot_d[1] <= dot_slot;
     dot_slot_d[2] <= dot_slot_d[1];
     dot_m_d[1]    <= dot_m;
     dot_m_d[2]    <= dot_m_d[1];
+    dot_step_d[1] <= dot_step;
+    dot_step_d[2] <= dot_step_d[1];
   end
 
   logic signed [17:0] v_pick_re;
   logic signed [17:0] v_pick_im;
 
-  assign v_pick_re = $signed(v_re[dot_slot_d[2]][dot_m_d[2]]);
-  assign v_pick_im = $signed(v_im[dot_slot_d[2]][dot_m_d[2]]);
+  assign v_pick_re = $signed(v_re[vw_set(dot_step_d[2])][dot_m_d[2]]);
+  assign v_pick_im = $signed(v_im[vw_set(dot_step_d[2])][dot_m_d[2]]);
 
   always_ff @(posedge clk) begin
     dot_coef_a  <= v_pick_re;

@@ -144,6 +144,8 @@ module sqrd_core
   logic [1:0]            upd_slot;
   logic [2:0]            upd_row;
   logic                  upd_first_step;
+  logic                  dot_keep;
+  logic                  upd_reread;
   logic signed [17:0]    upd_coef_a;
   logic signed [18:0]    upd_coef_ab;
   logic signed [18:0]    upd_coef_ba;
@@ -208,6 +210,8 @@ module sqrd_core
     .upd_slot         (upd_slot),
     .upd_row          (upd_row),
     .upd_first_step   (upd_first_step),
+    .dot_keep         (dot_keep),
+    .upd_reread       (upd_reread),
     .upd_coef_a       (upd_coef_a),
     .upd_coef_ab      (upd_coef_ab),
     .upd_coef_ba      (upd_coef_ba),
@@ -271,6 +275,8 @@ module sqrd_core
     .upd_slot       (upd_slot),
     .upd_row        (upd_row),
     .upd_first_step (upd_first_step),
+    .dot_keep       (dot_keep),
+    .upd_reread     (upd_reread),
     .upd_coef_a     (upd_coef_a),
     .upd_coef_ab    (upd_coef_ab),
     .upd_coef_ba    (upd_coef_ba),
@@ -315,6 +321,8 @@ module sqrd_core
     .upd_slot       (upd_slot),
     .upd_row        (upd_row),
     .upd_first_step (upd_first_step),
+    .dot_keep       (dot_keep),
+    .upd_reread     (upd_reread),
     .upd_coef_a     (upd_coef_a),
     .upd_coef_ab    (upd_coef_ab),
     .upd_coef_ba    (upd_coef_ba),
@@ -359,6 +367,8 @@ module sqrd_core
     .upd_slot       (upd_slot),
     .upd_row        (upd_row),
     .upd_first_step (upd_first_step),
+    .dot_keep       (dot_keep),
+    .upd_reread     (upd_reread),
     .upd_coef_a     (upd_coef_a),
     .upd_coef_ab    (upd_coef_ab),
     .upd_coef_ba    (upd_coef_ba),
@@ -403,6 +413,8 @@ module sqrd_core
     .upd_slot       (upd_slot),
     .upd_row        (upd_row),
     .upd_first_step (upd_first_step),
+    .dot_keep       (dot_keep),
+    .upd_reread     (upd_reread),
     .upd_coef_a     (upd_coef_a),
     .upd_coef_ab    (upd_coef_ab),
     .upd_coef_ba    (upd_coef_ba),

@@ -59,6 +59,13 @@ package sqrd_pkg;
   localparam int UNLOAD_OUT_LAT = 4;     // read to output macro write
   localparam int TONE_LENGTH    = 245;
 
+  // SET OF V AND W OF STEP k
+  // The uses of v and w of steps 1 and 3 of the tones in flight never overlap, so the two
+  // steps share a set and three sets hold every step in flight.
+  function automatic logic [1:0] vw_set(input logic [1:0] step);
+    return (step == 2'd3) ? 2'd1 : step;
+  endfunction
+
   // ROW OF POSITION m IN STEP k
   // Rows k..3 come first, then rows 4+p_0 .. 4+p_k.
   function automatic logic [2:0] step_row(input logic [1:0] step, input logic [2:0] m,

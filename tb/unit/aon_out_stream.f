@@ -1,4 +1,6 @@
 --timescale 1ns/1ps
+-f tb/unit/aon_cells.f
+rtl/cg_icg.sv
 rtl/out_stream.sv
 rtl/sram_256x64.sv
 rtl/sram_256x32.sv

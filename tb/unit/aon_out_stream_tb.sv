@@ -5,6 +5,7 @@ module aon_out_stream_tb;
   always #0.5 clk = ~clk;
 
   logic        rst_n;
+  logic        test_en;
   logic [1:0]  ob_ready;
   logic [11:0] ob_count;
   logic [1:0]  ob_eos;
@@ -92,6 +93,23 @@ module aon_out_stream_tb;
     return {8'(round), 8'(tone), 8'(beat), 8'hA5, 32'(round * 1000 + tone * 8 + beat), 32'h1234_0000 + 32'(tone)};
   endfunction
 
+  // Layer orders are permutations of 0..3, p0 in the low bits, as the unloader writes them.
+  // The stream keeps p0..p2 only and forms p3 from them.
+  function automatic logic [7:0] order_of(input int index);
+    int         left [$] = '{0, 1, 2, 3};
+    int         rest;
+    int         place;
+    logic [7:0] order;
+    rest = index % 24;
+    for (int i = 0; i < 4; i++) begin
+      place = rest % (4 - i);
+      rest  = rest / (4 - i);
+      order[2 * i +: 2] = 2'(left[place]);
+      left.delete(place);
+    end
+    return order;
+  endfunction
+
   // Fill one bank through the functional port, then offer it.
   task automatic fill_bank(input int b, input int round, input int count, input logic eos);
     for (int t = 0; t < count; t++) begin
@@ -100,14 +118,14 @@ module aon_out_stream_tb;
         fill_ce[b]   = 1'b1;
         fill_addr[b] = {5'(t), 3'(s)};
         {fill_r[b], fill_q[b]} = word(round, t, s);
-        expected.push_back('{word(round, t, s), 8'(round * 7 + t), s == 7, eos && (t == count - 1)});
+        expected.push_back('{word(round, t, s), order_of(round * 7 + t), s == 7, eos && (t == count - 1)});
       end
       @(negedge clk);
       fill_ce[b] = 1'b0;
       ord_we    = 1'b1;
       ord_bank  = 1'(b);
       ord_pos   = 5'(t);
-      ord_value = 8'(round * 7 + t);
+      ord_value = order_of(round * 7 + t);
       @(negedge clk);
       ord_we = 1'b0;
     end
@@ -121,6 +139,7 @@ module aon_out_stream_tb;
 
   initial begin
     rst_n = 1'b0;
+    test_en = 1'b0;
     ob_ready = 2'b00;
     ob_count = 12'd0;
     ob_eos = 2'b00;

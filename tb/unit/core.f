@@ -1,3 +1,5 @@
+--timescale 1ns/1ps
+-f tb/unit/aon_cells.f
 rtl/sqrd_pkg.sv
 rtl/lane.sv
 rtl/bank_xbar.sv

@@ -136,6 +136,18 @@ module reflector_tb;
       rkk_at[loop_start[i] + 10] = i;
       vw_at[loop_start[i] + 24] = i;
     end
+
+    // The reflector keeps one set of norms, so no other loop may write between a loop's
+    // norms and its start.
+    for (int i = 0; i < loop_count; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int c = loop_write[i][k] + 1; loop_write[i][k] >= 0 && c < loop_start[i]; c++) begin
+          if (write_at[c] >= 0 && write_at[c] / 2 != i) begin
+            $fatal(1, "norms of loop %0d written between those of loop %0d and its start", write_at[c] / 2, i);
+          end
+        end
+      end
+    end
   endtask
 
   // BANK
@@ -156,11 +168,14 @@ module reflector_tb;
   // CHECKS
   int errors = 0;
 
-  // Last handed-over loop of each slot, and the last pivot and sign of each slot and step.
-  // A slot's registers are rewritten from the start of its next loop, so a slot with a loop
-  // in flight is left out.
-  int held_loop  [4] = '{-1, -1, -1, -1};
-  bit in_flight  [4];
+  // Last handed-over loop of each v and w set, and the last pivot and sign of each slot and
+  // step. A set is rewritten from the start of the next loop whose step maps to it, and a
+  // slot's pivots from the start of its next loop, so either is left out while such a loop is
+  // in flight.
+  int held_loop   [4] = '{-1, -1, -1, -1};
+  int set_writers [4];
+  int set_checks  [4];
+  bit in_flight   [4];
   int held_pivot [4][4];
   int held_neg   [4][4];
   bit held_step  [4][4];
@@ -181,6 +196,7 @@ module reflector_tb;
 
     if (start_at[c] >= 0) begin
       in_flight[loop_slot[start_at[c]]] = 1'b1;
+      set_writers[sqrd_pkg::vw_set(2'(loop_step[start_at[c]]))]++;
     end
 
     // reads
@@ -211,20 +227,23 @@ module reflector_tb;
       expect_equal("rkk_valid", c, 64'(rkk_valid), 64'd0);
     end
 
-    // v and w, then every slot's v, w, pivots and signs still hold
+    // v and w, then every set's v and w and every slot's pivots and signs still hold
     if (vw_at[c] >= 0) begin
       i = vw_at[c];
       expect_equal("vw_valid", c, 64'(vw_valid), 64'd1);
       expect_equal("vw_slot", c, 64'(vw_slot), 64'(loop_slot[i]));
-      held_loop[loop_slot[i]] = i;
+      held_loop[sqrd_pkg::vw_set(2'(loop_step[i]))] = i;
+      set_writers[sqrd_pkg::vw_set(2'(loop_step[i]))]--;
       in_flight[loop_slot[i]] = 1'b0;
       held_pivot[loop_slot[i]][loop_step[i]] = loop_pivot[i];
       held_neg[loop_slot[i]][loop_step[i]] = loop_neg[i];
       held_step[loop_slot[i]][loop_step[i]] = 1'b1;
       for (int s = 0; s < 4; s++) begin
-        if (held_loop[s] >= 0 && !in_flight[s]) begin
-          check_slot(c, s, held_loop[s]);
+        if (held_loop[s] >= 0 && set_writers[s] == 0) begin
+          check_set(c, s, held_loop[s]);
         end
+      end
+      for (int s = 0; s < 4; s++) begin
         for (int k = 0; k < 4; k++) begin
           if (held_step[s][k] && !in_flight[s]) begin
             expect_equal($sformatf("pivot[%0d][%0d]", s, k), c, 64'(pivot[s][k]), 64'(held_pivot[s][k]));
@@ -237,7 +256,8 @@ module reflector_tb;
     end
   endtask
 
-  task automatic check_slot(input int c, input int s, input int i);
+  task automatic check_set(input int c, input int s, input int i);
+    set_checks[s]++;
     for (int e = 0; e < 5; e++) begin
       expect_equal($sformatf("v_re[%0d][%0d] of loop %0d", s, e, i), c, 64'(v_re[s][e]), 64'(loop_v_re[i][e]));
       expect_equal($sformatf("v_im[%0d][%0d] of loop %0d", s, e, i), c, 64'(v_im[s][e]), 64'(loop_v_im[i][e]));
@@ -319,10 +339,16 @@ module reflector_tb;
       #0.1;
     end
 
+    for (int s = 0; s < 4; s++) begin
+      if (held_loop[s] >= 0 && set_checks[s] == 0) begin
+        $fatal(1, "FAIL: v and w set %0d was written but never checked", s);
+      end
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d mismatches over %0d loops", errors, loop_count);
     end
-    $display("PASS: %0d loops, %0d cycles", loop_count, cycles);
+    $display("PASS: %0d loops, %0d cycles, v and w checked %0d, %0d, %0d, %0d times by set", loop_count,
+             cycles, set_checks[0], set_checks[1], set_checks[2], set_checks[3]);
     $finish;
   end
 
