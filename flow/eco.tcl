@@ -217,6 +217,41 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 assign_new_cells
 
+# HOLD MENDS
+# Hold repair can stop short on a few register inputs (RSZ-0064) whose setup has room, as on
+# det_ready's paths into the detector skid, where it leaves the window between setup and
+# hold to the trade of the whole path. Each input still under the hold aim with at least
+# eco_mend_setup of setup slack takes a buffer of its own in front of it.
+proc mend_hold {} {
+    global eco_hold_margin eco_mend_setup eco_mend_cell
+    with_output_to_variable text [list report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $eco_hold_margin -format end]
+    set mended 0
+    foreach line [split $text \n] {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] < 4 || ![string match */* [lindex $fields 0]]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $fields 0]]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $eco_hold_margin || $setup < $eco_mend_setup} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $eco_mend_cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "ECO hold mend at %s: hold %.1f ps, setup %.1f ps" [get_full_name $pin] $hold $setup]
+        incr mended
+    }
+    return $mended
+}
+
 # ROUND
 # Legalizing, routing and timing after a round of repair. Cells that repair left alone are
 # locked, so that only new and resized cells move; every net on a new, resized or moved cell,
@@ -291,18 +326,21 @@ proc cells_now {} {
     return $cells
 }
 
+mend_hold
+assign_new_cells
 legalize_and_route $before $moved_nets
 extract_and_time after
 
 # SECOND ROUND
 # The first round's clock moves and routing can leave a path short on the new parasitics;
 # one more round of repair, legalizing and routing then follows.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_floor} {
     set before [cells_now]
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    mend_hold
     assign_new_cells
     legalize_and_route $before [dict create]
     extract_and_time second

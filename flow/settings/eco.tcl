@@ -8,3 +8,11 @@
 # sign-off's reading a little room.
 set window_clock_registers {u_aon/*}
 set window_clock_limit 27
+
+# A register input left under the hold aim takes a buffer of its own where its setup has at
+# least this much room; the buffer adds about 10 ps at FF and 20 ps at SS.
+set eco_mend_setup 25
+set eco_mend_cell BUFx2_ASAP7_75t_R
+
+# A second round follows when setup fails or hold is under this.
+set eco_hold_floor 6
