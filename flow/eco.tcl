@@ -252,6 +252,56 @@ proc mend_hold {} {
     return $mended
 }
 
+# THRESHOLD MENDS
+# Setup repair leaves some cells of a late path in a slower flavour, such as an XOR2 in LVT
+# on det_ready's path into the skid's count (-0.4 ps, +4.0 ps in SLVT). On the worst path
+# into each register input under eco_vt_mend_below of setup slack, every RVT or LVT cell
+# takes its SLVT twin, which has the same footprint.
+proc mend_threshold {} {
+    global eco_vt_mend_below
+    with_output_to_variable text [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $eco_vt_mend_below -format end]
+    set db [ord::get_db]
+    set swapped 0
+    foreach line [split $text \n] {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] < 4 || ![string match */* [lindex $fields 0]]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $fields 0]]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        foreach path_end [find_timing_paths -to $pin -path_delay max] {
+            # The pins run back from the endpoint; the launching register ends the data path.
+            foreach path_pin [[$path_end path] pins] {
+                if {[get_property $path_pin is_port]} {
+                    break
+                }
+                set inst [sta::sta_to_db_inst [$path_pin instance]]
+                if {[[$inst getMaster] isSequential] && [get_property $path_pin direction] eq "output"} {
+                    break
+                }
+                if {[get_property $path_pin direction] ne "output"} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+                    continue
+                }
+                set twin [$db findMaster ${base}_ASAP7_75t_SL]
+                if {$twin eq "NULL"} {
+                    continue
+                }
+                $inst swapMaster $twin
+                puts "ECO threshold mend on [get_full_name $pin]: [$inst getName] $master to [$twin getName]"
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
 # ROUND
 # Legalizing, routing and timing after a round of repair. Cells that repair left alone are
 # locked, so that only new and resized cells move; every net on a new, resized or moved cell,
@@ -326,6 +376,7 @@ proc cells_now {} {
     return $cells
 }
 
+mend_threshold
 mend_hold
 assign_new_cells
 legalize_and_route $before $moved_nets
@@ -340,6 +391,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_floor} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    mend_threshold
     mend_hold
     assign_new_cells
     legalize_and_route $before [dict create]

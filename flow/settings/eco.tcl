@@ -16,3 +16,6 @@ set eco_mend_cell BUFx2_ASAP7_75t_R
 
 # A second round follows when setup fails or hold is under this.
 set eco_hold_floor 6
+
+# Cells on the worst path into a register input under this setup slack take SLVT.
+set eco_vt_mend_below 5
