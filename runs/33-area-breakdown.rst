@@ -14,9 +14,9 @@ no class).
     class                                           cells   area_um2   share
     clock gates                                       805      211.3   1.21%
     clock tree buffers                               1436      365.6   2.10%
-    hold buffers: functional inputs                  1265      103.9   0.60%
-    hold buffers: scan inputs                        1645      133.6   0.77%
-    hold buffers: sram inputs                         209       15.5   0.09%
+    hold buffers: functional inputs                  1103       90.5   0.52%
+    hold buffers: scan inputs                        1662      135.2   0.78%
+    hold buffers: sram inputs                         354       27.3   0.16%
     logic rebuilt by setup repair                     359       36.8   0.21%
     port buffers                                      281       24.2   0.14%
     resizing, larger cells                              0       50.3   0.29%
@@ -30,8 +30,17 @@ no class).
     standard cells                                 116764    17402.1 100.00%
     standard cells without taps                    111793    17257.2
 
-The registers' rows (by unit, 6,516.2 um^2 in all) are in the specification (Area). The
+The registers' rows (by unit, 6,516.9 um^2 in all) are in the specification (Area). The
 total without taps equals sign-off's ``cell_area_um2`` of runs/31 (17,257.17 um^2).
+
+The table is from the script as corrected for runs/35. Its first version followed a
+hold buffer's chain only through buffers without a hierarchy prefix, so a chain through
+``u_core/hold..`` or ``u_aon/rebuffer..`` ended on the buffer and counted as functional. It
+gave 1,265, 1,645 and 209 buffers (103.9, 133.6 and 15.5 um^2) for functional, scan and SRAM
+inputs, with every other row the same. Since release 2.0's synthesis and floorplan had been
+built again from release 2.1's RTL in the same folder by then, the corrected run took its
+floorplan list from a build of commit 45084d8 in a scratch folder, which gave the same
+104,759 instances as the first run.
 
 Two queries on the same database located the larger classes:
 

@@ -86,7 +86,7 @@ proc hold_class {inst} {
                 set mname [$master getName]
                 if {[$master isBlock]} {
                     lappend classes sram
-                } elseif {[regexp {^(hold|rebuffer|load_slew|split|wire|max_cap)} [$next getName]] && [regexp {^(BUF|INV)} $mname]} {
+                } elseif {[regexp {^(hold|rebuffer|load_slew|split|wire|max_cap)} [lindex [split [$next getName] /] end]] && [regexp {^(BUF|INV)} $mname]} {
                     lappend todo $next
                 } elseif {[$master isSequential] && [[$load getMTerm] getName] eq "SI"} {
                     lappend classes scan
@@ -206,7 +206,7 @@ foreach var {DB AREA_BASE AREA_REPORT AREA_REGISTERS} {
         }
         if {$drives_clock || [string match clkbuf_* $name]} {
             add "clock tree buffers" 1 $area
-        } elseif {[regexp {(^|/)hold[0-9]+$} $name]} {
+        } elseif {[regexp {(^|/)(hold|hold_mend)[0-9]+$} $name]} {
             add "hold buffers: [hold_class $inst] inputs" 1 $area
         } elseif {[regexp {(^|/)(rebuffer|split|load_slew|wire|max_cap)[0-9]+$} $name]} {
             add "setup and slew repair buffers" 1 $area
