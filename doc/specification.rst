@@ -819,7 +819,7 @@ Area
 Release 2.0's standard cells take 17,257 um^2 after the flow (sign-off's
 ``cell_area_um2``, taps left out), against 14,706 um^2 synthesized. Release 2.1
 aims at 15,880 um^2 or less on a smaller outline, with both grades and every
-other target held.
+other target held. Its layout has 15,612 um^2, 9.5% less (runs/35).
 
 Where the area goes
 ~~~~~~~~~~~~~~~~~~~
@@ -834,65 +834,71 @@ tie cells and spares. The floorplan's cells are the synthesized netlist with
 the scan flops swapped in, which alone adds about 1,300 um^2 (17,869 flops from
 0.29 to 0.36 um^2).
 
-Release 2.0's final database (runs/31's flow, runs/33):
+Release 2.0's final database (runs/31's flow, runs/33) and release 2.1's
+(runs/35):
 
-=====================================  =======  =======  ======
-class                                  cells    um^2     share
-=====================================  =======  =======  ======
-synthesized logic, switched            78,008   9,022.6  52.3%
-synthesized logic, always-on           2,024    178.8    1.0%
-registers (scan flops)                 17,875   6,516.2  37.8%
-clock gates                            805      211.3    1.2%
-tie cells                              456      19.9     0.1%
-resizing, larger and smaller cells     3,497    +36.1    0.2%
-clock tree buffers                     1,436    365.6    2.1%
-hold buffers at scan inputs            1,645    133.6    0.8%
-hold buffers at functional inputs      1,265    103.9    0.6%
-hold buffers at SRAM inputs            209      15.5     0.1%
-setup and slew repair buffers          5,570    390.1    2.3%
-logic rebuilt by setup repair          359      36.8     0.2%
-port buffers                           281      24.2     0.1%
-spare cells                            1,860    202.0    1.2%
-standard cells                         111,793  17,257.2 100%
-taps (not counted above)               4,971    145.0
-=====================================  =======  =======  ======
+=====================================  ========  =========  ========  =========
+\                                      release 2.0          release 2.1
+-------------------------------------  -------------------  -------------------
+class                                  cells     um^2       cells     um^2
+=====================================  ========  =========  ========  =========
+synthesized logic, switched            78,008    9,022.6    73,052    8,548.3
+synthesized logic, always-on           2,024     178.8      1,994     176.5
+registers (scan flops)                 17,875    6,516.9    15,526    5,660.8
+clock gates                            805       211.3      698       183.2
+tie cells                              456       19.9       462       20.2
+resizing, larger and smaller cells     3,497     +36.1      1,532     +3.9
+clock tree buffers                     1,436     365.6      1,285     233.9
+hold buffers at scan inputs            1,662     135.2      578       45.6
+hold buffers at functional inputs      1,103     90.5       1,436     116.0
+hold buffers at SRAM inputs            354       27.3       473       39.4
+setup and slew repair buffers          5,570     390.1      4,835     328.2
+logic rebuilt by setup repair          359       36.8       477       46.9
+port buffers                           281       24.2       281       28.6
+spare cells                            1,860     202.0      1,660     180.3
+standard cells                         111,793   17,257.2   102,757   15,611.8
+taps (not counted above)               4,971     145.0      4,842     141.2
+=====================================  ========  =========  ========  =========
 
-Everything that the flow adds after the floorplan comes to 1,308 um^2 (7.6%).
-So even a flow that added nothing would leave 15,949 um^2, above the goal: part
-of the gain must come from the netlist itself.
+In release 2.0 everything that the flow adds after the floorplan comes to
+1,308 um^2 (7.6%). So even a flow that added nothing would have left
+15,949 um^2, above the goal: part of the gain had to come from the netlist
+itself.
 
-- Hold buffers at SRAM inputs are 209, not the five an input (about 3,500) that
-  the design review table counted. The SRAM clock pins hang on the register tree
-  since release 1.0.
+- Hold buffers at SRAM inputs were 354, not the five an input (about 3,500)
+  that the design review table counted. The SRAM clock pins hang on the
+  register tree since release 1.0.
 - Hold buffers at scan inputs sit where a chain steps from one leaf clock net to
-  another. Of the 17,869 scan inputs, 2,494 follow a flop on another leaf net,
-  and 1,119 of those carry 1,599 of the 1,645 buffers. Flops on the same leaf
-  net took 29. The chains are ordered by clock gate at placement, before the
-  tree exists, so the ungated flops and the tree's leaf clusters are not
+  another. Of the 17,869 scan inputs, 2,494 followed a flop on another leaf
+  net, and 1,119 of those carried 1,599 hold buffers. Flops on the same leaf
+  net took 29. The chains were ordered by clock gate at placement, before the
+  tree exists, so the ungated flops and the tree's leaf clusters were not
   grouped.
-- Of the clock tree's 365.6 um^2, 229.5 um^2 are 715 BUFx16f, each the root of
+- Of the clock tree's 365.6 um^2, 229.5 um^2 were 715 BUFx16f, each the root of
   the tree behind one clock gate and driving at most 24 flops. The tree builder
   gives every clock net's root the root buffer of the main tree.
 - Setup and slew repair buffers are mostly on nets that fan out to many
-  register inputs (synthesis leaves 302 such nets to the layout, up to 140
-  pins). Resizing adds only 36 um^2 net.
+  register inputs (synthesis leaves about 300 such nets to the layout, up to 140
+  pins).
 
 Registers by unit (bits; all scan flops at 0.3645 um^2):
 
-==================  ======  ========
-unit                bits    um^2
-==================  ======  ========
-``lane``, four      9,784   3,566.8
-``reflector``       4,468   1,629.0
-``out_stream``      993     362.0
-``scheduler``       914     333.2
-``loader``          547     199.4
-``xbar``            330     120.4
-``unloader``        329     120.0
-``mbist_sw``        28      10.2
-other switched      7       2.6
-always-on part      475     173.3
-==================  ======  ========
+==================  ======  ========  ======  ========
+\                   release 2.0       release 2.1
+------------------  ----------------  ----------------
+unit                bits    um^2      bits    um^2
+==================  ======  ========  ======  ========
+``lane``, four      9,784   3,566.8   8,424   3,071.1
+``reflector``       4,468   1,629.0   3,676   1,340.5
+``out_stream``      993     362.0     855     311.7
+``scheduler``       914     333.2     881     321.1
+``loader``          547     199.4     521     189.9
+``xbar``            330     120.4     330     120.4
+``unloader``        329     120.0     329     120.0
+``mbist_sw``        28      10.2      28      10.2
+other switched      7       2.6       7       2.6
+always-on part      475     173.3     475     173.3
+==================  ======  ========  ======  ========
 
 Plan
 ~~~~
@@ -947,6 +953,51 @@ listed with its figure and cause.
 Settings alone are not the plan. Synthesis at high effort was measured and gave
 6.7 um^2 (runs/34), so it is not used. Hold margins stay as in release 2.0,
 since the hold figures of both grades must be held.
+
+
+Release 2.1
+~~~~~~~~~~~
+
+The flow items were measured one at a time on release 2.0's RTL (runs/34). The
+scan order took the hold buffers at scan inputs from 135.2 to 56.7 um^2, and
+the smaller roots behind the gates took the clock tree from 365.6 to
+265.9 um^2. The router's own area recovery changed no cell on the routed
+database in six runs, and synthesis at high effort gave 6.7 um^2, so neither
+is used. Setup repair varied by up to 70 um^2 between those builds, and they
+came to 17,088.8 um^2 at best (-1.0%).
+
+The RTL changes remove 2,349 registers with every port cycle for cycle as in
+release 2.0 (design review, RTL changes):
+
+===================================================  =========  ================
+change                                               registers  synthesis um^2
+===================================================  =========  ================
+one set of column norms in the reflector (A)         -504       -366
+one E column buffer a lane, step 1 E read again (E)  -1,002     -621
+dot registers by kind (D)                            -357       -298
+fourth pivot formed from the other three (O)         -138       -146
+v and w in three sets by step (B)                    -287       -180
+age of two bits a slot (H)                           -28        -34 (unit)
+34 bits that are always zero (I)                     -34        -19 (unit)
+all, as built                                        -2,349     -1,174
+===================================================  =========  ================
+
+Each synthesis figure is a build of that change alone on release 2.0's RTL, or
+of its unit alone (unit), and synthesis moves by up to 100 um^2 in units that
+did not change, so the single figures do not add up. The scheduler's copy of
+the first v (C, 143 registers) stays, since without it a path from the
+reflector to the lanes missed 833 ps by about 50 ps.
+
+The layout of release 2.1 (runs/35) ends at 15,611.8 um^2 of standard cells,
+9.5% below release 2.0. Two builds of nearly the same netlist (one register
+apart, the registered w set of review B5) ended 374 um^2 apart, most of it in
+the setup repair of placement, so the margin of 264 um^2 below the goal is
+about one such spread. The outline keeps the growth of 1.147 from release 2.0:
+the die is 241.54 x 161.73 um, 39,064 um^2, and the placed design ends at
+52.9% of the core, inside the band of the floorplan check. Sized for 54% from
+this layout's growth of 1.124, the die would be about 38,300 um^2, under the
+38,400 um^2 at which the bump array of six by four loses a row and a column
+(design review A5), so no second pass was made.
 
 
 Floorplan
