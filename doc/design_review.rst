@@ -465,11 +465,11 @@ plan's first routed layout (runs/28).
      - low
      - The first stage is placed beside the release flop as well.
      - the reset runs of the bench and the netlist reset simulation (``make checks``).
-       On release 2.0's final layout from runs/31's flow, ``scripts/sync_settling.tcl``
-       (extracted wires, SS, 5% OCV) gives the first stage 629 ps to settle at 833 ps and
-       685 ps at 889 ps, after 110 ps from clock to output, 39 ps to the second stage and
-       18 ps of setup, with the second stage clocked 36 ps earlier. The 27 ps of
-       uncertainty leaves +602 and +658 ps of setup slack.
+       On release 2.1's final layout (runs/36's flow), ``scripts/sync_settling.tcl``
+       (extracted wires, SS, 5% OCV) gives the first stage 644 ps to settle at 833 ps and
+       700 ps at 889 ps, after 85 ps from clock to output, 26 ps to the second stage and
+       16 ps of setup, with the second stage clocked 63 ps earlier. The 27 ps of
+       uncertainty leaves +617 and +673 ps of setup slack (release 2.0: +602 and +658 ps).
 
 
 Area recovery (release 2.1)

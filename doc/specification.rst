@@ -1009,13 +1009,13 @@ plus the macros, over the core area. Fillers and decaps are not counted. The
 outline is sized from the synthesized netlist and what the flow adds to it:
 
 - The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
-  Release 2.0's netlist, synthesized at 833 ps with scan flops swapped in,
-  holds 19,153.5 um^2 of cells and macros at the floorplan.
+  Release 2.1's netlist, synthesized at 833 ps with scan flops swapped in,
+  holds 17,980.0 um^2 of cells and macros at the floorplan.
 - Built for 1.2 GHz (runs/29), scan flops, taps, spare cells and repair
   buffers added 10.6% by the end of placement, and the clock tree with its
   leaf buffers behind the gates and the hold buffers another 3.2%. We size
-  for 14.7%, which leaves half a point of margin: 21,969 um^2.
-- The core area is that over 0.54, 40,683 um^2. Its height is rounded up to
+  for 14.7%, which leaves half a point of margin: 20,623.1 um^2.
+- The core area is that over 0.54, 38,191 um^2. Its height is rounded up to
   whole 0.27 um rows and its width to whole 0.054 um sites at 1.5:1: the core
   is |CORE_W| x |CORE_H| um.
 - A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
@@ -1024,7 +1024,9 @@ outline is sized from the synthesized netlist and what the flow adds to it:
 Release 1.1 and 1.2 sized for 14% from release 1.1's netlist (runs/12) and ended at 53.3%
 and 53.7%. Release 2.0's first layouts at 833 ps ended at 54.0%, outside the band, so the
 growth was measured again on them. The closing layout (runs/30) is placed at 52.2% of its
-core and ends at 53.7% (21,850 um^2).
+core and ends at 53.7% (21,850 um^2). Release 2.1's flow adds less (12.4%,
+mostly a smaller clock tree and fewer hold buffers at scan inputs), so its layout
+(runs/35) ends at 52.9%; the growth of 1.147 is kept for the reason given in Area.
 The floorplan check in CI fails a placed design above 54% or more than four
 points below it, and the final layout is held to the same band.
 

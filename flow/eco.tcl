@@ -218,7 +218,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 assign_new_cells
 
 # HOLD MENDS
-# Hold repair can stop short on a few register inputs (RSZ-0064) whose setup has room, as on
+# Hold repair can stop short on a few register inputs whose setup has room, as on
 # det_ready's paths into the detector skid, where it leaves the window between setup and
 # hold to the trade of the whole path. Each input still under the hold aim with at least
 # eco_mend_setup of setup slack takes a buffer of its own in front of it.

@@ -57,9 +57,11 @@ Recovery by the router's own command is therefore no item of this release.
 Synthesis
 ---------
 
-Synthesis at high effort built the core at medium effort again (``the build of effort 2
-goal balanced stands; effort 3 goal balanced rates 0.4% worse``) and the netlist came out
-6.7 um^2 smaller, 19,056.5 against 19,063.2 um^2 with macros. It is not used.
+Synthesis at its highest effort but one kept the core as built at the default effort,
+which it rated 0.4% better, and the netlist came out 6.7 um^2 smaller, 19,056.5 against
+19,063.2 um^2 with macros (tools/README.rst, log excerpts). It is not used. Synthesis with
+area as its goal built release 2.1's RTL into the same netlist as the default, cell for
+cell (runs/35).
 
 Figures
 -------

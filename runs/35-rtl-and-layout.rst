@@ -9,12 +9,8 @@ record, whose ECO stage gained the hold and threshold mends (commits b623e89 and
 Synthesis
 ---------
 
-::
-
-    release 2.0   cells 99787  registers 17875  area 19063.179  (macros included)
-    release 2.1   cells 92575  registers 15526  area 17889.650
-
-The standard cells fell from 14,615.7 to 13,442.1 um^2 (-1,173.6 um^2). Build I, the same
+Synthesis gave 92,575 cells with the macros, 15,526 of them registers, in 17,889.65 um^2,
+against 99,787 cells, 17,875 registers and 19,063.18 um^2 in release 2.0. The standard cells fell from 14,615.7 to 13,442.1 um^2 (-1,173.6 um^2). Build I, the same
 changes before the update's w set was registered (design review B5), synthesized 92,976 cells
 in 17,906.6 um^2.
 
