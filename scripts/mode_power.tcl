@@ -208,14 +208,29 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set inputs [all_inputs -no_clocks]
 
-# The switched domain's clock gate is the always-on gate whose output reaches u_core.
+# The switched domain's clock gate is the always-on gate whose output reaches u_core, through
+# the buffers of the clock tree, wherever the tree builder named them.
+proc reaches_core {gate} {
+    set nets [get_nets -of_objects [outputs $gate]]
+    for {set level 0} {$level < 20 && [llength $nets]} {incr level} {
+        set next {}
+        foreach load [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match u_core/* [get_full_name $load]]} {
+                return 1
+            }
+            if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
 set aon_gates {}
 foreach gate [on VDD_AON $clock_gates] {
-    foreach load [get_pins -of_objects [get_nets -of_objects [outputs $gate]] -filter "direction == input"] {
-        if {[string match u_core/* [get_full_name $load]] || [string match clkbuf* [get_full_name $load]]} {
-            lappend aon_gates $gate
-            break
-        }
+    if {[reaches_core $gate]} {
+        lappend aon_gates $gate
     }
 }
 if {[llength $aon_gates] != 1} {
