@@ -134,7 +134,30 @@ puts "ECO [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports 
 report_checks -path_delay max -group_path_count 10 > [file join $stage_dir before.rpt]
 report_checks -path_delay min -group_path_count 10 >> [file join $stage_dir before.rpt]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical eq "" && $bare_ports eq "" && $late_pins eq ""} {
+# CLAMP ENABLE CLOCK PINS
+# The detector clamps' isolation and reset-release flops hang two buffers nearer the root
+# (tree stage), at the far end of a tree net that runs along the strip. On release 2.1's
+# outline their clock pins saw 62.6 ps of slew at TT in sign-off, against 60 ps (runs/36).
+set clamp_clock_registers {}
+foreach inst [$block getInsts] {
+    foreach pattern $early_clock_registers {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *clamp_clock* [$driver getName]]} {
+            lappend clamp_clock_registers $inst
+        }
+    }
+}
+puts "ECO [llength $clamp_clock_registers] clamp enable flops without a clock buffer of their own"
+
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical eq "" && $bare_ports eq "" && $late_pins eq "" && $clamp_clock_registers eq ""} {
     puts "ECO nothing fails: the routed database is kept as it is"
     write_db [file join $stage_dir eco.odb]
     write_def [file join $stage_dir eco.def]
@@ -200,6 +223,47 @@ dict for {name buffer} $leaf_buffers {
         odb::dbNet_destroy $parent
     }
 }
+# One buffer beside the tree buffer that drove them takes their long wire off its net and
+# drives it alone. Its input comes from that tree buffer's own input, so the flops keep their
+# depth in the tree and their lead.
+if {[llength $clamp_clock_registers]} {
+    set old_net [[[lindex $clamp_clock_registers 0] findITerm CLK] getNet]
+    set load_pins {}
+    foreach inst $clamp_clock_registers {
+        if {[[$inst findITerm CLK] getNet] ne $old_net} {
+            error "eco: the clamp enable flops are not on one clock net"
+        }
+        lappend load_pins [get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK]
+    }
+    set tree_buffer ""
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tree_buffer [$iterm getInst]
+        }
+    }
+    if {$tree_buffer eq "" || ![regexp {^BUF} [[$tree_buffer getMaster] getName]] || ![in_aon_region $tree_buffer]} {
+        error "eco: the clamp enable flops' clock net has no always-on tree buffer"
+    }
+    set source [[$tree_buffer findITerm A] getNet]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$tree_buffer getLocation] x y
+    insert_buffer -buffer_cell $clamp_clock_buffer -load_pins $load_pins -load_pins_on_diff_nets \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clamp_clock -net_name clamp_clock
+    set new_net [[[lindex $clamp_clock_registers 0] findITerm CLK] getNet]
+    $new_net setSigType CLOCK
+    foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    dict set moved_nets [$old_net getName] $old_net
+    dict set moved_nets [$source getName] $source
+    puts "ECO [llength $clamp_clock_registers] clamp enable flops clocked through [$buffer getName] beside [$tree_buffer getName], from [$source getName]"
+}
+assign_new_cells
+
 foreach bterm $bare_ports {
     set pin [lindex [$bterm getBPins] 0]
     set box [$pin getBBox]

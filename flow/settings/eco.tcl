@@ -19,3 +19,6 @@ set eco_hold_floor 6
 
 # Cells on the worst path into a register input under this setup slack take SLVT.
 set eco_vt_mend_below 5
+
+# The clamp enable flops' own clock buffer, which drives their wire along the strip.
+set clamp_clock_buffer BUFx12f_ASAP7_75t_L
