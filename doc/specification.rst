@@ -759,6 +759,27 @@ always-on part             2,545    324     17      +149 cells: ``mbist_aon`` ab
 total                      99,777   14,706  794     +3,684 cells (+3.8%), +307 um^2
 =========================  =======  ======  ======  ======================================
 
+Release 2.1 (runs/35, the same netlist in the record run, runs/36) removes 2,349 registers
+that the timetable does not need (Area): 92,565 standard cells besides the ten SRAMs, 15,526
+registers and 687 gates added by synthesis, in 13,532 um^2 (``scripts/unit_size.py``). Against
+release 2.0:
+
+=========================  =======  ======  =========  =====  ==============================
+unit                       cells    um^2    registers  gates  change from release 2.0
+=========================  =======  ======  =========  =====  ==============================
+``lane``, four             50,675   7,474   8,424      372    one E buffer, dot registers
+                                                              by kind: -1,360 registers
+``reflector``              24,886   3,609   3,676      166    one set of norms, v and w by
+                                                              step: -792 registers
+``loader``                 4,387    594     521        10     constant bits: -26 registers
+``scheduler``              3,095    477     881        22     slot ages, sets: -33 registers
+``out_stream``             2,003    386     855        83     three pivots kept: -138
+switched part              90,020   13,208  15,051     670    -7,212 cells
+always-on part             2,545    324     475        17     unchanged
+total                      92,565   13,532  15,526     687    -7,212 cells (-7.2%),
+                                                              -1,174 um^2
+=========================  =======  ======  =========  =====  ==============================
+
 The registers are those of release 1.1. Release 1.0 has three fewer in each lane (the dot
 stages' valid is three stages longer in release 1.1), so 9,772 in the lanes and 17,863 in
 all. The gates are those that synthesis adds. The nine gates of the RTL's wrappers (the
@@ -998,6 +1019,13 @@ the die is 241.54 x 161.73 um, 39,064 um^2, and the placed design ends at
 this layout's growth of 1.124, the die would be about 38,300 um^2, under the
 38,400 um^2 at which the bump array of six by four loses a row and a column
 (design review A5), so no second pass was made.
+
+The smaller outline moved the detector stream's narrow window and the clamps'
+clock. The ECO stage now buffers a register input that hold repair leaves under
+its aim where setup has room, swaps the RVT and LVT cells of the worst paths
+under 5 ps of setup to SLVT (setup repair passes over XOR2, XNOR2 and full
+adder cells), and gives the clamp enable flops a clock buffer of their own for
+their wire along the strip (runs/35 and 36).
 
 
 Floorplan

@@ -141,8 +141,8 @@ placed cells and macros over the core.
      - +5.9 ps (flow)
      - 0
      - +2.1 ps (flow)
-     - 
-     - 
+     -
+     -
      - 53.3%
    * - 15 closing run of 1.1
      - 0b02221
@@ -168,9 +168,9 @@ placed cells and macros over the core.
      - +12.3 ps (attempt 4)
      - 0
      - +3.6 ps (attempt 4)
-     - 
-     - 
-     - 
+     -
+     -
+     -
    * - 18 second closing run of 1.1
      - d9b9917
      - sign-off PASS (record written)
@@ -306,3 +306,30 @@ placed cells and macros over the core.
      - as runs/31
      - 0 (sign-off)
      - 53.7%
+   * - 33 area breakdown of release 2.0
+     - 1caf3c6, 8b92ea7
+     - query of runs/31's final database
+     - +2.9 ps (as runs/31)
+     - 0
+     - +10.0 ps (as runs/31)
+     - as runs/31
+     - 0 (sign-off)
+     - 17,257.2 um2 of standard cells, 53.7%
+   * - 34 flow attempts on area
+     - 2f709f5, 953ab85
+     - final database of each build; router's timing at 1.2 GHz after the ECO stage
+     - +1.0 ps (scan order), -6.2 ps (and roots behind gates)
+     -
+     - +10.2 ps, +10.3 ps
+     -
+     - 0 (router)
+     - 17,262.8 and 17,088.8 um2 of standard cells
+   * - 35 RTL changes and the layout of release 2.1
+     - 0c0677d to 9087afd
+     - final database; router's timing at 1.2 GHz; sign-off slack at 1.2 GHz
+     - +1.8 ps (router), +1.5 ps (sign-off, at SS)
+     - 0
+     - +6.2 ps (router), +6.4 ps (sign-off, at FF)
+     -
+     - 0 (router)
+     - 15,611.8 um2 of standard cells, 52.9%
