@@ -10,15 +10,14 @@ through a two-wire handshake. The ports, registers and handshakes are
 specified in the interface document, the behaviour in the specification.
 
 Figures that rest on the SRAMs' typical-only views or on the bump map are
-marked as estimates. Release 2.0 is a new layout, built for 1.2 GHz and signed
-off at 1.2 GHz and at 1.125 GHz (specification, 1.2 GHz grade; runs/30). Its
-outline (|DIE_W| x |DIE_H| um) and its pins follow the same rules as before,
-and the hand-off LEF holds the exact pin shapes; the pins' distances from the
-south edge in the table below and the clock figures of the later sections are
-those of release 1.1's layout from its closing run (runs/15, commit 0b02221)
-unless a section names release 2.0. The bump currents, the power by rail and
-mode and the static drop below are release 2.0's, from its record run
-(runs/31).
+marked as estimates. Release 2.1 is a new, smaller layout of the same
+function and ports, built for 1.2 GHz and signed off at 1.2 GHz and at 1.125
+GHz (specification, Area; runs/36). Its outline (|DIE_W| x |DIE_H| um) and its
+pins follow the same rules as before, and the hand-off LEF holds the exact pin
+shapes; the pins' distances from the south edge in the table below are those of
+release 1.1's layout from its closing run (runs/15, commit 0b02221). The bump
+positions, bump currents, power by rail and mode, static drop and clock figures
+below are release 2.1's, from its record run (runs/36).
 
 
 Outline and pins
@@ -66,32 +65,33 @@ rows, with VDD_AON and VSS on the south row. The columns stand at these x
 positions (um):
 
 =====  ========  =======  =======  =======  =======  =======  =======
-row    y, um     23.39    63.39    103.39   143.39   183.39   223.39
+row    y, um     20.77    60.77    100.77   140.77   180.77   220.77
 =====  ========  =======  =======  =======  =======  =======  =======
-4      142.62    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-3      102.62    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
-2      62.62     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-south  22.62     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
+4      140.87    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+3      100.87    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
+2      60.87     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+south  20.87     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
 =====  ========  =======  =======  =======  =======  =======  =======
 
 Every VDD_AON bump lands on VDD_AON metal. Each landing is a ladder of five
-M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 16.62 to
-28.62 um above the south edge, because M9 may be at most 2 um wide. The west
-landing (x from 17.03 to 29.53 um) lies over the pocket and joins its
-VDD_AON straps. The other two (x from 98.03 to 110.53 um and from 176.33 to
-188.83 um) lie over the switched region, and VDD_AON straps run from each down
-to the strip, two under the middle landing and three under the east one. The
-LEF's VDD_AON pins include the landings and these straps.
+M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 14.87 to
+26.87 um above the south edge, because M9 may be at most 2 um wide. The west
+landing (x from 14.33 to 26.83 um) lies over the pocket and joins its
+VDD_AON straps. The other two (x from 95.33 to 107.83 um and from 173.63 to
+186.13 um) lie over the switched region, and VDD_AON straps run from each down
+to the strip. The LEF's VDD_AON pins include the landings and these straps.
+These positions are release 2.1's; the bump sources of sign-off are the strap
+points nearest each bump (``signoff/bumps.toml``).
 
-Mean current a bump at 0.7 V, release 2.0 at the 1.2 GHz grade's workload
+Mean current a bump at 0.7 V, release 2.1 at the 1.2 GHz grade's workload
 power (estimate):
 
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      73.8         8.2        10.3
+VDD_SW   9      71.3         7.9        9.9
 VDD_AON  3      11.0         3.7        4.6
-VSS      12     84.8         7.1        8.8
+VSS      12     82.3         6.9        8.6
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -107,39 +107,41 @@ testbench's workload, back-to-back tones at full rate:
 =======================  ==============  =============  ===============  ==================================
 mode                     VDD_SW          VDD_AON        VSS              source
 =======================  ==============  =============  ===============  ==================================
-func, workload, 1.2 GHz  51.7 mW         7.7 mW         59.3 mW          record run of release 2.0
-func, workload, 1.125    48.5 mW         7.2 mW         55.7 mW          the same, 1.125 GHz grade
-func, 1.25 x 1.2 GHz     64.6 mW         9.6 mW         74.2 mW          the specification's drop condition
-func_swoff, 1.2 GHz      0               8.0 mW         8.0 mW           estimate, layout of runs/31
-func_swoff, 1.125 GHz    0               7.5 mW         7.5 mW           the same
-shift                    9.8 to 35.1 mW  1.1 mW         10.9 to 36.2 mW  the same, both grades
+func, workload, 1.2 GHz  49.9 mW         7.7 mW         57.6 mW          record run of release 2.1
+func, workload, 1.125    46.8 mW         7.3 mW         54.1 mW          the same, 1.125 GHz grade
+func, 1.25 x 1.2 GHz     62.4 mW         9.7 mW         72.0 mW          the specification's drop condition
+func_swoff, 1.2 GHz      0               8.0 mW         8.0 mW           estimate, layout of runs/36
+func_swoff, 1.125 GHz    0               7.6 mW         7.6 mW           the same
+shift                    8.9 to 32.9 mW  1.1 mW         10.0 to 34.0 mW  the same, both grades
 =======================  ==============  =============  ===============  ==================================
 
-Of the 59.3 mW at 1.2 GHz, 30.8 mW is in the ten SRAMs, and 6.7 mW of that in
-the two input SRAMs on VDD_AON. The block draws about 1.4 W/mm^2.
+Of the 57.6 mW at 1.2 GHz, 31.4 mW is in the ten SRAMs, and 6.7 mW of that in
+the two input SRAMs on VDD_AON. The block draws about 1.5 W/mm^2.
 
-The func_swoff and shift rows come from the power analysis of release 2.0's
+The func_swoff and shift rows come from the power analysis of release 2.1's
 layout (``BUILD=build/flow CORE_PERIOD=833 openroad -exit -no_init
 scripts/mode_power.tcl``, and 889 for the 1.125 GHz grade). In func_swoff the switched clock stops at its gate, the always-on
 registers and the AHB inputs toggle 0.1 times an hclk cycle, the estimator is
 idle and every always-on clock gate is taken as open, so 6.7 mW of the 8.0 mW
-(6.3 of 7.5 at 1.125 GHz) is the input SRAMs, which stay clocked. In shift both clocks run at 100 MHz
+(6.3 of 7.6 at 1.125 GHz) is the input SRAMs, which stay clocked. In shift both clocks run at 100 MHz
 with every clock gate open and every scan flop toggling 0.5 times a cycle. The
 range runs from logic without glitches up to the analysis's transition
 density, which counts glitches as if every gate input switched apart.
 
 Static drop inside the block at the 1.2 GHz grade's workload power, from the
-record run of release 2.0 (estimate):
+record run of release 2.1 (estimate):
 
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   1.81%      12.7    2.26%           0.74% (5.2 mV)
-VDD_AON  1.95%      13.6    2.43%           0.57% (4.0 mV)
+VDD_SW   2.25%      15.7    2.81%           0.19% (1.3 mV)
+VDD_AON  1.04%      7.3     1.30%           1.70% (11.9 mV)
 VSS      1.78%      12.5    2.23%           0.77% (5.4 mV)
 =======  =========  ======  ==============  ==========================
 
-At the 1.125 GHz grade's power the drops are 1.70%, 1.85% and 1.67%.
+At the 1.125 GHz grade's power the drops are 2.11%, 0.97% and 1.67%. Release
+2.0's were 1.81%, 1.95% and 1.78% at its 1.2 GHz power; the smaller die leaves the
+chip 0.19% on VDD_SW at 1.25 times the power.
 
 The specification allows 3% on each rail at 1.25 times the workload's power.
 The drop of the chip's grid, bumps and power switch adds to the block's, so
@@ -226,31 +228,31 @@ Clocks and timing views
 ==========  ========  ================  ======  ===============================  =====================  ======================
 clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS  port registers at SS
 ==========  ========  ================  ======  ===============================  =====================  ======================
-``clk``     west, M4  833 ps (889 ps    10 ns   estimator port, input writer,    415 ps, 32.6 ps        within 26.6 ps of the
+``clk``     west, M4  833 ps (889 ps    10 ns   estimator port, input writer,    411 ps, 15.8 ps        within 13.2 ps of the
                       at 1.125 GHz)             isolation, ``clk_sw`` gate                              mean, with ``clk_sw``
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   394 ps, 20.7 ps        counted with ``clk``
-``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       158 ps, 11.1 ps        within 8.7 ps
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   403 ps, 31.7 ps        counted with ``clk``
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       203 ps, 10.4 ps        within 3.8 ps
 ==========  ========  ================  ======  ===============================  =====================  ======================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. Timing holds with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
 (0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
-from the project's clock check on release 2.0's final layout with its
-extracted parasitics, from the record run (runs/31). The check gives the same
+from the project's clock check on release 2.1's final layout with its
+extracted parasitics, from the record run (runs/36). The check gives the same
 figures with the constraints of either grade. The isolation and reset-release
 registers of the detector clamps are left out of the ``clk`` figures. They
-hang two buffers nearer the clock root, about 30 ps ahead of the mean at SS
-(15 ps at FF), so that their paths fit in the detector's 291 ps at 1.2 GHz and
-311 ps at 1.125 GHz, and the sign-off configuration lists them as clocked
-apart.
+hang two buffers nearer the clock root, through a buffer of their own for their
+wire along the strip, about 51 ps ahead of the mean at SS (30 ps at FF), so
+that their paths fit in the detector's 291 ps at 1.2 GHz and 311 ps at 1.125
+GHz, and the sign-off configuration lists them as clocked apart.
 
 The port registers of each clock stay near its mean arrival. The clock check
-finds all 429 within 30 ps of their clock's mean at SS and FF. The table's
+finds all 428 within 30 ps of their clock's mean at SS and FF. The table's
 last column is sign-off's figure from the same run, the largest distance from
 the mean among the port registers in func (218 on ``clk``, ``clk_sw``
-included, and 207 on ``hclk``), and it is the same at both grades. At FF it
-is 11.8 ps and 5.5 ps. Sign-off allows 5% of the period, 41.7 ps at 1.2 GHz
+included, and 206 on ``hclk``), and it is the same at both grades. At FF it
+is 8.0 ps and 3.1 ps. Sign-off allows 5% of the period, 41.7 ps at 1.2 GHz
 and 44.5 ps at 1.125 GHz.
 
 Port budgets are the time the chip may use outside the block. They count from
@@ -280,7 +282,7 @@ the clock edge at the block's registers (291 ps at 1.2 GHz), and
 differ only in the core period and these budgets. The Liberty views carry the insertion delay in their arcs, so the
 chip times through them from its own clock at the ``clk`` pin. The estimator
 and detector flops keep the stated budgets only if their clock arrives with
-the block's internal one, about 395 ps after the pin at SS.
+the block's internal one, about 404 ps after the pin at SS.
 
 ``make handoff`` builds every view in ``build/flow/handoff``. Each mode has
 its own constraints and a Liberty view at each corner:

@@ -8,27 +8,18 @@ the top 4x4 block of Q, and the layer order, by sorted Householder reflections o
 (833 ps) and 1.125 GHz (889 ps). The datapath is on the switched supply VDD_SW and an
 always-on part (AHB-Lite registers, power sequencer, input buffers, clamps) on VDD_AON. Four
 lanes deliver one tone every 72 cycles. Held registers and idle pipeline stages take no
-clock: 794 clock gates replace the hold multiplexers.
+clock: 698 clock gates replace the hold multiplexers.
 
 ![Layout](doc/layout.png)
 
-**Status: release 2.0, signed off at 1.2 GHz and at 1.125 GHz on one layout (tag v2.0).** The record run (runs/31: the
-whole flow from an empty build folder, `make checks`, then both whole sign-off runs with
-`--record`) gave SIGNOFF PASS with 28 checks at 1.2 GHz (`signoff/vercelli_sqrd_1200.toml`)
-and at 1.125 GHz (`signoff/vercelli_sqrd.toml`), in all three modes, and every own check
-passes on the final views. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-c5e0b92, which holds the records, on an empty build folder, gave SIGNOFF PASS again at both
-grades with the release bars, every recorded figure equal to the record (runs/32); tag v2.0.
-STATUS bit 6 (tones lost), an ECO in release 1.2, is
-RTL function now (interface document), and the testbench checks it. The 1.2 GHz grade is
-decided by `det_ready` into the detector skid, with +2.9 ps of setup at SS; the 1.125 GHz
-grade has +22.9 ps there, against release 1.2's +21.2 ps, and +10.0 ps of hold against
-+5.4 ps. `signoff/pending` is empty. What was changed for the grade, and what each change
-gained: specification, section 1.2 GHz grade, and runs/26 to 30.
+**Status: release 2.1, the area release: its record run passed sign-off at 1.2 GHz and at 1.125 GHz on one layout; the release run from a clean clone is still to run (below).** Release 2.1 keeps release 2.0's function, ports, grades and targets on 9.5% less standard-cell area: 15,609.5 um2 after the flow, against 17,257.2 um2 in release 2.0 (commit 45084d8, tag v2.0), on a die of 39,065 um2 (release 2.0: 41,583 um2). Where the area went and what each change gained is in the specification (section Area) and runs/33 to 36; the plan was reviewed before any change (design review, Area recovery and RTL changes). The record run (runs/36: the flow from an empty build folder, `make checks`, then both whole sign-off runs with `--record`) gave SIGNOFF PASS with 28 checks at 1.2 GHz (`signoff/vercelli_sqrd_1200.toml`) and at 1.125 GHz (`signoff/vercelli_sqrd.toml`), in all three modes, and every own check passes on the final views. The 1.2 GHz grade is decided by `det_ready` into the detector skid, with +1.8 ps of setup at SS; the 1.125 GHz grade has +21.8 ps there, against release 1.2's +21.2 ps, and +6.1 ps of hold at FF against +5.4 ps. `signoff/pending` is empty.
 
 Earlier releases, each rebuilt by `make signoff` on its own commit (tags do not reach every
 clone, so the commits are given):
 
+- Release 2.0 is commit 45084d8: the same function and grades on release 2.0's RTL, 17,257.2
+  um2 of standard cells on a die of 41,583 um2, signed off at 1.2 GHz (+2.9 ps) and 1.125 GHz
+  (+22.9 ps, +10.0 ps of hold) (runs/26 to 32).
 - Release 1.2 is commit c39c6da: release 1.1's layout with spare cells, frozen at e16d9cf,
   and STATUS bit 6 (tones lost) as a metal-only ECO on that frozen database; signed off at
   1.125 GHz with +21.2 ps of setup and +5.4 ps of hold (runs/23 to 25).
@@ -38,49 +29,58 @@ clone, so the commits are given):
 
 ## Targets and results
 
-Figures from the record run of release 2.0 (runs/31: both whole sign-off runs on the same
-layout files, and `make checks`), which the release run (runs/32) gave again, unless another
-run is named; release 1.2's from its record runs (runs/23 and 24) in the last column.
+Figures from the record run of release 2.1 (runs/36: both whole sign-off runs on the same
+layout files, and `make checks`), unless another run is named; release 2.0's from its record
+run (runs/31) in the last column.
 
-| target | specification | release 2.0, 1.2 GHz grade | release 2.0, 1.125 GHz grade | release 1.2 |
+| target | specification | release 2.1, 1.2 GHz grade | release 2.1, 1.125 GHz grade | release 2.0 |
 |---|---|---|---|---|
-| clock, setup at SS, all three modes | 833 ps and 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +2.9 ps (`det_ready` to the skid's count, func and func_swoff); worst register to register +14.7 ps; shift +7.566 ns | met, +22.9 ps (the same path); register to register +70.7 ps; shift +7.566 ns | +21.2 ps (the same path); shift +7.617 ns |
-| hold at FF and SS | 8 ps uncertainty | met, worst +10.0 ps at FF (a scan input in the output stream, every mode), +13.9 ps at SS (`det_ready` to a port register) | the same: hold does not depend on the grade | +5.4 ps at FF, +17.3 ps at SS |
-| 1.125 GHz grade against release 1.2 | at least +21.2 ps setup, +5.4 ps hold | | +22.9 ps and +10.0 ps: met | |
-| detector stream on `det_*` | 542 ps (1.2 GHz), 578 ps (1.125 GHz) outside the block | met; outputs through the clamps +62.4 ps | met; outputs +82.4 ps | met |
+| standard-cell area after the flow | at most 15,880 um2 (8% below release 2.0), spares included | 15609.5 um2 (sign-off's cell area), 9.5% below release 2.0; by class in the specification (Area) | the same layout | 17,257.2 um2 |
+| clock, setup at SS, all three modes | 833 ps and 889 ps, 27 ps uncertainty, 5% OCV | met, worst slack +1.8 ps (`det_ready` to the skid, func and func_swoff); shift ++7582.3 ns | met, +21.8 ps (the same path) | +2.9 ps and +22.9 ps |
+| hold at FF, SS and TT | 8 ps uncertainty; at least +5.4 ps at FF | met, +6.1 ps at FF, +7.9 ps at SS, +6.1 ps at TT (`det_ready` to the skid's count, every mode) | the same: hold does not depend on the grade | +10.0 ps at FF |
+| 1.125 GHz grade against release 1.2 | at least +21.2 ps setup, +5.4 ps hold | | +21.8 ps and +6.1 ps: met | +22.9 ps and +10.0 ps |
 | throughput | matrix cycles x lanes at most 320 | 72 x 4 = 288, 16.7 million matrices a second (bench run workload at 833 ps) | 288, 15.6 million a second | 288 |
 | reflector loop | at most 28 cycles | 28 in every step (RTL assertion, every bench run) | 28 | 28 |
-| power at the workload (TT) | at most 70 mW | 59.3 mW (SRAMs 30.8 mW, clock tree 8.1 mW, register clock pins 5.3 mW, leakage 1.5 mW); func_swoff 8.0 mW and shift 10.9 to 36.2 mW, estimates (integration notes) | 55.7 mW (SRAMs 28.9 mW, clock tree 7.6 mW, register clock pins 5.0 mW, leakage 1.5 mW); func_swoff 7.5 mW | 55.2 mW |
-| static drop at the 1.2 GHz grade's power | 2.4% on each of VDD_SW, VDD_AON, VSS | VDD_SW 1.81%, VDD_AON 1.95%, VSS 1.78%, fed at 24 bumps | at its own power: 1.70%, 1.85%, 1.67% | 1.80%, 1.46%, 1.58% |
-| synthesized cells | at most 105,195 | 99,777 at 833 ps, with 794 clock gates (specification, Size as built) | the same netlist | 96,093 |
-| SLVT share | at most 35% of cells | 16.2% of 111,793 cells after the flow (own check) | the same layout | 7.9% |
-| outline | 1.5:1, 54% utilization of the placed design; die at most 42,500 um2 | die 249.21 x 166.86 um = 41,583 um2, core 40,689 um2; 53.7% at the end | the same layout | 40,778 um2, 53.7% |
-| port registers of one clock | within 30 ps of their mean | 429 port registers, none outside; the clamps' isolation and reset registers clocked about 30 ps ahead on purpose (own clock check; sign-off clocks) | the same layout | 746, none outside |
-| spare cells | about 1% of the cell area, a cluster of the cell's own domain within about 20 um | 93 clusters of RVT cells, 202.0 um2, 1.17%: 74 on VDD_SW, 11 along the always-on strip, 8 in the input buffer pocket; farthest cell 16.5 um (VDD_SW) and 15.3 um (VDD_AON) from its cluster (own spare check) | the same layout | 83 clusters, 1.07% |
+| function | the locked bench and cases pass unchanged | pass; every port cycle for cycle as release 2.0 in all twelve runs, both designs side by side (verification) | pass | pass |
+| power at the workload (TT) | at most 70 mW, and no higher than release 2.0 | 57.6 mW (SRAMs 31.4 mW, clock tree 6.7 mW, registers 8.8 mW, leakage 1.4 mW); func_swoff 8.0 mW and shift 10.0 to 34.0 mW, estimates (integration notes) | 54.1 mW (SRAMs 29.5 mW, clock tree 6.3 mW, leakage 1.4 mW); func_swoff 7.6 mW | 59.3 mW and 55.7 mW |
+| static drop at the 1.2 GHz grade's power | 2.4% on each of VDD_SW, VDD_AON, VSS | VDD_SW 2.25%, VDD_AON 1.04%, VSS 1.78%, fed at 24 bumps | at its own power: worst 2.11% | 1.81%, 1.95%, 1.78% |
+| synthesized cells | at most 105,195 | 92,565 at 833 ps, 15,526 registers, 687 clock gates added by synthesis (specification, Size as built) | the same netlist | 99,777 |
+| SLVT share | at most 35% of cells | 11.7% of 102,726 cells after the flow (own check) | the same layout | 16.2% |
+| outline | 1.5:1, 54% utilization of the placed design; die at most 42,500 um2 | die 241.54 x 161.73 um = 39065 um2, core 38,198 um2; 52.9% at the end, with the growth of release 2.0 (specification, Area) | the same layout | 41,583 um2, 53.7% |
+| port registers of one clock | within 30 ps of their mean | 428 port registers, none outside; the clamps' isolation and reset registers clocked about 50 ps ahead on purpose (own clock check; sign-off clocks) | the same layout | 429, none outside |
+| clock slew at the registers | at most 60 ps at TT | 55.2 ps | the same layout | |
+| spare cells | about 1% of the cell area, a cluster of the cell's own domain within about 20 um | 83 clusters of RVT cells, 180.3 um2, 1.16%; farthest cell 16.7 um (VDD_SW) and 16.0 um (VDD_AON) from its cluster (own spare check) | the same layout | 93 clusters, 1.17% |
 | signal layers | M7 and below, M8 and M9 power | met (routing check) | met | met |
 | DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | the same layout | clean |
-| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`): 10 chains, 17,869 flops; control outputs known after reset; no port or always-on flop unknown; all ten macros | the same netlist | pass |
-| bench, coverage, mutants | pass, 90% lines and branches | bench passes at 833 ps (its lock, design and bench checks) | pass, 99.1% lines, 98.6% branches, mutants 27 of 30 and 20 of 20 | 99.1%, 98.6%, 28 of 30 and 20 of 20 |
-| hand-off views | SDC by mode and grade, Liberty by mode and corner, IR maps at the 1.2 GHz power | GDS, LEF, UPF, netlists with and without supplies, SPEF; SDC of each mode at each grade (6); Liberty of each mode at each corner (9), each written with its corner's libraries alone and within tolerance of the router's timing (largest 3.93 ps, `det_data[0]` early rise, func at the slow corner); the same nine serve both grades, since each grade's views hold the same arcs to within 0.12 fs (`view_grades.txt`); IR maps of the three rails from this grade's run | | from the ECO's views, 9 views |
+| isolation, reset, scan, memory BIST on the final netlist | pass | pass (`make checks`): 10 chains, 15,520 flops; control outputs known after reset; no port or always-on flop unknown; all ten macros | the same netlist | pass, 17,869 flops |
+| bench, coverage, mutants | pass, 90% lines and branches | bench passes at 833 ps (its lock, design and bench checks) | pass, 99.2% lines, 98.6% branches, mutants 27 of 30 and 20 of 20 | 99.1%, 98.6%, 27 of 30 and 20 of 20 |
+| hand-off views | SDC by mode and grade, Liberty by mode and corner, IR maps at the 1.2 GHz power | GDS, LEF, UPF, netlists with and without supplies, SPEF; SDC of each mode at each grade (6); Liberty of each mode at each corner (9), each written in a session with its corner's libraries alone, compared with the router's timing and across grades (`view_grades.txt`); IR maps of the three rails from this grade's run | | as release 2.1 |
 
 ## Open items and known weaknesses
 
-- `det_ready` decides the 1.2 GHz grade, and its window is narrow: its paths must take at
-  most 291 ps after the clock's mean at SS and outlast the capturing register's offset
-  plus hold at FF, which left 5 to 9 ps in every build of runs/30. Builds that moved a
-  cell or a buffer there missed by 5 to 11 ps; the flow is repeatable at its fixed thread
-  counts, and the record run rebuilt the closing layout exactly, but a change near the
-  output stream must be timed again at 833 ps.
-- Three mutants survive in both grades' runs (27 of 30): two of release 1.2 and
-  `det_last` inverted while no beat loads, which the handshake leaves free; the bench is
-  locked, so no test was added (verification, Mutants).
-- The `rtl` check rests 3,001 of 54,739 compare points on 20,000 random cycles rather than a
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the commit
+  that holds the records on an empty build folder, has not run yet, and tag v2.1 waits for
+  it. Until then release 2.0 (commit 45084d8) is the last released layout.
+- `det_ready` decides both grades, and its window stays narrow: +1.8 ps of setup at 1.2 GHz
+  and +6.1 ps of hold at FF, so the 1.125 GHz grade has +21.8 ps against its floor of
+  +21.2 ps. This layout needed the ECO stage's new hold and threshold mends (runs/35); a
+  change near the output stream must be timed again at 833 ps.
+- The area goal is met by 271 um2, but two builds of nearly one netlist ended 374 um2
+  apart in the flow's repair (runs/35), so a rebuild of changed RTL may land either side.
+- The outline keeps release 2.0's growth of 1.147, so the placed design ends at 52.9%, 1.1
+  points under 54% and inside the floorplan check's band. Sized for 54% from this layout,
+  the die would be about 38,300 um2, under the 38,400 um2 at which the bump array of six by
+  four loses a row and a column (design review A5); no second pass was made.
+- The router's own area recovery changed no cell on a routed database (runs/34), so the
+  resizing that repair adds is not recovered.
+- Three mutants survive in both grades' runs (27 of 30), the same as in release 2.0; the
+  bench is locked, so no test was added (verification, Mutants).
+- The `rtl` check rests 2,981 of 47,692 compare points on 20,000 random cycles rather than a
   full proof (its note in both runs).
-- The clamps' reset synchronizer's settling time is not analysed (design review, G6).
 - Power in func_swoff and shift are estimates on assumed activity (integration notes).
 - The SRAMs have typical-only timing views; every slack through an SRAM pin, their power
   and the drop rest on them (integration notes, Estimates).
-- CI takes 15.5 minutes alone, 31 s over the 15 aimed at (below).
+- The units' own benches under `tb/unit/` are built by hand and are not part of CI.
 
 ## Using the repository
 
