@@ -333,3 +333,12 @@ placed cells and macros over the core.
      -
      - 0 (router)
      - 15,611.8 um2 of standard cells, 52.9%
+   * - 36 record run of release 2.1
+     - 4bfb8ae
+     - both whole sign-off runs with --record, on one layout
+     - +1.8 ps (1.2 GHz), +21.8 ps (1.125 GHz)
+     - 0
+     - +6.1 ps (both grades)
+     - 0 (router)
+     - 0 (sign-off)
+     - 15,609.5 um2 of standard cells, 52.9%
