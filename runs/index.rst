@@ -339,6 +339,6 @@ placed cells and macros over the core.
      - +1.8 ps (1.2 GHz), +21.8 ps (1.125 GHz)
      - 0
      - +6.1 ps (both grades)
-     - 0 (router)
+     - 9 edges by 9 tracks, each with free tracks
      - 0 (sign-off)
      - 15,609.5 um2 of standard cells, 52.9%
