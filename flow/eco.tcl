@@ -281,6 +281,25 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 assign_new_cells
 
+# ENDPOINTS
+# Register inputs whose worst slack of one kind (max or min) lies under a limit.
+proc endpoints_under {delay limit count} {
+    with_output_to_variable text [list report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
+        -slack_max $limit -format end]
+    set pins {}
+    foreach line [split $text \n] {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] < 4 || ![string match */* [lindex $fields 0]]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $fields 0]]]
+        if {[llength $pin] == 1} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # HOLD MENDS
 # Hold repair can stop short on a few register inputs whose setup has room, as on
 # det_ready's paths into the detector skid, where it leaves the window between setup and
@@ -288,16 +307,9 @@ assign_new_cells
 # eco_mend_setup of setup slack takes a buffer of its own in front of it.
 proc mend_hold {} {
     global eco_hold_margin eco_mend_setup eco_mend_cell
-    with_output_to_variable text [list report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max $eco_hold_margin -format end]
     set mended 0
-    foreach line [split $text \n] {
-        set fields [regexp -inline -all {\S+} $line]
-        if {[llength $fields] < 4 || ![string match */* [lindex $fields 0]]} {
-            continue
-        }
-        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $fields 0]]]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    foreach pin [endpoints_under min $eco_hold_margin 500] {
+        if {[get_property $pin direction] ne "input"} {
             continue
         }
         set hold [get_property $pin slack_min]
@@ -323,19 +335,9 @@ proc mend_hold {} {
 # takes its SLVT twin, which has the same footprint.
 proc mend_threshold {} {
     global eco_vt_mend_below
-    with_output_to_variable text [list report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $eco_vt_mend_below -format end]
     set db [ord::get_db]
     set swapped 0
-    foreach line [split $text \n] {
-        set fields [regexp -inline -all {\S+} $line]
-        if {[llength $fields] < 4 || ![string match */* [lindex $fields 0]]} {
-            continue
-        }
-        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [lindex $fields 0]]]
-        if {[llength $pin] != 1} {
-            continue
-        }
+    foreach pin [endpoints_under max $eco_vt_mend_below 200] {
         foreach path_end [find_timing_paths -to $pin -path_delay max] {
             # The pins run back from the endpoint; the launching register ends the data path.
             foreach path_pin [[$path_end path] pins] {

@@ -155,6 +155,12 @@ proc scan_order {flops direction} {
         }
         dict lappend groups $key $flop
     }
+    return [scan_group_order $groups $direction]
+}
+
+# Groups of {instance x y} follow each other by their mean height, each group's flops by
+# their own.
+proc scan_group_order {groups direction} {
     set keyed {}
     dict for {key members} $groups {
         set sum 0
@@ -289,19 +295,7 @@ proc scan_leaf_order {flops direction} {
         lassign [$inst getLocation] x y
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
     }
-    set keyed {}
-    dict for {key members} $groups {
-        set sum 0
-        foreach flop $members {
-            incr sum [lindex $flop 2]
-        }
-        set mean [expr {$sum / [llength $members]}]
-        foreach flop [lsort -integer $direction -index 2 $members] {
-            lappend keyed [list $mean $key [lindex $flop 0]]
-        }
-    }
-    set ordered [lsort -integer $direction -index 0 [lsort -index 1 $keyed]]
-    return [lmap item $ordered {lindex $item 2}]
+    return [lmap flop [scan_group_order $groups $direction] {lindex $flop 0}]
 }
 
 proc scan_leaf_steps {flops} {
