@@ -103,13 +103,12 @@ to a folder elsewhere. In the release run of release 2.0 (runs/32), `make signof
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` from a clean clone on an empty build folder took 113
 minutes: the flow to GDS 13, `make checks` 3, the sign-off runs 42 minutes (1.125 GHz) and 41
 minutes (1.2 GHz) at twelve jobs, and `make handoff` 14. `SIGNOFF_JOBS` sets the sign-off
-runs' jobs (six by default, which keeps the machine's memory). The CI run of commit 45084d8 (the release's
-records), from a clean clone with an empty home and a bare environment and with nothing else
-running, took 15.5 minutes (931 s): placement 252 s, then the two early runs side by side,
-668 s and 671 s; sign-off's checks of the sources 653 s beside them. It stays under the 20
-minutes asked for and 31 s over the 15 aimed at, since the early runs alone take 11. The CI
-run of commit f8d3e1e, beside the record run's flow and first sign-off run, took 16.8
-minutes (1,008 s).
+runs' jobs (six by default, which keeps the machine's memory). The CI run of release 2.1's code (commit 6834506 with the scripts of 7b45727), from a clean
+clone with an empty home and a bare environment, took 19.2 minutes (1,154 s) beside the
+record run's hand-off: placement 329 s, then the two early runs side by side, 791 s and
+813 s; sign-off's checks of the sources 728 s beside them. It stays under the 20 minutes
+asked for and over the 15 aimed at. Release 2.0's CI took 15.5 minutes with nothing else
+running (commit 45084d8).
 
 Needed tools: the machine's sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
