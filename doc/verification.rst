@@ -383,6 +383,18 @@ Three mutants survive:
   not check. No test was added, since the bench is locked.
 
 
+Release 2.1
+-----------
+
+The locked bench is unchanged. Release 2.1's RTL removes registers with every port cycle
+for cycle as in release 2.0 (specification, Area). Sign-off's source groups of the 1.125 GHz
+grade's configuration on commit 0c0677d gave 27 of 30 mutants over all modules and 20 of 20 in
+control logic, and in the record run of release 2.1 (runs/36) each grade's whole sign-off run
+gave every bench run passing, 27 of 30 and 20 of 20 mutants, 99.2% of lines and 98.6% of
+branches. The three survivors are release 2.0's, for the reasons above. A first form of the
+v and w sets failed every run of the coverage build while the plain bench passed, which
+registering the update's set cured (design review, B5).
+
 Tones lost (from release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
