@@ -513,15 +513,17 @@ grades.
        fall below the 1.125 GHz grade's +21.2 ps.
      - high
      - The flow times shift paths with ``scan_en`` free, hold buffers and spares are left
-       alone, and recovery aims at 25 ps of setup.
+       alone, and recovery aims at 25 ps of setup. In the event the router's recovery
+       changed no cell (runs/34), so the flow has no recovery step.
      - shift-mode hold and the spare check at both grades; ``make area`` counts before and
        after
    * - A4
      - The derivation gives about 39,900 um^2 of die at 15,880 um^2 of cells, not 39,000,
        since the macros do not shrink; 39,000 needs about 15,400 um^2.
      - medium
-     - The plan states the derived die; a second pass sizes the outline from the placed area
-       of the first.
+     - The plan states the derived die. The layout ended at 52.9% with the growth kept;
+       a second pass for 54% would give about 38,300 um^2, under A5's floor, so none was
+       made (specification, Area).
      - sign-off's ``die_area_um2``; the floorplan check's utilization band
    * - A5
      - The grid and bumps were missing. Below about 38,400 um^2 of die at 1.5:1 the six by
@@ -557,7 +559,8 @@ grades.
    * - A10
      - Spares sized before the final area stay at 1.27% of 15,880 um^2.
      - low
-     - Spares are sized from the outline of the second pass at about 1%.
+     - The spare grid follows the outline: 83 clusters, 1.16% of release 2.1's cell area,
+       within the reach of 20 um (runs/36).
      - the spare check; the spare row of ``make area``
 
 
