@@ -96,6 +96,7 @@ run (runs/31) in the last column.
 | `make gate-timing`, `make endpoint-slack` | slack of the clock gates' enables and of `det_ready` into the detector skid; the worst endpoints grouped by unit and stage, on the final layout at 1.2 GHz |
 | `make handoff` | the hand-off folder `build/flow/handoff/`: GDS, LEF, UPF, netlist with and without supplies, SPEF, SDC for each mode at each grade, Liberty for each mode at each corner with their comparison across grades and with the router's timing, IR maps of each rail from the 1.2 GHz grade's sign-off run, and a listing with sizes and the commit |
 | `make signoff` | the release from a clean checkout: the flow to GDS, `make checks`, the whole sign-off runs of `signoff/vercelli_sqrd.toml` (1.125 GHz) and `signoff/vercelli_sqrd_1200.toml` (1.2 GHz) on the same layout files, one after the other, and `make handoff`; `SIGNOFF_FLAGS=--record` or `--release` go to both runs |
+| `make area` | standard-cell area of the final layout by origin and registers by unit (`build/flow/area/`), against the floorplan's cells |
 | `make bumps`, `make picture`, `make ir-pictures` | regenerate the supply feed points, the picture above and the small IR maps in `doc/` |
 
 A stage is redone only when the content of one of its inputs changes. `build/` may be a link
