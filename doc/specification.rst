@@ -61,6 +61,9 @@ Degenerate inputs are defined and the reference model follows the same rules:
   downdate subtracts two nearly equal numbers, and rounding swamps the
   residual that decides the next pivot.
 - Norms saturate at 2^42 - 1.
+- The reflector is built from the same 20-bit operands of the pivot column
+  that its norm was summed from, so that beta is the norm of the words it
+  scales.
 - A pivot of norm 0 (possible only with sigma = 0) gives v = 1 at row k and 0
   elsewhere, w = 0, R(k,k) = 0 and no sign fix. No reciprocal is formed,
   and the other columns are left as they are.
@@ -99,6 +102,7 @@ sigma             16        unsigned, input units
 H working word    32 + 32   h << 13 (13 fractional bits, input units)
 E working word    32 + 32   1.0 = 2^30
 operand r20(y)    20 + 20   y rounded by 12 bits, saturated to 20 (LSB 0.5 unit)
+pivot entry xh    24 + 24   r20(x) << e, saturated to 24 (reflector)
 v                 18 + 18   Q1.16, v at position 0 is exactly 2^16
 w                 18 + 18   Q2.15, w at position 0 is conj(tau)
 dot product       20 + 20   r20 scale
@@ -131,7 +135,9 @@ The reflector takes the five pivot words x_m and the pivot norm n (after
 saturation). A zero norm gives the degenerate result above. Otherwise:
 
 - Normalize: the smallest e with n 4^e >= 2^40 gives nn = n 4^e in
-  [2^40, 2^42), and the pivot words become xh_m = sat24(round_(12-e)(x_m)).
+  [2^40, 2^42), and the pivot words become xh_m = sat24(r20(x_m) 2^e). They
+  are the operands that n was summed from, so s below is their norm and the
+  reflector is unitary even where n is at the rounding level of the operands.
 - Inverse square root by table and one Newton step. The table has 192
   entries, TAB_R[i] = floor(sqrt(floor(2^31 / (2i + 1)))) for i = 64..255,
   indexed by nn >> 34. With r0 = TAB_R[nn >> 34] and xs = nn >> 22:
@@ -184,15 +190,17 @@ sigma = 0  abs(Q1^H H P - R) <= 24 + F / 2^13 input units, and
            abs(Q1^H Q1 - I)(r,c) <= 2^-12 + e / d_r + e / d_c
 =========  ================================================================
 
-Over 10,014 tones (10,000 random, 14 designed, ``check_accuracy.py`` in
-``model/``) all bounds held, at worst 0.39 of the R bound and 0.38 of the
+Over 10,016 tones (10,000 random, 16 designed, ``check_accuracy.py`` in
+``model/``) all bounds held, at worst 0.47 of the R bound and 0.39 of the
 Q1^H bound. On well-conditioned channels (least
 R(k,k) at least F/16 and at least 1024 input units) R is within 1.76 LSB and
-Q1^H within 29 LSB of Q0.15. The Q1^H error grows as 1/R(k,k): random
-channels at sigma = 0 with an R(k,k) of a few input units reached 6,449 LSB,
-and a rank-deficient H at sigma = 0 whose rounded residual is not exactly
-zero builds a reflector from rounding noise, with a Q1^H row that is not
-unitary. Only an exact zero norm takes the degenerate path. Both inverses are
+Q1^H within 46 LSB of Q0.15. The Q1^H error grows as 1/R(k,k): random
+channels at sigma = 0 with an R(k,k) of a few input units reached 6,006 LSB.
+A rank-deficient H at sigma = 0 whose rounded residual is not exactly zero
+builds a reflector from rounding noise. That Q1^H row is unitary but its
+direction is arbitrary, and Q1^H H P still meets R within the sigma = 0 bound
+(a rank-3 channel of this kind is a designed case). Only an exact zero norm
+takes the degenerate path. Both inverses are
 within about 2^-15 relative, so each reflector is unitary to about 2^-14.3,
 about one Q1^H LSB a step.
 

@@ -105,6 +105,19 @@ def degenerate_cases():
             for r in range(4)]
     cases.append(("full scale sigma 65535", full, 65535, None))
     cases.append(("full scale sigma 0", full, 0, None))
+
+    # A pivot residual at the rounding level of the operands: a reflector whose words
+    # keep more bits than its norm is not unitary.
+    rank_three = [[(13395, 17142), (7635, -14095), (7635, -14095), (7956, -2957)],
+                  [(6714, -1396), (2403, 4348), (2403, 4348), (-1245, -7011)],
+                  [(-8253, -7696), (4440, 7171), (4440, 7171), (-9191, -12077)],
+                  [(-1032, -12733), (2226, 16224), (2226, 16224), (-8680, 10158)]]
+    cases.append(("rank 3 rounding residual", rank_three, 0, [3, 1, 2, 0]))
+    real_rows = [[0, -1577, -8788, 630],
+                 [5786, 0, -26220, -14024],
+                 [8597, -30285, 0, 30413],
+                 [15404, -17862, 2735, 0]]
+    cases.append(("small last pivot", [[(x, 0) for x in row] for row in real_rows], 0, None))
     return cases
 
 
@@ -249,7 +262,7 @@ R(k,k) for k <= r, e = 4 + F / 2^13 (input units) and g_r = e / d_r:
           |Q1^H Q1 - I|(r,c) <= 2^-12 + g_r + g_c
 The error of Q1^H grows as 1/R(r,r) because the lanes round every working
 word to a 20-bit operand (half an input unit) and the reflector takes its
-norm from those operands.
+norm and its words from those operands.
 
 Channels with sigma = 0 and a rank below 4 have a zero pivot, so Q and the
 rows of R after it are not defined in double precision either. They are

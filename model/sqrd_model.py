@@ -136,7 +136,7 @@ def reflector(pivot, norm):
     while (norm << (2 * exponent)) < NORM_TARGET:
         exponent += 1
     normalized = norm << (2 * exponent)
-    scaled = [complex_round_saturate(word, OPERAND_SHIFT - exponent, SCALED_BITS) for word in pivot]
+    scaled = [complex_round_saturate(operand(word), -exponent, SCALED_BITS) for word in pivot]
 
     # inverse square root
     root_seed = ROOT_TABLE[normalized >> 34]

@@ -115,16 +115,21 @@ module reflector
     end
   endfunction
 
-  // Pivot entry at 24 bits: rnd(x, 12 - e) is taken on x * 2^9 as a shift right by 21 - e
-  // plus the last bit shifted out, bit 20 - e.
+  // Pivot entry at 24 bits: the lanes' 20-bit operand of the word, shifted left by e. The
+  // norm is summed from these operands, so the entries must not keep more bits than it saw.
   function automatic logic signed [23:0] scale_entry(input logic signed [31:0] value,
-                                                     input logic [4:0] shift,
-                                                     input logic [4:0] round_bit);
-    logic signed [41:0] wide;
-    logic signed [41:0] truncated;
-    wide      = {value[31], value, 9'd0};
-    truncated = wide >>> shift;
-    scale_entry = saturate24(truncated[40:0] + 41'(wide[{1'b0, round_bit}]));
+                                                     input logic [4:0] exponent);
+    logic signed [20:0] rounded;
+    logic signed [19:0] operand;
+    logic signed [40:0] shifted;
+    rounded = 21'($signed(value[31:12])) + $signed({20'd0, value[11]});
+    if (rounded > 21'sd524287) begin
+      operand = 20'sd524287;
+    end else begin
+      operand = rounded[19:0];
+    end
+    shifted     = 41'(operand) <<< exponent;
+    scale_entry = saturate24(shifted);
   endfunction
 
   // LOOP CONTROL
@@ -305,8 +310,7 @@ module reflector
   logic [19:0] norm_mantissa;    // offsets 2..5
   logic [11:0] root_seed;        // offsets 2..3
   logic [4:0]  loop_exponent;    // offsets 2..12
-  logic [4:0]  entry_shift;      // offsets 4..8
-  logic [4:0]  entry_round;
+  logic [4:0]  entry_exponent;   // offsets 4..8
 
   always_ff @(posedge clk) begin
     if (live[1]) begin
@@ -315,8 +319,7 @@ module reflector
       loop_exponent <= exponent;
     end
     if (live[3]) begin
-      entry_shift <= 5'd21 - loop_exponent;
-      entry_round <= 5'd20 - loop_exponent;
+      entry_exponent <= loop_exponent;
     end
   end
 
@@ -346,8 +349,8 @@ module reflector
   logic signed [11:0][23:0] entry_re;
   logic signed [11:0][23:0] entry_im;
 
-  assign scaled_re = scale_entry(read_data[63:32], entry_shift, entry_round);
-  assign scaled_im = scale_entry(read_data[31:0], entry_shift, entry_round);
+  assign scaled_re = scale_entry(read_data[63:32], entry_exponent);
+  assign scaled_im = scale_entry(read_data[31:0], entry_exponent);
 
   always_ff @(posedge clk) begin
     if (|live[7:3]) begin
