@@ -135,9 +135,32 @@ module ahb_slave #(
   logic       start_sw;
   logic       start_perf;
 
-  assign start_aon  = write_bist && hwdata[0] && !aon_bist_req && !aon_bist_ack;
-  assign start_sw   = write_bist && hwdata[1] && !sw_bist_req && !sw_bist_ack;
-  assign start_perf = write_perf && hwdata[0] && !perf_req && !perf_ack;
+  // A start written while the core reset holds the handshakes is kept, and taken in the
+  // first cycle after that reset ends, since the fabric may start a test in its next
+  // transfer after releasing rst_n.
+  logic held_aon;
+  logic held_sw;
+  logic held_perf;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      held_aon  <= 1'b0;
+      held_sw   <= 1'b0;
+      held_perf <= 1'b0;
+    end else if (!rst_n) begin
+      held_aon  <= held_aon || (write_bist && hwdata[0]);
+      held_sw   <= held_sw || (write_bist && hwdata[1]);
+      held_perf <= held_perf || (write_perf && hwdata[0]);
+    end else begin
+      held_aon  <= 1'b0;
+      held_sw   <= 1'b0;
+      held_perf <= 1'b0;
+    end
+  end
+
+  assign start_aon  = ((write_bist && hwdata[0]) || held_aon) && !aon_bist_req && !aon_bist_ack;
+  assign start_sw   = ((write_bist && hwdata[1]) || held_sw) && !sw_bist_req && !sw_bist_ack;
+  assign start_perf = ((write_perf && hwdata[0]) || held_perf) && !perf_req && !perf_ack;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -216,8 +239,8 @@ module ahb_slave #(
 
   // Busy stays up until the far end has lowered its acknowledge, since a start is
   // taken only then.
-  assign aon_busy = aon_bist_req || aon_bist_ack;
-  assign sw_busy  = sw_bist_req || sw_bist_ack;
+  assign aon_busy = held_aon || aon_bist_req || aon_bist_ack;
+  assign sw_busy  = held_sw || sw_bist_req || sw_bist_ack;
 
   assign tones_lost   = (drop_count != 16'd0);
   assign status_value = {25'd0, tones_lost, drained, busy, bank_full, sleep_ack, power_on};
