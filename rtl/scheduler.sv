@@ -17,6 +17,7 @@ module scheduler
   // input tone
   input  logic                    ld_avail,
   input  logic                    ld_eos,
+  input  logic                    ld_take,
   output logic                    load_start,
   output logic [1:0]              load_slot,
   input  logic                    square_we,
@@ -488,6 +489,25 @@ module scheduler
   end
 
   // COUNTERS
+  // A started tone is still offered until the input buffer has seen the loader take it,
+  // which avail_q shows two cycles after ld_take. It is not waiting for output space then.
+  logic take_q;
+  logic offer_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q        <= 1'b0;
+      offer_started <= 1'b0;
+    end else begin
+      take_q <= ld_take;
+      if (start_now) begin
+        offer_started <= 1'b1;
+      end else if (take_q) begin
+        offer_started <= 1'b0;
+      end
+    end
+  end
+
   logic [31:0] count_tones;
   logic [31:0] count_lane_busy;
   logic [31:0] count_stall;
@@ -503,7 +523,7 @@ module scheduler
       count_tones     <= count_tones + 32'(start_now);
       count_lane_busy <= count_lane_busy + 32'($countones(dot_op ? dot_enable : 4'd0))
                                          + 32'($countones(upd_op ? upd_enable : 4'd0));
-      count_stall     <= count_stall + 32'(avail_q && run_q && !space);
+      count_stall     <= count_stall + 32'(avail_q && run_q && !space && !offer_started);
       count_cycles    <= count_cycles + 32'd1;
     end
   end

@@ -177,6 +177,7 @@ module sqrd_core
     .stream_idle      (stream_idle),
     .ld_avail         (ld_avail),
     .ld_eos           (ld_eos),
+    .ld_take          (ld_take),
     .load_start       (load_start),
     .load_slot        (load_slot),
     .square_we        (square_we),
