@@ -86,8 +86,13 @@ reason = "acknowledges of the switched datapath, each through its isolation clam
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_scheduler.perf_tones", "u_core.u_scheduler.perf_stall", "u_core.u_scheduler.perf_lane_busy", "u_core.u_scheduler.perf_cycles", "u_core.u_mbist_sw.bist_fail_map", "u_core.u_mbist_sw.bist_fail", "u_core.u_mbist_sw.bist_refused", "u_aon.u_mbist.bist_fail_map", "u_aon.u_mbist.bist_fail", "u_aon.u_writer.tones_lost"]
+from = ["u_core.u_scheduler.perf_tones", "u_core.u_scheduler.perf_stall", "u_core.u_scheduler.perf_lane_busy", "u_core.u_scheduler.perf_cycles", "u_core.u_mbist_sw.bist_fail_map", "u_core.u_mbist_sw.bist_fail", "u_core.u_mbist_sw.bist_refused", "u_aon.u_mbist.bist_fail_map", "u_aon.u_mbist.bist_fail"]
 reason = "held stable while their handshake's acknowledge is high; the register slave takes them only once that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_writer.tones_lost"]
+reason = "written on clk only in the cycle after the isolation register iso_q rises, and held until it rises again; the power sequencer takes it into drop_amount on hclk in SLEEP_ISO only once power_on, the echo of iso_q through the two-stage synchronizer u_sync_iso_released, has fallen, which is at least two hclk edges after the write"
 
 [[crossing]]
 scheme = "other"
