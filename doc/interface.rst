@@ -348,6 +348,12 @@ A port never accepts a transfer while the logic behind it is in reset:
 - BIST_STATUS, the PERF registers and STATUS drained are cleared. AHB
   transfers complete as usual, and CTRL, SLEEP_TIMEOUT and DROP_COUNT keep
   their values, and STATUS tones lost with DROP_COUNT.
+- A BIST_CTRL or PERF_CTRL start written while the reset holds the handshakes
+  (during ``rst_n`` and until its release has passed two hclk edges) is kept,
+  shown as busy in BIST_STATUS, and served when that reset ends as a start
+  written then: the input test starts, the switched test is refused with
+  BIST_STATUS[7] because the datapath is still isolated, and the snapshot
+  waits for the wake-up.
 - After the release, with ``pwr_sleep_req`` low, the sequencer wakes the
   datapath, lowering ``pwr_sleep_ack`` first. With ``pwr_sleep_req`` high it
   stays off with the ack high.
@@ -422,4 +428,5 @@ Requests that meet
    * - ``est_last`` on a beat other than beat 7
      - Ignored.
    * - AHB transfer during ``rst_n``
-     - Completes as usual.
+     - Completes as usual. A BIST or snapshot start is kept until the reset
+       ends (Resets).
