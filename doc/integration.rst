@@ -173,30 +173,39 @@ reports through ``pwr_sleep_ack`` when VDD_SW may go off.
 entry always completes, even if the request falls during it.
 
 Every step waits for the echo of the one before through two synchronizers on
-each clock. In the always-on unit bench, with its clk period set to 889 ps and
-hclk at 2.5 ns, the steps fell at these hclk cycles after the request changed.
-Each may move by one cycle with the phase of the two clocks.
+each clock, so a step can move by a cycle with the phase of the two clocks.
+The tables count hclk rising edges from the first one after the request
+changes, which is edge 1. A step at n is set by edge n where it is an hclk
+register, and falls between edges n - 1 and n where it is on clk. The ranges
+are those of the top-level bench's sleep run at 40 seeds for each grade (440
+wake-ups, and 120 sleep entries whose drain was acknowledged at once).
 
-===========================================  =======================
-sleep entry, drain acknowledged at once      hclk after request rose
-===========================================  =======================
-``core_run`` low, drain request to the core  3
-isolation on                                 6
-switched reset asserted                      10
-``clk_sw`` stopped                           13
-``pwr_sleep_ack`` high                       16, plus the drain
-===========================================  =======================
+===========================================  ==========  ===========
+sleep entry, drain acknowledged at once      at 833 ps   at 889 ps
+===========================================  ==========  ===========
+``core_run`` low, drain request to the core  4           4
+isolation on                                 7           7 or 8
+switched reset asserted                      10          10 or 11
+``clk_sw`` stopped                           13          13 or 14
+``pwr_sleep_ack`` high                       15          15 or 16
+===========================================  ==========  ===========
 
-===========================================  =======================
-wake-up                                      hclk after request fell
-===========================================  =======================
-``pwr_sleep_ack`` low                        1
-``clk_sw`` running, reset held               2
-switched reset released                      5
-isolation released                           12
-STATUS power on                              14
-``core_run`` high, tones start               16
-===========================================  =======================
+A drain that takes longer delays every step from isolation on by as many
+cycles.
+
+===========================================  ==========  ===========
+wake-up                                      at 833 ps   at 889 ps
+===========================================  ==========  ===========
+``pwr_sleep_ack`` low                        2           2
+``clk_sw`` running, reset held               4           4
+switched reset released                      7           7 or 8
+isolation released                           14          14 or 15
+STATUS power on                              15          15 or 16
+``core_run`` high, tones start               18          18 or 19
+===========================================  ==========  ===========
+
+STATUS power on is read from a register, so a read whose data phase ends at
+the edge after the step is the first to show it.
 
 While isolated, every one of the 268 nets that leave the switched domain is
 held at 0 by its clamp. The clamps close at once when ``rst_n`` falls, and
@@ -392,8 +401,8 @@ step        action
 ==========  ==========================================================
 start       write BIST_CTRL (0x020), bit 0 for the two input SRAMs, bit
             1 for the eight switched SRAMs
-wait        poll BIST_STATUS (0x024) until bit 1 (input) or bit 4
-            (switched) is set
+wait        poll BIST_STATUS (0x024) until bit 1 (input), or bit 4, 6
+            or 7 (switched), is set
 result      fail bits 2 and 5, fail map bits [17:16] and [25:18]
 refused     bit 6, datapath not idle, or bit 7, datapath isolated
 ==========  ==========================================================

@@ -132,8 +132,8 @@ a real non-negative diagonal. Every field saturates rather than wraps.
   symbol closes the output bank, so that tone does not wait for the next
   symbol.
 - Banks are streamed in the order in which they closed, tones in arrival
-  order, one beat a cycle while ``det_ready`` is high, with two idle cycles
-  between banks.
+  order, one beat a cycle while ``det_ready`` is high, with at most two idle
+  cycles between banks.
 - When a sleep timeout or ``rst_n`` isolates the datapath, every ``det_*``
   output is clamped to 0, possibly in the middle of a tone and without
   ``det_last``. The detector discards the partial tone. The next beat after
@@ -256,7 +256,7 @@ Unused bits read 0. CONFIG reads lanes 4, TONE_CYCLES |II| and loop cycles 28.
 - A BIST start while that test is busy is ignored. A start clears the done,
   fail and refused bits and the fail map of its test. Busy is set in the
   cycle after the write's data phase and falls a few hclk cycles after done
-  rises.
+  rises. BIST_STATUS keeps its bits through a sleep.
 - A snapshot copies the four core counters into the PERF registers when the
   core acknowledges it, a few clk cycles after the write. A snapshot while
   one is pending is ignored. While isolated, the request stays pending until

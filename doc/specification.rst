@@ -190,6 +190,9 @@ sigma = 0  abs(Q1^H H P - R) <= 24 + F / 2^13 input units, and
            abs(Q1^H Q1 - I)(r,c) <= 2^-12 + e / d_r + e / d_c
 =========  ================================================================
 
+Errors are moduli of complex differences. Where d_r is 0, the R and Q1^H rows
+from r on are bound only by the sigma = 0 rows.
+
 Over 10,016 tones (10,000 random, 16 designed, ``check_accuracy.py`` in
 ``model/``) all bounds held, at worst 0.47 of the R bound and 0.39 of the
 Q1^H bound. On well-conditioned channels (least
@@ -666,7 +669,9 @@ registers BIST_CTRL and BIST_STATUS:
 - ``mbist_aon`` tests the two input SRAMs. After a start the input writer
   lets the estimator finish the bank that it is filling, then holds
   ``est_ready`` low. The test is granted once the loader has emptied both
-  banks, and ``est_ready`` stays low until it ends. During traffic it waits
+  banks, and ``est_ready`` stays low until it ends. ``est_ready`` rises when
+  the test ends on clk, a few cycles before BIST_STATUS shows done. During
+  traffic it waits
   for the grant, and while the datapath sleeps with tones in the banks it
   waits for the wake-up.
 - ``mbist_sw`` tests the eight switched SRAMs. While isolation is on the
@@ -679,7 +684,8 @@ registers BIST_CTRL and BIST_STATUS:
 
 The test runs the elements up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0) with solid all-zero and all-one words, on all macros of a
-set at once. The switched set takes 2,563 clk cycles.
+set at once. Each set takes 2,563 clk cycles from its grant, and the
+switched set is granted at once.
 
 Both run in simulation on the final netlist.
 
