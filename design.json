@@ -80,7 +80,8 @@
       "+test=sleep",
       "+test=bist",
       "+test=counters",
-      "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000"
+      "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000",
+      "+test=rst_bist"
     ]
   },
   "spec": "doc/specification.rst",

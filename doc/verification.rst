@@ -102,9 +102,28 @@ are active in every run:
        inbuf1, fail map SW work2 and rbuf1), then both again after the fault has gone must
        report none (0x0000_0012), and a stream decodes
      - memory BIST on every macro
+   * - rst_bist
+     - rst_n alone with no traffic, low for ten hclk edges and released between two of them
+       (edge 1 is the first after the release), with a fresh pulse for each write: BIST_CTRL
+       3 with its address phase ending at edges 0 to 4, and once wholly within rst_n; after
+       the wake-up BIST_STATUS, polled for at most 20,000 clk cycles, must read 0x82 (input
+       test done, switched start refused while isolated); PERF_CTRL 1 at edges 0 to 2 and
+       within rst_n, with a second write during the wake-up (below), after which the PERF
+       registers must hold the snapshot that the core answers at its reset release (tones,
+       lane busy and stall 0, cycles at most 2) and a later snapshot must arrive; then a
+       stream decodes
+     - transfer during rst_n and in the first cycles after its release
 
 The bist_fault entry of design.json carries its fault plusargs, and the run fails without
 them, so it is started with the whole entry.
+
+A PERF request that rst_bist serves at the wake-up reads the same as a lost one, because
+rst_n clears the PERF registers and the core answers a pending request with counters fresh
+from its reset. The run therefore writes PERF_CTRL again 9 hclk cycles after pwr_sleep_ack
+falls, after the switched reset release and before isolation opens (a STATUS read right
+behind it must show power on 0). While the first request is pending the register slave
+must ignore this write. Had the first request been lost, the write would be taken and
+PERF_CYCLES would count the cycles that the core has run since its reset release.
 
 Scan shift and isolation are simulated on the netlist instead (below). The 28-cycle loop is
 checked by an assertion in the scheduler's RTL, which fails any run in which a loop is

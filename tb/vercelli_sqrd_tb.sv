@@ -1973,6 +1973,134 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), "after the faulty BIST");
   endtask
 
+  // RUN: AHB REQUESTS AROUND THE RST_N RELEASE
+  // rst_n is held low for ten hclk edges and released between two hclk edges. Edge 0 is the
+  // last hclk edge before the release and edge 1 the first after it. Each write is placed by
+  // the edge that ends its address phase, so its data phase ends one edge later.
+  localparam int RST_LOW_HCLK     = 10;      // hclk edges with rst_n low
+  localparam int WRITE_IN_RESET   = -5;      // address phase edge of the write within rst_n
+  localparam int BIST_POLL_CYCLES = 20000;
+
+  // rst_n clears the PERF registers, and the core answers a pending snapshot with counters
+  // fresh from its reset, so a served request reads the same as a lost one. A second write
+  // this many hclk cycles after the ack falls lands after the switched reset release and
+  // before isolation opens. A pending request must make the register slave ignore it, while
+  // after a lost one it is taken and returns counters that have already run.
+  localparam int PERF_PROBE_HCLK   = 9;
+  localparam int PERF_FRESH_CYCLES = 2;    // most PERF_CYCLES of a snapshot answered at the release
+
+  // Last fall of the ack
+  int unsigned ack_fall_hcycle = 0;
+  logic        ack_sampled = 1'b1;
+
+  always @(posedge sample_hclk) begin
+    if (ack_sampled === 1'b1 && pwr_sleep_ack === 1'b0) begin
+      ack_fall_hcycle = hcycle;
+    end
+    ack_sampled = pwr_sleep_ack;
+  end
+
+  function automatic string edge_text(input int address_edge);
+    if (address_edge == WRITE_IN_RESET) return "written within rst_n";
+    return $sformatf("address phase ending at edge %0d", address_edge);
+  endfunction
+
+  task automatic rst_pulse_write(input int address_edge, input logic [11:0] address,
+                                 input logic [31:0] data);
+    int last_edge;
+    last_edge = (address_edge + 1 > 0) ? address_edge + 1 : 0;
+    core_reset_assert();
+    for (int e = 1 - RST_LOW_HCLK; e <= last_edge; e++) begin
+      hclk_edge();
+      if (e == address_edge - 1) begin
+        ahb_address(1'b1, address);
+      end
+      if (e == address_edge) begin
+        ahb_idle();
+        hwdata = data;
+      end
+      if (e == 0) begin
+        core_reset_release();
+      end
+    end
+  endtask
+
+  task automatic bist_poll_done(input int max_cycles, input string what, output logic [31:0] bist);
+    int unsigned start_cycle;
+    start_cycle = cycle;
+    ahb_read(ADDR_BIST_STATUS, bist);
+    while (bist[BIST_AON_BUSY] || !bist[BIST_AON_DONE]) begin
+      if (cycle - start_cycle > max_cycles) begin
+        note_error($sformatf("%s: input BIST not done %0d clk cycles after the wake-up, BIST_STATUS %08h",
+                             what, max_cycles, bist));
+        return;
+      end
+      ahb_read(ADDR_BIST_STATUS, bist);
+    end
+    $display("%s: BIST_STATUS %08h %0d clk cycles after the wake-up", what, bist, cycle - start_cycle);
+  endtask
+
+  task automatic bist_at_release(input int address_edge);
+    string       what;
+    logic [31:0] bist;
+    what = {"BIST_CTRL 3 ", edge_text(address_edge)};
+    phase(what);
+    rst_pulse_write(address_edge, ADDR_BIST_CTRL, 32'h3);
+    wait_ack(1'b0, 400, what);
+    wait_power_on(what);
+    bist_poll_done(BIST_POLL_CYCLES, what, bist);
+    if (bist !== 32'h0000_0082) begin
+      note_error($sformatf("%s: BIST_STATUS %08h, expected 00000082 (input test done, switched start refused while isolated)",
+                           what, bist));
+    end
+  endtask
+
+  task automatic perf_at_release(input int address_edge);
+    string            what;
+    logic [3:0][31:0] values;
+    logic [31:0]      status;
+    int               wait_hclk_count;
+    what = {"PERF_CTRL 1 ", edge_text(address_edge)};
+    phase(what);
+    rst_pulse_write(address_edge, ADDR_PERF_CTRL, 32'h1);
+    wait_ack(1'b0, 400, what);
+    hclk_edge();
+    wait_hclk_count = int'(ack_fall_hcycle) + PERF_PROBE_HCLK - 3 - int'(hcycle);
+    if (wait_hclk_count < 0) abort_run($sformatf("%s: too late for the second write", what));
+    wait_hclk(wait_hclk_count);
+    ahb_write(ADDR_PERF_CTRL, 32'h1);
+    $display("%s: ack fell at hclk %0d, second write's data phase ended at hclk %0d",
+             what, ack_fall_hcycle, hcycle + 1);
+    read_status(status);
+    if (status[STATUS_POWER_ON]) note_error($sformatf("%s: the second write came after isolation opened", what));
+    wait_power_on(what);
+    wait_hclk(20);
+    read_perf(values);
+    $display("%s: PERF %s after the wake-up", what, perf_text(values));
+    if (values[2:0] != '0 || values[3] > PERF_FRESH_CYCLES) begin
+      note_error($sformatf("%s: PERF %s after the wake-up, the snapshot answered at the switched reset release expected",
+                           what, perf_text(values)));
+    end
+    perf_snapshot({what, ", snapshot after the wake-up"});
+  endtask
+
+  task automatic run_rst_bist();
+    load_case("mixed");
+    power_up();
+    for (int address_edge = 0; address_edge <= 4; address_edge++) begin
+      bist_at_release(address_edge);
+    end
+    bist_at_release(WRITE_IN_RESET);
+    for (int address_edge = 0; address_edge <= 2; address_edge++) begin
+      perf_at_release(address_edge);
+    end
+    perf_at_release(WRITE_IN_RESET);
+
+    phase("A stream after the last release");
+    send_symbols(0, symbol_count, 0);
+    wait_drained(pending_cycles(), "after the last release");
+  endtask
+
   // TEST SELECTION
   initial begin : main
     string test;
@@ -1993,6 +2121,7 @@ module vercelli_sqrd_tb;
       "bist":         run_bist();
       "counters":     run_counters();
       "bist_fault":   run_bist_fault();
+      "rst_bist":     run_rst_bist();
       default:        abort_run({"unknown test ", test});
     endcase
 
