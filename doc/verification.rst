@@ -113,6 +113,13 @@ are active in every run:
        lane busy and stall 0, cycles at most 2) and a later snapshot must arrive; then a
        stream decodes
      - transfer during rst_n and in the first cycles after its release
+   * - stall_count
+     - detector always ready and every earlier output bank streamed; three rounds, each a
+       symbol of 2 tones with a symbol of 1, 2 or 3 tones right behind it (workload tones
+       with est_first and est_last moved, det_eos expected to follow them), between two PERF
+       snapshots: PERF_TONES must grow by the tones sent and PERF_STALL by 0, since no tone
+       waited for output space
+     - PERF_STALL of a short symbol behind another
 
 The bist_fault entry of design.json carries its fault plusargs, and the run fails without
 them, so it is started with the whole entry.

@@ -2101,6 +2101,59 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), "after the last release");
   endtask
 
+  // RUN: STALL COUNT
+  // Rewrites the flags of tones first .. first + leading + trailing - 1 so that they form a
+  // symbol of leading tones and one of trailing tones behind it. The tones must share one
+  // est_sigma, so that the model's words stay valid.
+  task automatic split_symbols(input int first, input int leading, input int trailing);
+    int last;
+    last = first + leading + trailing - 1;
+    if (last >= tone_count) abort_run("split_symbols: tones outside the case");
+    for (int tone = first; tone <= last; tone++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (in_mem[tone * 8 + b][79:64] != in_mem[first * 8][79:64]) begin
+          abort_run($sformatf("split_symbols: tone %0d has another est_sigma", tone));
+        end
+        in_mem[tone * 8 + b][81] = 1'b0;
+        in_mem[tone * 8 + b][80] = 1'b0;
+        out_mem[tone * 8 + b][105] = (tone == first + leading - 1) || (tone == last);
+      end
+    end
+    in_mem[first * 8][81] = 1'b1;
+    in_mem[(first + leading) * 8][81] = 1'b1;
+    in_mem[(first + leading - 1) * 8 + 7][80] = 1'b1;
+    in_mem[last * 8 + 7][80] = 1'b1;
+  endtask
+
+  task automatic run_stall_count();
+    int          first;
+    logic [31:0] stall_before;
+    logic [31:0] tones_before;
+
+    load_case("workload");
+    power_up();
+    first = 0;
+    for (int trailing = 1; trailing <= 3; trailing++) begin
+      phase($sformatf("A symbol of 2 tones with one of %0d right behind it", trailing));
+      split_symbols(first, 2, trailing);
+      wait_drained(pending_cycles(), "before the symbols");
+      perf_snapshot($sformatf("before 2 + %0d tones", trailing));
+      stall_before = perf_stall;
+      tones_before = perf_tones;
+      send_beats(first * 8, (first + 2 + trailing) * 8, 0);
+      wait_drained(pending_cycles(), "symbols of 2 and 1 to 3 tones");
+      perf_snapshot($sformatf("after 2 + %0d tones", trailing));
+      if (perf_tones - tones_before != 2 + trailing) begin
+        note_error($sformatf("2 + %0d tones: PERF_TONES grew by %0d", trailing, perf_tones - tones_before));
+      end
+      if (perf_stall != stall_before) begin
+        note_error($sformatf("2 + %0d tones with the detector always ready: PERF_STALL grew by %0d, expected 0",
+                             trailing, perf_stall - stall_before));
+      end
+      first += 2 + trailing;
+    end
+  endtask
+
   // TEST SELECTION
   initial begin : main
     string test;
@@ -2122,6 +2175,7 @@ module vercelli_sqrd_tb;
       "counters":     run_counters();
       "bist_fault":   run_bist_fault();
       "rst_bist":     run_rst_bist();
+      "stall_count":  run_stall_count();
       default:        abort_run({"unknown test ", test});
     endcase
 
