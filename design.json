@@ -82,7 +82,8 @@
       "+test=counters",
       "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000",
       "+test=rst_bist",
-      "+test=stall_count"
+      "+test=stall_count",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

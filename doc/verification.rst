@@ -120,6 +120,11 @@ are active in every run:
        snapshots: PERF_TONES must grow by the tones sent and PERF_STALL by 0, since no tone
        waited for output space
      - PERF_STALL of a short symbol behind another
+   * - rounding
+     - case rounding at sigma 0: a rank-3 channel with two equal columns, and a full-rank
+       channel whose R(3,3) lies close to its bound, both with a pivot residual at the
+       rounding level of the 20-bit operands; every beat against the model
+     - accuracy at sigma 0 (specification, Accuracy)
 
 The bist_fault entry of design.json carries its fault plusargs, and the run fails without
 them, so it is started with the whole entry.

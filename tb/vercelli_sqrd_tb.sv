@@ -2176,6 +2176,7 @@ module vercelli_sqrd_tb;
       "bist_fault":   run_bist_fault();
       "rst_bist":     run_rst_bist();
       "stall_count":  run_stall_count();
+      "rounding":     run_stream("rounding");
       default:        abort_run({"unknown test ", test});
     endcase
 
