@@ -101,7 +101,7 @@ bumps: $(BUILD)/pdn/pdn.odb
 # bench may not do, so it is built here alone and is active in every run.
 # The bench is compiled without optimization. Its main initial block becomes a single
 # coroutine of about 78,000 lines of C++, which takes five minutes to compile at -O1 and
-# under one at -O0, and the fifteen runs then take about 35 s in all.
+# under one at -O0, and the twelve runs then take about 20 s in all.
 BENCH_JOBS ?= 2
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	--build-jobs $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"

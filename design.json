@@ -80,10 +80,7 @@
       "+test=sleep",
       "+test=bist",
       "+test=counters",
-      "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000",
-      "+test=rst_bist",
-      "+test=stall_count",
-      "+test=rounding"
+      "+test=bist_fault +sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,8 +61,12 @@ are active in every run:
      - case workload sent twice back to back, detector always ready; every beat and the order; ``FIGURE matrix_cycles`` (mean clk cycles a tone at the detector between the ends of the first and last whole output banks, at least 64 tones, first bank excluded), ``FIGURE lanes`` from CONFIG; matrix_cycles within 1% of CONFIG TONE_CYCLES; CONFIG lanes 4 and loop cycles 28, TONE_CYCLES 48..80; PERF snapshot: PERF_TONES = tones sent, PERF_LANE_BUSY = 182 a tone, PERF_STALL 0, PERF_CYCLES within the run, counters advance between snapshots
      - R1, R2 (matrix_cycles x lanes, lane busy and stall printed), R4 (loop cycles from CONFIG), R5
    * - degenerate
-     - zero channel, sigma 0 with a zero column, dependent and correlated columns, equal norms
-     - R10
+     - case degenerate: zero channel, sigma 0 with a zero column, dependent and correlated
+       columns, equal norms; then, once it has left the detector, case rounding at sigma 0 as
+       a symbol of its own: a rank-3 channel with two equal columns, and a full-rank channel
+       whose R(3,3) lies close to its bound, both with a pivot residual at the rounding level
+       of the 20-bit operands; every beat of both cases against the model
+     - R10, accuracy at sigma 0 (specification, Accuracy)
    * - symbols
      - each symbol alone with the estimator idle behind it (its last tones must come out without a next symbol), then all symbols back to back with est_sigma random on every beat but the first of each input bank, est_first random once aligned and est_last random off beat 7 (all ignored by the block); det_eos on every beat of each symbol's last tone, a 32-tone bank boundary inside a symbol
      - symbol lengths not multiples of 32
@@ -76,8 +80,22 @@ are active in every run:
      - case mixed four times with 30% estimator gaps and 50% random det_ready, an 8,000-cycle detector stop that fills every bank, then twice more with CTRL run enable turned off and on while tones flow (with run enable off no tone starts, and every started tone leaves, the partly filled output bank included); PERF_TONES = tones sent, PERF_STALL > 0 when the estimator was held off
      - R5, valid/ready protocol
    * - rst_core
-     - rst_n alone in the middle of a tone with tones in flight and a slow estimator: est_ready and det_* fall at once, ack high, STATUS 0x2; BIST_STATUS and PERF cleared, CTRL, SLEEP_TIMEOUT and DROP_COUNT kept, ID readable; after the release the estimator goes on from mid-tone and the next symbol must decode; then rst_n while idle with a beat offered from the first cycle after the release (est_ready low in that cycle, the beat taken later and decoded)
-     - est_first alignment after rst_n, reset of one domain alone, access in the first cycle after reset
+     - rst_n alone in the middle of a tone with tones in flight and a slow estimator:
+       est_ready and det_* fall at once, ack high, STATUS 0x2; BIST_STATUS and PERF cleared,
+       CTRL, SLEEP_TIMEOUT and DROP_COUNT kept, ID readable; after the release the estimator
+       goes on from mid-tone and the next symbol must decode; then rst_n while idle with a beat
+       offered from the first cycle after the release (est_ready low in that cycle, the beat
+       taken later and decoded); last, with no traffic, rst_n low for ten hclk edges and
+       released between two of them (edge 1 is the first after the release), with a fresh
+       pulse for each write: BIST_CTRL 3 with its address phase ending at edges 0 to 4, and
+       once wholly within rst_n; after the wake-up BIST_STATUS, polled for at most 20,000 clk
+       cycles, must read 0x82 (input test done, switched start refused while isolated);
+       PERF_CTRL 1 at edges 0 to 2 and within rst_n, with a second write during the wake-up
+       (below), after which the PERF registers must hold the snapshot that the core answers
+       at its reset release (tones, lane busy and stall 0, cycles at most 2) and a later
+       snapshot must arrive; then a stream decodes
+     - est_first alignment after rst_n, reset of one domain alone, access in the first cycle
+       after reset, transfer during rst_n and in the first cycles after its release
    * - rst_ahb
      - register reset values, unused bits 0, unmapped and read-only addresses, byte and halfword writes at unaligned addresses writing the whole word, IDLE, BUSY and unselected transfers ignored; three hresetn pulses in mid-traffic: CTRL run enable off before the first, which must return to 1 with SLEEP_TIMEOUT = 0x1000 (read in the first cycle after the release), while BIST_STATUS (a refused start) and the PERF snapshot are kept; a write in the first cycle and a read of the same register pipelined behind it after the second; the third in the middle of a PERF snapshot, after which a snapshot must still work; the detector stream unbroken and pwr_sleep_ack low throughout
      - R7, R9, four-phase handshakes with both ends on one reset
@@ -94,48 +112,31 @@ are active in every run:
        PERF snapshots through the steady state, and each pair taken a whole number n of
        TONE_CYCLES apart in PERF_CYCLES must differ by exactly n in PERF_TONES and 182 n in
        PERF_LANE_BUSY, since tones start on a grid counted from the switched reset; at the
-       end PERF_LANE_BUSY = 182 x 768 = 139,776 (bit 17 set), PERF_TONES 768, PERF_STALL 0
-     - R2, coherent PERF snapshot
+       end PERF_LANE_BUSY = 182 x 768 = 139,776 (bit 17 set), PERF_TONES 768, PERF_STALL 0;
+       then, with every earlier output bank streamed, three rounds, each a symbol of 2 tones
+       with a symbol of 1, 2 or 3 tones right behind it (workload tones with est_first and
+       est_last moved, det_eos expected to follow them), between two PERF snapshots:
+       PERF_TONES must grow by the tones sent and PERF_STALL by 0, since no tone waited for
+       output space
+     - R2, coherent PERF snapshot, PERF_STALL of a short symbol behind another
    * - bist_fault
      - ``+sram_fault=u_inbuf1:u_work2:u_rbuf1 +sram_fault_until_ns=8000``: both tests in one
        write must report exactly the faulty macros (BIST_STATUS 0x0092_0036, fail map AON
        inbuf1, fail map SW work2 and rbuf1), then both again after the fault has gone must
        report none (0x0000_0012), and a stream decodes
      - memory BIST on every macro
-   * - rst_bist
-     - rst_n alone with no traffic, low for ten hclk edges and released between two of them
-       (edge 1 is the first after the release), with a fresh pulse for each write: BIST_CTRL
-       3 with its address phase ending at edges 0 to 4, and once wholly within rst_n; after
-       the wake-up BIST_STATUS, polled for at most 20,000 clk cycles, must read 0x82 (input
-       test done, switched start refused while isolated); PERF_CTRL 1 at edges 0 to 2 and
-       within rst_n, with a second write during the wake-up (below), after which the PERF
-       registers must hold the snapshot that the core answers at its reset release (tones,
-       lane busy and stall 0, cycles at most 2) and a later snapshot must arrive; then a
-       stream decodes
-     - transfer during rst_n and in the first cycles after its release
-   * - stall_count
-     - detector always ready and every earlier output bank streamed; three rounds, each a
-       symbol of 2 tones with a symbol of 1, 2 or 3 tones right behind it (workload tones
-       with est_first and est_last moved, det_eos expected to follow them), between two PERF
-       snapshots: PERF_TONES must grow by the tones sent and PERF_STALL by 0, since no tone
-       waited for output space
-     - PERF_STALL of a short symbol behind another
-   * - rounding
-     - case rounding at sigma 0: a rank-3 channel with two equal columns, and a full-rank
-       channel whose R(3,3) lies close to its bound, both with a pivot residual at the
-       rounding level of the 20-bit operands; every beat against the model
-     - accuracy at sigma 0 (specification, Accuracy)
 
 The bist_fault entry of design.json carries its fault plusargs, and the run fails without
 them, so it is started with the whole entry.
 
-A PERF request that rst_bist serves at the wake-up reads the same as a lost one, because
-rst_n clears the PERF registers and the core answers a pending request with counters fresh
-from its reset. The run therefore writes PERF_CTRL again 9 hclk cycles after pwr_sleep_ack
-falls, after the switched reset release and before isolation opens (a STATUS read right
-behind it must show power on 0). While the first request is pending the register slave
-must ignore this write. Had the first request been lost, the write would be taken and
-PERF_CYCLES would count the cycles that the core has run since its reset release.
+A PERF request that the rst_core run writes around the rst_n release and that is served at
+the wake-up reads the same as a lost one, because rst_n clears the PERF registers and the
+core answers a pending request with counters fresh from its reset. The run therefore writes
+PERF_CTRL again 9 hclk cycles after pwr_sleep_ack falls, after the switched reset release
+and before isolation opens (a STATUS read right behind it must show power on 0). While the
+first request is pending the register slave must ignore this write. Had the first request
+been lost, the write would be taken and PERF_CYCLES would count the cycles that the core has
+run since its reset release.
 
 Scan shift and isolation are simulated on the netlist instead (below). The 28-cycle loop is
 checked by an assertion in the scheduler's RTL, which fails any run in which a loop is

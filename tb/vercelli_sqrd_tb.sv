@@ -921,6 +921,18 @@ module vercelli_sqrd_tb;
     expect_register(ADDR_PERF_LANE_BUSY, 32'hFFFF_FFFF, perf_lane_busy, {what, ": PERF_LANE_BUSY held"});
   endtask
 
+  task automatic read_perf(output logic [3:0][31:0] values);
+    ahb_read(ADDR_PERF_TONES, values[0]);
+    ahb_read(ADDR_PERF_LANE_BUSY, values[1]);
+    ahb_read(ADDR_PERF_STALL, values[2]);
+    ahb_read(ADDR_PERF_CYCLES, values[3]);
+  endtask
+
+  function automatic string perf_text(input logic [3:0][31:0] values);
+    return $sformatf("tones %0d, lane busy %0d, stall %0d, cycles %0d",
+                     values[0], values[1], values[2], values[3]);
+  endfunction
+
   // BIST
   task automatic bist_run(input logic [31:0] start, input int busy_bit, input int done_bit,
                           input int fail_bit, input string what);
@@ -1059,6 +1071,18 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), name);
   endtask
 
+  // The monitor looks up expected words by tone number in the loaded case, so the rounding
+  // case is loaded only after every degenerate tone has left the detector
+  task automatic run_degenerate();
+    phase("Case degenerate");
+    run_stream("degenerate");
+
+    phase("Case rounding at sigma 0, behind the degenerate stream");
+    load_case("rounding");
+    send_case(0, 1);
+    wait_drained(pending_cycles(), "rounding");
+  endtask
+
   // RUN: SYMBOLS
   // One symbol at a time with the estimator idle behind it: the end of a
   // symbol must bring out its last tones without a next symbol.
@@ -1146,6 +1170,132 @@ module vercelli_sqrd_tb;
     if (blocked && perf_stall == 0) note_error("PERF_STALL 0 although the output banks were full");
   endtask
 
+  // AHB WRITES AROUND THE RST_N RELEASE
+  // rst_n is held low for ten hclk edges and released between two hclk edges. Edge 0 is the
+  // last hclk edge before the release and edge 1 the first after it. Each write is placed by
+  // the edge that ends its address phase, so its data phase ends one edge later.
+  localparam int RST_LOW_HCLK     = 10;      // hclk edges with rst_n low
+  localparam int WRITE_IN_RESET   = -5;      // address phase edge of the write within rst_n
+  localparam int BIST_POLL_CYCLES = 20000;
+
+  // rst_n clears the PERF registers, and the core answers a pending snapshot with counters
+  // fresh from its reset, so a served request reads the same as a lost one. A second write
+  // this many hclk cycles after the ack falls lands after the switched reset release and
+  // before isolation opens. A pending request must make the register slave ignore it, while
+  // after a lost one it is taken and returns counters that have already run.
+  localparam int PERF_PROBE_HCLK   = 9;
+  localparam int PERF_FRESH_CYCLES = 2;    // most PERF_CYCLES of a snapshot answered at the release
+
+  // Last fall of the ack
+  int unsigned ack_fall_hcycle = 0;
+  logic        ack_sampled = 1'b1;
+
+  always @(posedge sample_hclk) begin
+    if (ack_sampled === 1'b1 && pwr_sleep_ack === 1'b0) begin
+      ack_fall_hcycle = hcycle;
+    end
+    ack_sampled = pwr_sleep_ack;
+  end
+
+  function automatic string edge_text(input int address_edge);
+    if (address_edge == WRITE_IN_RESET) return "written within rst_n";
+    return $sformatf("address phase ending at edge %0d", address_edge);
+  endfunction
+
+  task automatic rst_pulse_write(input int address_edge, input logic [11:0] address,
+                                 input logic [31:0] data);
+    int last_edge;
+    last_edge = (address_edge + 1 > 0) ? address_edge + 1 : 0;
+    core_reset_assert();
+    for (int e = 1 - RST_LOW_HCLK; e <= last_edge; e++) begin
+      hclk_edge();
+      if (e == address_edge - 1) begin
+        ahb_address(1'b1, address);
+      end
+      if (e == address_edge) begin
+        ahb_idle();
+        hwdata = data;
+      end
+      if (e == 0) begin
+        core_reset_release();
+      end
+    end
+  endtask
+
+  task automatic bist_poll_done(input int max_cycles, input string what, output logic [31:0] bist);
+    int unsigned start_cycle;
+    start_cycle = cycle;
+    ahb_read(ADDR_BIST_STATUS, bist);
+    while (bist[BIST_AON_BUSY] || !bist[BIST_AON_DONE]) begin
+      if (cycle - start_cycle > max_cycles) begin
+        note_error($sformatf("%s: input BIST not done %0d clk cycles after the wake-up, BIST_STATUS %08h",
+                             what, max_cycles, bist));
+        return;
+      end
+      ahb_read(ADDR_BIST_STATUS, bist);
+    end
+    $display("%s: BIST_STATUS %08h %0d clk cycles after the wake-up", what, bist, cycle - start_cycle);
+  endtask
+
+  task automatic bist_at_release(input int address_edge);
+    string       what;
+    logic [31:0] bist;
+    what = {"BIST_CTRL 3 ", edge_text(address_edge)};
+    phase(what);
+    rst_pulse_write(address_edge, ADDR_BIST_CTRL, 32'h3);
+    wait_ack(1'b0, 400, what);
+    wait_power_on(what);
+    bist_poll_done(BIST_POLL_CYCLES, what, bist);
+    if (bist !== 32'h0000_0082) begin
+      note_error($sformatf("%s: BIST_STATUS %08h, expected 00000082 (input test done, switched start refused while isolated)",
+                           what, bist));
+    end
+  endtask
+
+  task automatic perf_at_release(input int address_edge);
+    string            what;
+    logic [3:0][31:0] values;
+    logic [31:0]      status;
+    int               wait_hclk_count;
+    what = {"PERF_CTRL 1 ", edge_text(address_edge)};
+    phase(what);
+    rst_pulse_write(address_edge, ADDR_PERF_CTRL, 32'h1);
+    wait_ack(1'b0, 400, what);
+    hclk_edge();
+    wait_hclk_count = int'(ack_fall_hcycle) + PERF_PROBE_HCLK - 3 - int'(hcycle);
+    if (wait_hclk_count < 0) abort_run($sformatf("%s: too late for the second write", what));
+    wait_hclk(wait_hclk_count);
+    ahb_write(ADDR_PERF_CTRL, 32'h1);
+    $display("%s: ack fell at hclk %0d, second write's data phase ended at hclk %0d",
+             what, ack_fall_hcycle, hcycle + 1);
+    read_status(status);
+    if (status[STATUS_POWER_ON]) note_error($sformatf("%s: the second write came after isolation opened", what));
+    wait_power_on(what);
+    wait_hclk(20);
+    read_perf(values);
+    $display("%s: PERF %s after the wake-up", what, perf_text(values));
+    if (values[2:0] != '0 || values[3] > PERF_FRESH_CYCLES) begin
+      note_error($sformatf("%s: PERF %s after the wake-up, the snapshot answered at the switched reset release expected",
+                           what, perf_text(values)));
+    end
+    perf_snapshot({what, ", snapshot after the wake-up"});
+  endtask
+
+  task automatic release_writes();
+    for (int address_edge = 0; address_edge <= 4; address_edge++) begin
+      bist_at_release(address_edge);
+    end
+    bist_at_release(WRITE_IN_RESET);
+    for (int address_edge = 0; address_edge <= 2; address_edge++) begin
+      perf_at_release(address_edge);
+    end
+    perf_at_release(WRITE_IN_RESET);
+
+    phase("A stream after the last release");
+    send_symbols(0, symbol_count, 0);
+    wait_drained(pending_cycles(), "after the last release");
+  endtask
+
   // RUN: RST_N ALONE
   task automatic run_rst_core();
     int          resume;
@@ -1218,6 +1368,9 @@ module vercelli_sqrd_tb;
     end
     $display("rst_n: est_ready rose %0d cycles after the release", waited + 1);
     wait_drained(pending_cycles(), "beat offered at the rst_n release");
+
+    // Idle from here, with a pulse of its own for each write
+    release_writes();
   endtask
 
   // RUN: HRESETN ALONE
@@ -1359,18 +1512,6 @@ module vercelli_sqrd_tb;
   // The core answers a pending snapshot at its reset release, before the clamps open, with
   // PERF_CYCLES counted from that release
   localparam int PERF_WAKE_HCLK   = 4 + 3 + 3;
-
-  task automatic read_perf(output logic [3:0][31:0] values);
-    ahb_read(ADDR_PERF_TONES, values[0]);
-    ahb_read(ADDR_PERF_LANE_BUSY, values[1]);
-    ahb_read(ADDR_PERF_STALL, values[2]);
-    ahb_read(ADDR_PERF_CYCLES, values[3]);
-  endtask
-
-  function automatic string perf_text(input logic [3:0][31:0] values);
-    return $sformatf("tones %0d, lane busy %0d, stall %0d, cycles %0d",
-                     values[0], values[1], values[2], values[3]);
-  endfunction
 
   task automatic perf_cut_by_sleep(input int gap);
     string              what;
@@ -1653,6 +1794,57 @@ module vercelli_sqrd_tb;
     expect_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after hresetn");
   endtask
 
+  // SHORT SYMBOLS AND THE STALL COUNT
+  // Rewrites the flags of tones first .. first + leading + trailing - 1 so that they form a
+  // symbol of leading tones and one of trailing tones behind it. The tones must share one
+  // est_sigma, so that the model's words stay valid.
+  task automatic split_symbols(input int first, input int leading, input int trailing);
+    int last;
+    last = first + leading + trailing - 1;
+    if (last >= tone_count) abort_run("split_symbols: tones outside the case");
+    for (int tone = first; tone <= last; tone++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (in_mem[tone * 8 + b][79:64] != in_mem[first * 8][79:64]) begin
+          abort_run($sformatf("split_symbols: tone %0d has another est_sigma", tone));
+        end
+        in_mem[tone * 8 + b][81] = 1'b0;
+        in_mem[tone * 8 + b][80] = 1'b0;
+        out_mem[tone * 8 + b][105] = (tone == first + leading - 1) || (tone == last);
+      end
+    end
+    in_mem[first * 8][81] = 1'b1;
+    in_mem[(first + leading) * 8][81] = 1'b1;
+    in_mem[(first + leading - 1) * 8 + 7][80] = 1'b1;
+    in_mem[last * 8 + 7][80] = 1'b1;
+  endtask
+
+  task automatic stall_count_rounds();
+    int          first;
+    logic [31:0] stall_before;
+    logic [31:0] tones_before;
+
+    first = 0;
+    for (int trailing = 1; trailing <= 3; trailing++) begin
+      phase($sformatf("A symbol of 2 tones with one of %0d right behind it", trailing));
+      split_symbols(first, 2, trailing);
+      wait_drained(pending_cycles(), "before the symbols");
+      perf_snapshot($sformatf("before 2 + %0d tones", trailing));
+      stall_before = perf_stall;
+      tones_before = perf_tones;
+      send_beats(first * 8, (first + 2 + trailing) * 8, 0);
+      wait_drained(pending_cycles(), "symbols of 2 and 1 to 3 tones");
+      perf_snapshot($sformatf("after 2 + %0d tones", trailing));
+      if (perf_tones - tones_before != 2 + trailing) begin
+        note_error($sformatf("2 + %0d tones: PERF_TONES grew by %0d", trailing, perf_tones - tones_before));
+      end
+      if (perf_stall != stall_before) begin
+        note_error($sformatf("2 + %0d tones with the detector always ready: PERF_STALL grew by %0d, expected 0",
+                             trailing, perf_stall - stall_before));
+      end
+      first += 2 + trailing;
+    end
+  endtask
+
   // RUN: COUNTERS
   // The workload eight times over, which takes PERF_LANE_BUSY past bit 17. Tones start on a
   // grid of TONE_CYCLES counted from the switched reset, as PERF_CYCLES is, so in steady state
@@ -1731,6 +1923,9 @@ module vercelli_sqrd_tb;
                            perf_lane_busy, LANE_CYCLES_PER_TONE * total, total));
     end
     if (perf_stall != 0) note_error($sformatf("PERF_STALL %0d with the detector always ready", perf_stall));
+
+    // The short symbols add tones and rewrite the case's flags, so they follow the totals
+    stall_count_rounds();
   endtask
 
   // RUN: MEMORY BIST
@@ -1973,187 +2168,6 @@ module vercelli_sqrd_tb;
     wait_drained(pending_cycles(), "after the faulty BIST");
   endtask
 
-  // RUN: AHB REQUESTS AROUND THE RST_N RELEASE
-  // rst_n is held low for ten hclk edges and released between two hclk edges. Edge 0 is the
-  // last hclk edge before the release and edge 1 the first after it. Each write is placed by
-  // the edge that ends its address phase, so its data phase ends one edge later.
-  localparam int RST_LOW_HCLK     = 10;      // hclk edges with rst_n low
-  localparam int WRITE_IN_RESET   = -5;      // address phase edge of the write within rst_n
-  localparam int BIST_POLL_CYCLES = 20000;
-
-  // rst_n clears the PERF registers, and the core answers a pending snapshot with counters
-  // fresh from its reset, so a served request reads the same as a lost one. A second write
-  // this many hclk cycles after the ack falls lands after the switched reset release and
-  // before isolation opens. A pending request must make the register slave ignore it, while
-  // after a lost one it is taken and returns counters that have already run.
-  localparam int PERF_PROBE_HCLK   = 9;
-  localparam int PERF_FRESH_CYCLES = 2;    // most PERF_CYCLES of a snapshot answered at the release
-
-  // Last fall of the ack
-  int unsigned ack_fall_hcycle = 0;
-  logic        ack_sampled = 1'b1;
-
-  always @(posedge sample_hclk) begin
-    if (ack_sampled === 1'b1 && pwr_sleep_ack === 1'b0) begin
-      ack_fall_hcycle = hcycle;
-    end
-    ack_sampled = pwr_sleep_ack;
-  end
-
-  function automatic string edge_text(input int address_edge);
-    if (address_edge == WRITE_IN_RESET) return "written within rst_n";
-    return $sformatf("address phase ending at edge %0d", address_edge);
-  endfunction
-
-  task automatic rst_pulse_write(input int address_edge, input logic [11:0] address,
-                                 input logic [31:0] data);
-    int last_edge;
-    last_edge = (address_edge + 1 > 0) ? address_edge + 1 : 0;
-    core_reset_assert();
-    for (int e = 1 - RST_LOW_HCLK; e <= last_edge; e++) begin
-      hclk_edge();
-      if (e == address_edge - 1) begin
-        ahb_address(1'b1, address);
-      end
-      if (e == address_edge) begin
-        ahb_idle();
-        hwdata = data;
-      end
-      if (e == 0) begin
-        core_reset_release();
-      end
-    end
-  endtask
-
-  task automatic bist_poll_done(input int max_cycles, input string what, output logic [31:0] bist);
-    int unsigned start_cycle;
-    start_cycle = cycle;
-    ahb_read(ADDR_BIST_STATUS, bist);
-    while (bist[BIST_AON_BUSY] || !bist[BIST_AON_DONE]) begin
-      if (cycle - start_cycle > max_cycles) begin
-        note_error($sformatf("%s: input BIST not done %0d clk cycles after the wake-up, BIST_STATUS %08h",
-                             what, max_cycles, bist));
-        return;
-      end
-      ahb_read(ADDR_BIST_STATUS, bist);
-    end
-    $display("%s: BIST_STATUS %08h %0d clk cycles after the wake-up", what, bist, cycle - start_cycle);
-  endtask
-
-  task automatic bist_at_release(input int address_edge);
-    string       what;
-    logic [31:0] bist;
-    what = {"BIST_CTRL 3 ", edge_text(address_edge)};
-    phase(what);
-    rst_pulse_write(address_edge, ADDR_BIST_CTRL, 32'h3);
-    wait_ack(1'b0, 400, what);
-    wait_power_on(what);
-    bist_poll_done(BIST_POLL_CYCLES, what, bist);
-    if (bist !== 32'h0000_0082) begin
-      note_error($sformatf("%s: BIST_STATUS %08h, expected 00000082 (input test done, switched start refused while isolated)",
-                           what, bist));
-    end
-  endtask
-
-  task automatic perf_at_release(input int address_edge);
-    string            what;
-    logic [3:0][31:0] values;
-    logic [31:0]      status;
-    int               wait_hclk_count;
-    what = {"PERF_CTRL 1 ", edge_text(address_edge)};
-    phase(what);
-    rst_pulse_write(address_edge, ADDR_PERF_CTRL, 32'h1);
-    wait_ack(1'b0, 400, what);
-    hclk_edge();
-    wait_hclk_count = int'(ack_fall_hcycle) + PERF_PROBE_HCLK - 3 - int'(hcycle);
-    if (wait_hclk_count < 0) abort_run($sformatf("%s: too late for the second write", what));
-    wait_hclk(wait_hclk_count);
-    ahb_write(ADDR_PERF_CTRL, 32'h1);
-    $display("%s: ack fell at hclk %0d, second write's data phase ended at hclk %0d",
-             what, ack_fall_hcycle, hcycle + 1);
-    read_status(status);
-    if (status[STATUS_POWER_ON]) note_error($sformatf("%s: the second write came after isolation opened", what));
-    wait_power_on(what);
-    wait_hclk(20);
-    read_perf(values);
-    $display("%s: PERF %s after the wake-up", what, perf_text(values));
-    if (values[2:0] != '0 || values[3] > PERF_FRESH_CYCLES) begin
-      note_error($sformatf("%s: PERF %s after the wake-up, the snapshot answered at the switched reset release expected",
-                           what, perf_text(values)));
-    end
-    perf_snapshot({what, ", snapshot after the wake-up"});
-  endtask
-
-  task automatic run_rst_bist();
-    load_case("mixed");
-    power_up();
-    for (int address_edge = 0; address_edge <= 4; address_edge++) begin
-      bist_at_release(address_edge);
-    end
-    bist_at_release(WRITE_IN_RESET);
-    for (int address_edge = 0; address_edge <= 2; address_edge++) begin
-      perf_at_release(address_edge);
-    end
-    perf_at_release(WRITE_IN_RESET);
-
-    phase("A stream after the last release");
-    send_symbols(0, symbol_count, 0);
-    wait_drained(pending_cycles(), "after the last release");
-  endtask
-
-  // RUN: STALL COUNT
-  // Rewrites the flags of tones first .. first + leading + trailing - 1 so that they form a
-  // symbol of leading tones and one of trailing tones behind it. The tones must share one
-  // est_sigma, so that the model's words stay valid.
-  task automatic split_symbols(input int first, input int leading, input int trailing);
-    int last;
-    last = first + leading + trailing - 1;
-    if (last >= tone_count) abort_run("split_symbols: tones outside the case");
-    for (int tone = first; tone <= last; tone++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (in_mem[tone * 8 + b][79:64] != in_mem[first * 8][79:64]) begin
-          abort_run($sformatf("split_symbols: tone %0d has another est_sigma", tone));
-        end
-        in_mem[tone * 8 + b][81] = 1'b0;
-        in_mem[tone * 8 + b][80] = 1'b0;
-        out_mem[tone * 8 + b][105] = (tone == first + leading - 1) || (tone == last);
-      end
-    end
-    in_mem[first * 8][81] = 1'b1;
-    in_mem[(first + leading) * 8][81] = 1'b1;
-    in_mem[(first + leading - 1) * 8 + 7][80] = 1'b1;
-    in_mem[last * 8 + 7][80] = 1'b1;
-  endtask
-
-  task automatic run_stall_count();
-    int          first;
-    logic [31:0] stall_before;
-    logic [31:0] tones_before;
-
-    load_case("workload");
-    power_up();
-    first = 0;
-    for (int trailing = 1; trailing <= 3; trailing++) begin
-      phase($sformatf("A symbol of 2 tones with one of %0d right behind it", trailing));
-      split_symbols(first, 2, trailing);
-      wait_drained(pending_cycles(), "before the symbols");
-      perf_snapshot($sformatf("before 2 + %0d tones", trailing));
-      stall_before = perf_stall;
-      tones_before = perf_tones;
-      send_beats(first * 8, (first + 2 + trailing) * 8, 0);
-      wait_drained(pending_cycles(), "symbols of 2 and 1 to 3 tones");
-      perf_snapshot($sformatf("after 2 + %0d tones", trailing));
-      if (perf_tones - tones_before != 2 + trailing) begin
-        note_error($sformatf("2 + %0d tones: PERF_TONES grew by %0d", trailing, perf_tones - tones_before));
-      end
-      if (perf_stall != stall_before) begin
-        note_error($sformatf("2 + %0d tones with the detector always ready: PERF_STALL grew by %0d, expected 0",
-                             trailing, perf_stall - stall_before));
-      end
-      first += 2 + trailing;
-    end
-  endtask
-
   // TEST SELECTION
   initial begin : main
     string test;
@@ -2163,7 +2177,7 @@ module vercelli_sqrd_tb;
     wait_clk(1);
     case (test)
       "workload":     run_workload();
-      "degenerate":   run_stream("degenerate");
+      "degenerate":   run_degenerate();
       "symbols":      run_symbols();
       "fullscale":    run_stream("fullscale");
       "pivots":       run_pivots();
@@ -2174,9 +2188,6 @@ module vercelli_sqrd_tb;
       "bist":         run_bist();
       "counters":     run_counters();
       "bist_fault":   run_bist_fault();
-      "rst_bist":     run_rst_bist();
-      "stall_count":  run_stall_count();
-      "rounding":     run_stream("rounding");
       default:        abort_run({"unknown test ", test});
     endcase
 
