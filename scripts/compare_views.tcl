@@ -131,7 +131,10 @@ proc router_value {port check} {
     if {$kind in {setup hold}} {
         with_output_to_variable text {report_checks -${edge}_from [get_ports $port] -path_delay $delay -format json}
     } else {
-        with_output_to_variable text {report_checks -${edge}_to [get_ports $port] -path_delay $delay -format json}
+        # An output's worst-slack path need not be its latest arrival, since the credit for the
+        # common clock path differs between launching registers, and the view holds the latest
+        # (or earliest) arrival. So the arrival is taken over many paths to the port.
+        with_output_to_variable text {report_checks -${edge}_to [get_ports $port] -path_delay $delay -group_path_count $::compare_output_paths -endpoint_path_count $::compare_output_paths -unique_paths_to_endpoint -format json}
     }
     if {![string match {*"data_arrival_time"*} $text]} {
         return ""
@@ -145,8 +148,12 @@ proc router_value {port check} {
         set data [expr {$arrival - $port_arrival}]
         return [expr {$kind eq "setup" ? $data + $margin - $latency : $latency - $margin - $data}]
     }
-    set edge [lindex [json_arrivals $text source_clock_path] 0]
-    return [expr {$arrival - $edge}]
+    set arrivals {}
+    foreach path [lrange [split [string map [list "\n\{\n  \"type\"" "\x01"] $text] "\x01"] 1 end] {
+        set edge [lindex [json_arrivals $path source_clock_path] 0]
+        lappend arrivals [expr {[json_number $path data_arrival_time] - $edge}]
+    }
+    return [expr {$kind eq "late" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
 }
 
 # DESIGN

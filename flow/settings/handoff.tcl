@@ -23,6 +23,9 @@ set compared_ports {
 set compare_tolerance 2.0
 set compare_tolerance_fraction 0.01
 
+# Paths to each output over which the router's latest and earliest arrivals are taken.
+set compare_output_paths 50
+
 # Load on every output, as in the constraints, in fF.
 set compare_output_load 4.0
 
