@@ -12,12 +12,14 @@ specified in the interface document, the behaviour in the specification.
 Figures that rest on the SRAMs' typical-only views or on the bump map are
 marked as estimates. Release 2.1 is a new, smaller layout of the same
 function and ports, built for 1.2 GHz and signed off at 1.2 GHz and at 1.125
-GHz (specification, Area; runs/36). Its outline (|DIE_W| x |DIE_H| um) and its
+GHz (specification, Area). Its repairs of the reflector, the register slave
+and the stall counter were laid out again from an empty build folder
+(runs/37). Its outline (|DIE_W| x |DIE_H| um) and its
 pins follow the same rules as before, and the hand-off LEF holds the exact pin
 shapes; the pins' distances from the south edge in the table below are those of
 release 1.1's layout from its closing run (runs/15, commit 0b02221). The bump
 positions, bump currents, power by rail and mode, static drop and clock figures
-below are release 2.1's, from its record run (runs/36).
+below are those of that repaired layout, from its record run (runs/37).
 
 
 Outline and pins
@@ -65,33 +67,33 @@ rows, with VDD_AON and VSS on the south row. The columns stand at these x
 positions (um):
 
 =====  ========  =======  =======  =======  =======  =======  =======
-row    y, um     20.77    60.77    100.77   140.77   180.77   220.77
+row    y, um     20.96    60.96    100.96   140.96   180.96   220.96
 =====  ========  =======  =======  =======  =======  =======  =======
-4      140.87    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-3      100.87    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
-2      60.87     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
-south  20.87     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
+4      141.00    VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+3      101.00    VDD_SW   VSS      VDD_SW   VSS      VDD_SW   VSS
+2      61.00     VSS      VDD_SW   VSS      VDD_SW   VSS      VDD_SW
+south  21.00     VDD_AON  VSS      VDD_AON  VSS      VDD_AON  VSS
 =====  ========  =======  =======  =======  =======  =======  =======
 
 Every VDD_AON bump lands on VDD_AON metal. Each landing is a ladder of five
-M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 14.87 to
-26.87 um above the south edge, because M9 may be at most 2 um wide. The west
+M9 straps of 1.7 um joined by a bar at each end, 12.5 x 12 um, from 15.0 to
+27.0 um above the south edge, because M9 may be at most 2 um wide. The west
 landing (x from 14.33 to 26.83 um) lies over the pocket and joins its
 VDD_AON straps. The other two (x from 95.33 to 107.83 um and from 173.63 to
 186.13 um) lie over the switched region, and VDD_AON straps run from each down
 to the strip. The LEF's VDD_AON pins include the landings and these straps.
-These positions are release 2.1's; the bump sources of sign-off are the strap
+These positions are those of the repaired layout; the bump sources of sign-off are the strap
 points nearest each bump (``signoff/bumps.toml``).
 
-Mean current a bump at 0.7 V, release 2.1 at the 1.2 GHz grade's workload
-power (estimate):
+Mean current a bump at 0.7 V, at the 1.2 GHz grade's workload power
+(estimate):
 
 =======  =====  ===========  =========  =================
 rail     bumps  rail, mA     mA a bump  mA a bump at 1.25x
 =======  =====  ===========  =========  =================
-VDD_SW   9      71.3         7.9        9.9
-VDD_AON  3      11.0         3.7        4.6
-VSS      12     82.3         6.9        8.6
+VDD_SW   9      72.3         8.0        10.0
+VDD_AON  3      11.1         3.7        4.6
+VSS      12     83.4         7.0        8.7
 =======  =====  ===========  =========  =================
 
 The split between the bumps of one rail is not measured. Most of the VDD_AON
@@ -107,18 +109,18 @@ testbench's workload, back-to-back tones at full rate:
 =======================  ==============  =============  ===============  ==================================
 mode                     VDD_SW          VDD_AON        VSS              source
 =======================  ==============  =============  ===============  ==================================
-func, workload, 1.2 GHz  49.9 mW         7.7 mW         57.6 mW          record run of release 2.1
-func, workload, 1.125    46.8 mW         7.3 mW         54.1 mW          the same, 1.125 GHz grade
-func, 1.25 x 1.2 GHz     62.4 mW         9.7 mW         72.0 mW          the specification's drop condition
-func_swoff, 1.2 GHz      0               8.0 mW         8.0 mW           estimate, layout of runs/36
+func, workload, 1.2 GHz  50.6 mW         7.7 mW         58.4 mW          record run of runs/37
+func, workload, 1.125    47.5 mW         7.3 mW         54.8 mW          the same, 1.125 GHz grade
+func, 1.25 x 1.2 GHz     63.3 mW         9.7 mW         73.0 mW          the specification's drop condition
+func_swoff, 1.2 GHz      0               8.0 mW         8.0 mW           estimate, layout of runs/37
 func_swoff, 1.125 GHz    0               7.6 mW         7.6 mW           the same
-shift                    8.9 to 32.9 mW  1.1 mW         10.0 to 34.0 mW  the same, both grades
+shift                    9.1 to 32.9 mW  1.1 mW         10.2 to 34.0 mW  the same, both grades
 =======================  ==============  =============  ===============  ==================================
 
-Of the 57.6 mW at 1.2 GHz, 31.4 mW is in the ten SRAMs, and 6.7 mW of that in
+Of the 58.4 mW at 1.2 GHz, 31.4 mW is in the ten SRAMs, and 6.7 mW of that in
 the two input SRAMs on VDD_AON. The block draws about 1.5 W/mm^2.
 
-The func_swoff and shift rows come from the power analysis of release 2.1's
+The func_swoff and shift rows come from the power analysis of the repaired
 layout (``BUILD=build/flow CORE_PERIOD=833 openroad -exit -no_init
 scripts/mode_power.tcl``, and 889 for the 1.125 GHz grade). In func_swoff the switched clock stops at its gate, the always-on
 registers and the AHB inputs toggle 0.1 times an hclk cycle, the estimator is
@@ -129,14 +131,14 @@ range runs from logic without glitches up to the analysis's transition
 density, which counts glitches as if every gate input switched apart.
 
 Static drop inside the block at the 1.2 GHz grade's workload power, from the
-record run of release 2.1 (estimate):
+record run of runs/37 (estimate):
 
 =======  =========  ======  ==============  ==========================
 rail     drop       mV      at 1.25x power  left for the chip of 3%
 =======  =========  ======  ==============  ==========================
-VDD_SW   2.25%      15.7    2.81%           0.19% (1.3 mV)
-VDD_AON  1.04%      7.3     1.30%           1.70% (11.9 mV)
-VSS      1.78%      12.5    2.23%           0.77% (5.4 mV)
+VDD_SW   2.39%      16.7    2.99%           0.01% (0.1 mV)
+VDD_AON  1.34%      9.4     1.67%           1.33% (9.3 mV)
+VSS      1.75%      12.3    2.19%           0.81% (5.7 mV)
 =======  =========  ======  ==============  ==========================
 
 At the 1.125 GHz grade's power the drops are 2.11%, 0.97% and 1.67%. Release
@@ -237,31 +239,31 @@ Clocks and timing views
 ==========  ========  ================  ======  ===============================  =====================  ======================
 clock       pin       func, func_swoff  shift   drives                           insertion, skew at SS  port registers at SS
 ==========  ========  ================  ======  ===============================  =====================  ======================
-``clk``     west, M4  833 ps (889 ps    10 ns   estimator port, input writer,    411 ps, 15.8 ps        within 13.2 ps of the
+``clk``     west, M4  833 ps (889 ps    10 ns   estimator port, input writer,    441 ps, 16.7 ps        within 27.7 ps of the
                       at 1.125 GHz)             isolation, ``clk_sw`` gate                              mean, with ``clk_sw``
-``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   403 ps, 31.7 ps        counted with ``clk``
-``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       203 ps, 10.4 ps        within 3.8 ps
+``clk_sw``  inside    as ``clk``        10 ns   the datapath, stopped in sleep   422 ps, 33.4 ps        counted with ``clk``
+``hclk``    west, M4  2.5 ns            10 ns   AHB slave, power sequencer       199 ps, 16.7 ps        within 9.8 ps
 ==========  ========  ================  ======  ===============================  =====================  ======================
 
 ``clk`` and ``hclk`` are asynchronous, and every crossing between them is
 inside the block. Timing holds with 27 ps of setup and 8 ps of hold
 uncertainty and 5% OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF
 (0.77 V, 0 C). Insertion delays (the mean arrival at the flops) and skew are
-from the project's clock check on release 2.1's final layout with its
-extracted parasitics, from the record run (runs/36). The check gives the same
+from the project's clock check on the repaired layout with its extracted
+parasitics, from its record run (runs/37). The check gives the same
 figures with the constraints of either grade. The isolation and reset-release
 registers of the detector clamps are left out of the ``clk`` figures. They
 hang two buffers nearer the clock root, through a buffer of their own for their
-wire along the strip, about 51 ps ahead of the mean at SS (30 ps at FF), so
+wire along the strip, about 34 ps ahead of the mean at SS (12 ps at FF), so
 that their paths fit in the detector's 291 ps at 1.2 GHz and 311 ps at 1.125
 GHz, and the sign-off configuration lists them as clocked apart.
 
 The port registers of each clock stay near its mean arrival. The clock check
-finds all 428 within 30 ps of their clock's mean at SS and FF. The table's
+finds all 430 within 30 ps of their clock's mean at SS and FF. The table's
 last column is sign-off's figure from the same run, the largest distance from
 the mean among the port registers in func (218 on ``clk``, ``clk_sw``
-included, and 206 on ``hclk``), and it is the same at both grades. At FF it
-is 8.0 ps and 3.1 ps. Sign-off allows 5% of the period, 41.7 ps at 1.2 GHz
+included, and 208 on ``hclk``), and it is the same at both grades. At FF it
+is 23.9 ps and 8.4 ps. Sign-off allows 5% of the period, 41.7 ps at 1.2 GHz
 and 44.5 ps at 1.125 GHz.
 
 Port budgets are the time the chip may use outside the block. They count from
@@ -416,23 +418,23 @@ until it ends.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.2 carries 83 clusters of spare cells, each of 20 RVT cells in three rows of
+The layout carries 84 clusters of spare cells, each of 20 RVT cells in three rows of
 2.75 um, fixed in place (specification, Spare cells):
 
 =========  ========  ==================================================  =====
 domain     clusters  where                                               cells
 =========  ========  ==================================================  =====
-VDD_SW     66        on a grid of 24.46 x 22.53 um over the switched      1,320
+VDD_SW     66        on a grid of 23.98 x 22.06 um over the switched      1,320
                      region
 VDD_AON    10        along the middle of the always-on strip, one every   200
-                     24.46 um
-VDD_AON    7         in the pocket: four between the input SRAMs, three   140
-                     in its top band and corner
+                     23.98 um
+VDD_AON    8         in the pocket: four between the input SRAMs, four    160
+                     in its top band and corners
 =========  ========  ==================================================  =====
 
 Each cluster holds one each of TIELOx1, TIEHIx1, BUFx2, BUFx4, NAND2x1, NOR2x1, NAND3x1,
 NOR3x1, AND2x2, OR2x2, AND3x1, OR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and
-DFFHQNx1, and two INVx1: 83 of each, 166 INVx1, 1,660 cells and 180 um^2 in all. Every
+DFFHQNx1, and two INVx1: 84 of each, 168 INVx1, 1,680 cells and 182.5 um^2 in all. Every
 placed cell has a cluster of its own domain within 20 um. The names give domain and place
 (``u_core/spare_<column>_<line>_<cell>_0``, ``u_aon/spare_s<column>_...`` in the strip,
 ``u_aon/spare_p<column>_<line>_...`` in the pocket), so a script finds them with a pattern

@@ -794,6 +794,12 @@ total                      92,565   13,532  15,526     687    -7,212 cells (-7.2
                                                               -1,174 um^2
 =========================  =======  ======  =========  =====  ==============================
 
+The repairs of release 2.1 (runs/37) synthesize 93,088 standard cells, 15,482 registers
+and 686 gates in 13,545 um^2. The units that changed read: ``reflector`` 24,932 cells and
+3,649 registers (27 fewer, with the pivot entries taken from the lanes' operands),
+``scheduler`` 3,125 and 883, and the always-on
+part 2,549 and 478 (the register slave's three kept starts).
+
 The registers are those of release 1.1. Release 1.0 has three fewer in each lane (the dot
 stages' valid is three stages longer in release 1.1), so 9,772 in the lanes and 17,863 in
 all. The gates are those that synthesis adds. The nine gates of the RTL's wrappers (the
@@ -1032,7 +1038,10 @@ the die is 241.54 x 161.73 um, 39,064 um^2, and the placed design ends at
 52.9% of the core, inside the band of the floorplan check. Sized for 54% from
 this layout's growth of 1.124, the die would be about 38,300 um^2, under the
 38,400 um^2 at which the bump array of six by four loses a row and a column
-(design review A5), so no second pass was made.
+(design review A5), so no second pass was made. The repairs of release 2.1
+(runs/37) were laid out again from an empty build folder: 15,744.0 um^2 of
+standard cells, still 8.8% below release 2.0, on a die of 241.92 x 162.00 um
+(39,191 um^2) at 53.1%.
 
 The smaller outline moved the detector stream's narrow window and the clamps'
 clock. The ECO stage now buffers a register input that hold repair leaves under
@@ -1051,13 +1060,14 @@ plus the macros, over the core area. Fillers and decaps are not counted. The
 outline is sized from the synthesized netlist and what the flow adds to it:
 
 - The ten macros take 4 x 702.2 + 2 x 351.1 + 4 x 234.1 = 4,447.5 um^2.
-  Release 2.1's netlist, synthesized at 833 ps with scan flops swapped in,
-  holds 17,980.0 um^2 of cells and macros at the floorplan.
+  Release 2.1's netlist with its repairs (runs/37), synthesized at 833 ps
+  with scan flops swapped in, holds 17,992.5 um^2 of cells and macros at the
+  floorplan.
 - Built for 1.2 GHz (runs/29), scan flops, taps, spare cells and repair
   buffers added 10.6% by the end of placement, and the clock tree with its
   leaf buffers behind the gates and the hold buffers another 3.2%. We size
-  for 14.7%, which leaves half a point of margin: 20,623.1 um^2.
-- The core area is that over 0.54, 38,191 um^2. Its height is rounded up to
+  for 14.7%, which leaves half a point of margin: 20,637.4 um^2.
+- The core area is that over 0.54, 38,217 um^2. Its height is rounded up to
   whole 0.27 um rows and its width to whole 0.054 um sites at 1.5:1: the core
   is |CORE_W| x |CORE_H| um.
 - A margin of 1.08 um on every side gives a die of |DIE_W| x |DIE_H| um,
@@ -1068,7 +1078,8 @@ and 53.7%. Release 2.0's first layouts at 833 ps ended at 54.0%, outside the ban
 growth was measured again on them. The closing layout (runs/30) is placed at 52.2% of its
 core and ends at 53.7% (21,850 um^2). Release 2.1's flow adds less (12.4%,
 mostly a smaller clock tree and fewer hold buffers at scan inputs), so its layout
-(runs/35) ends at 52.9%; the growth of 1.147 is kept for the reason given in Area.
+(runs/35) ends at 52.9%, and that of its repairs (runs/37) at 53.1%; the growth of 1.147
+is kept for the reason given in Area.
 The floorplan check in CI fails a placed design above 54% or more than four
 points below it, and the final layout is held to the same band.
 
@@ -1197,15 +1208,17 @@ configured with a [frozen] table that still keeps ``ports``, ``pins``, ``pin_ord
 it so), and a reason. Every other sink and cell of the tree stays held.
 
 The clusters stand on a grid. Its columns divide the core's width and its lines the core
-above the strip, each at a pitch of at most 24.5 um: 10 columns of 24.46 um and 7 lines of
-22.53 um. A point in the pocket takes an always-on cluster and every other point a switched
+above the strip, each at a pitch of at most 24.5 um: 10 columns of 23.98 um and 7 lines of
+22.06 um in the layout of runs/37. A point in the pocket takes an always-on cluster and every other point a switched
 one, and each column has one more always-on cluster along the middle of the strip. A point
 that falls on a macro, its halo, the detector port box or the other domain moves to the
-nearest free rows within 14 um (at most 10.2 um in the layout). After the grid, a cell that
+nearest free rows within 14 um (at most 10.4 um in the layout). After the grid, a cell that
 the first placement leaves more than 17 um from every cluster of its own domain gets a
 cluster of its own at the nearest free rows, at most four a domain. That left the band
 between the input SRAMs' tops and the pocket's edge, where the west port buffers sit, 20 to
-27 um from the clusters between the SRAMs (review S1), and added three there:
+27 um from the clusters between the SRAMs (review S1). In the layout of runs/37 it added
+four: one in that band, two in the pocket's south-west corner beside the clamps of the
+control group, and one at its north-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -1220,13 +1233,13 @@ between the input SRAMs' tops and the pocket's edge, where the west port buffers
      - 10
      - always-on strip, one a column
    * - VDD_AON
-     - 7
-     - pocket: four between the input SRAMs, three in its top band
+     - 8
+     - pocket: four between the input SRAMs, four in its top band and corners
 
-83 clusters of 20 cells are 1,660 cells and 180 um^2, 1.07% of the standard-cell area at
-the end of the flow. On an open grid a point is at most half a diagonal, about 17 um, from
-its nearest cluster. In release 1.2's layout every placed cell has a cluster of its own domain
-within 16.6 um (switched) and 15.4 um (always-on); the check allows 20. The count by kind,
+84 clusters of 20 cells are 1,680 cells and 182.5 um^2, 1.16% of the standard-cell area at
+the end of the flow (runs/37). On an open grid a point is at most half a diagonal, about 17 um, from
+its nearest cluster. In the layout of runs/37 every placed cell has a cluster of its own domain
+within 16.5 um (switched) and 16.0 um (always-on); the check allows 20. The count by kind,
 the reach, the ties, the supplies and that no spare is a scan flop or in use are checked on
 the placed layout in CI and on the final layout by ``make checks``
 (``scripts/check_spares.tcl``).

@@ -427,6 +427,19 @@ branches. The three survivors are release 2.0's, for the reasons above. A first 
 v and w sets failed every run of the coverage build while the plain bench passed, which
 registering the update's set cured (design review, B5).
 
+Repairs of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench and the expected output vectors are no longer locked, so the repairs of the
+reflector, the register slave and the stall counter each brought a test: the rounding case
+in the degenerate run, the starts around the ``rst_n`` release in the rst_core run, and the
+short symbols between PERF snapshots in the counters run (table above). Each failed on the
+RTL before its repair and passes after it (runs/37). The expected vectors were regenerated
+from the repaired model with ``model/make_cases.py``, and no input vector changed. In the
+record run of the repaired layout (runs/37) each grade's whole sign-off run gave every bench
+run passing, 27 of 30 and 20 of 20 mutants, 99.1% of lines and 98.5% of branches. The three
+survivors are still release 2.0's; no test was added for them in this change.
+
 Tones lost (from release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

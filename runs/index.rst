@@ -342,3 +342,12 @@ placed cells and macros over the core.
      - 9 edges by 9 tracks, each with free tracks
      - 0 (sign-off)
      - 15,609.5 um2 of standard cells, 52.9%
+   * - 37 repairs of release 2.1, record run
+     - d02437f
+     - both whole sign-off runs with --record, on one new layout
+     - +1.8 ps (1.2 GHz), +21.8 ps (1.125 GHz)
+     - 0
+     - +9.8 ps (both grades)
+     - 1 edge by 1 track, with free tracks
+     - 0 (sign-off)
+     - 15,744.0 um2 of standard cells, 53.1%
