@@ -84,8 +84,9 @@ the repairs from its record run (runs/36) in the last column.
 - Power in func_swoff and shift are estimates on assumed activity (integration notes).
 - The SRAMs have typical-only timing views; every slack through an SRAM pin, their power
   and the drop rest on them (integration notes, Estimates).
-- The units' own benches under `tb/unit/` are built by hand and are not part of CI, and
-  were not run on the repairs.
+- The units' own benches under `tb/unit/` are built by hand and are not part of CI. On the
+  repairs the reflector bench (2,000 loops) and the core bench (200 tones, detector ready
+  70%) pass; the always-on and output stream benches were not run.
 
 ## Using the repository
 
