@@ -85,8 +85,8 @@ the repairs from its record run (runs/36) in the last column.
 - The SRAMs have typical-only timing views; every slack through an SRAM pin, their power
   and the drop rest on them (integration notes, Estimates).
 - The units' own benches under `tb/unit/` are built by hand and are not part of CI. On the
-  repairs the reflector bench (2,000 loops) and the core bench (200 tones, detector ready
-  70%) pass; the always-on and output stream benches were not run.
+  repairs all six pass: reflector (2,000 loops), core (200 tones, detector ready 70%),
+  always-on part, output stream, switched BIST and SRAM models.
 
 ## Using the repository
 
