@@ -351,3 +351,12 @@ placed cells and macros over the core.
      - 1 edge by 1 track, with free tracks
      - 0 (sign-off)
      - 15,744.0 um2 of standard cells, 53.1%
+   * - 38 release run of the repaired layout
+     - f18a6e3
+     - make signoff --release from a clean clone, both grades
+     - +1.8 ps (1.2 GHz), +21.8 ps (1.125 GHz)
+     - 0
+     - +9.8 ps (both grades)
+     - as run 37
+     - 0 (sign-off)
+     - 15,744.0 um2 of standard cells, 53.1%
