@@ -8,7 +8,7 @@ the top 4x4 block of Q, and the layer order, by sorted Householder reflections o
 (833 ps) and 1.125 GHz (889 ps). The datapath is on the switched supply VDD_SW and an
 always-on part (AHB-Lite registers, power sequencer, input buffers, clamps) on VDD_AON. Four
 lanes deliver one tone every 72 cycles. Held registers and idle pipeline stages take no
-clock: 698 clock gates replace the hold multiplexers.
+clock: 697 clock gates replace the hold multiplexers.
 
 ![Layout](doc/layout.png)
 
@@ -17,6 +17,9 @@ clock: 698 clock gates replace the hold multiplexers.
 Earlier releases, each rebuilt by `make signoff` on its own commit (tags do not reach every
 clone, so the commits are given):
 
+- Release 2.1 before the three repairs is commit bdaa70c: 15,609.5 um2 of standard cells on
+  a die of 39,065 um2, with the same worst slacks (runs/33 to 36); it had a record run and no
+  release run.
 - Release 2.0 is commit 45084d8: the same function and grades on release 2.0's RTL, 17,257.2
   um2 of standard cells on a die of 41,583 um2, signed off at 1.2 GHz (+2.9 ps) and 1.125 GHz
   (+22.9 ps, +10.0 ps of hold) (runs/26 to 32).
